@@ -1,0 +1,513 @@
+Ketch-MWD specification
+=======================
+
+Ketch-MWD is the moved-window detector of a remote-desktop encoder. It
+watches the captured screen as a pixel stream, finds rectangles that moved
+since the previous frame, checks each one against both frames in memory
+and sends the verified moves out as 64-bit records. The encoder then sends
+a move instead of pixels.
+
+The block is built in IHP SG13G2 at 120 MHz as one top, ``ketch_mwd``, and
+four identical hardened partitions, ``mwd_partition`` (instances
+``u_part0`` to ``u_part3``). Ports, registers and record formats are in
+*Ketch-MWD interface*; this document explains how the block works, what it
+promises and how it is laid out.
+
+How a move is found
+-------------------
+
+Every pixel is reduced to an 8-bit digest. Every 16x16 window of digests
+gets a 32-bit hash. Some windows are *anchors*, chosen by their content.
+Anchor windows of frame N-1 that sit on the 16-pixel grid are stored in a
+hash table (the *insert*), and every anchor window of frame N looks itself
+up in that table (the *lookup*). A lookup that finds an entry gives a
+*candidate*: the window now at (x, y) was at the tile's position in the
+previous frame, so the content moved by the displacement between the two.
+Candidates with the same displacement are clustered into rectangles, and
+each rectangle is compared pixel by pixel in both frames before it is
+reported.
+
+Take a text editor scrolled up by 16 lines. A tile of frame N-1 with its
+bottom-right pixel at (127, 415) holds part of a word. In frame N the same
+word sits 16 rows higher, and the window whose bottom-right pixel is
+(127, 399) has the same 256 digests and therefore the same hash. Its
+lookup hits the tile, and the candidate has the displacement (0, -16).
+Neighbouring hits with (0, -16) grow one rectangle, which is verified and
+leaves as a record "source (112, 400), destination (112, 384), 800 x 600".
+
+Frames and positions
+--------------------
+
+Pixels arrive two per beat on the pixel stream. Beat b of a line carries
+the pixels at x = 2b and x = 2b+1. A frame is ``HEIGHT`` lines of
+``WIDTH`` pixels, both copied from the control registers at the frame's
+first beat. ``WIDTH`` is a multiple of 16 from 16 to 1920 and ``HEIGHT``
+lies from 16 to 1200. A 1920x1200 frame is 1,152,000 beats.
+
+Every position below is that of a window's bottom-right pixel. A window at
+(x, y) covers the pixels x-15 to x and y-15 to y, and exists when
+x >= 15 and y >= 15, so the whole window lies in the frame. Tile (tx, ty)
+is the window at (16 tx + 15, 16 ty + 15); a 1920x1200 frame has 120 x 75
+= 9,000 tiles.
+
+Frames are numbered from 0 after ``rst_n``. Only frames that start with
+``ENABLE`` set get a number. The table generation of frame N is N mod 4.
+
+Digest
+------
+
+The digest of a pixel with colour bytes R, G and B is::
+
+    D = SBOX[R ^ rotl8(G, 3) ^ rotl8(B, 6)]
+
+where ``rotl8`` rotates a byte left and ``SBOX`` is the substitution table
+of the AES cipher (*FIPS 197, Advanced Encryption Standard*, section
+5.1.1). The linear part is invertible on bytes, so all 256 grey levels
+give different digests. The table is the only nonlinear step of the hash.
+
+Column and window hashes
+------------------------
+
+The column hash of column x for a window whose bottom row is y is::
+
+    C(x, y) = XOR over r = 0..15 of rotl32(D(x, y-r), 2r)
+
+with each digest zero-extended to 32 bits. The window hash is::
+
+    W(x, y) = XOR over i = 0..15 of rotl32(C(x-i, y), i)
+
+Bit fields of W pick the bank and entry:
+
+============  ============================================
+bits          use
+============  ============================================
+W[2:0]        bank (W[2:1] the partition, W[0] its bank)
+W[11:3]       bucket, 0 to 511
+W[27:12]      tag
+W[31:30]      anchor test: the window is an anchor when 0
+============  ============================================
+
+In the RTL the digests of a row are stored in slot ``y mod 16`` of the
+line buffer. Rotating each row by its offset in the window would need a
+barrel shifter per row, so the hardware rotates slot s by the fixed amount
+-2s and rotates the XOR of the column once by 2 (y mod 16). Row y-r then
+gets the rotation 2 (y mod 16) - 2 ((y-r) mod 16), which is 2r modulo 32,
+and the result equals C(x, y).
+
+Which windows make requests
+---------------------------
+
+Three rules remove windows that would give false or useless requests.
+
+*Flat windows.* Slot rotations are all even, so a column whose 16 digests
+are equal, or repeat with period 2 or 4, hashes to one of a few values
+that equal their own rotation by 8 (0, 0x55555555, 0xAAAAAAAA,
+0xFFFFFFFF and a few more), whatever its colours. Such a column is
+*degenerate*: C = rotl32(C, 8). A window whose 16 columns are all
+degenerate is *flat*. This includes every window whose 256 digests are
+equal, and also the border of a window dragged over a plain desktop,
+which would otherwise send thousands of windows to bank 0, bucket 0,
+tag 0.
+
+*Anchors.* A window is an anchor when it is not flat and W[31:30] = 0,
+so about one window in four.
+
+*Equal-hash suppression.* A window whose hash equals that of the window
+one pixel to its left, W(x, y) = W(x-1, y) with x > 15, makes no request.
+On a horizontal gradient or a toolbar every position along a row has the
+same hash and would send two lookups a cycle to one bank; the rule keeps
+the first of such a run. The first window of a row (x = 15) is never
+suppressed.
+
+A window then makes:
+
+* a *lookup* when it is an anchor and not suppressed;
+* an *insert* when it is an anchor, not suppressed, and lies on the grid
+  (x mod 16 = 15 and y mod 16 = 15).
+
+The same suppression applies to inserts. Without it a static horizontal
+line drawn from x = 100 to 139 would insert its tile at x = 127 in frame
+N-1, while in frame N only the window at x = 115 is looked up, since the
+windows from 116 to 139 equal their left neighbours. That lookup would hit
+the tile at 127 with a displacement of -12, and the compare would pass on
+the uniform line, so a static screen would report a move in every frame.
+With the rule the tile at 127 is not inserted.
+
+A window that is both looked up and inserted makes one request with both
+flags set. The bank reads the bucket once, does the lookup on what it
+read and writes the insert back.
+
+Hash table
+----------
+
+The table has 8 banks, two in each partition. Each bank is one
+single-port 512x64 SRAM whose word is a bucket of two 32-bit entries:
+
+=========  ======  ==========================================
+bits       field   meaning
+=========  ======  ==========================================
+[15:0]     tag     W[27:12] of the inserted window
+[17:16]    gen     generation of the frame that inserted it
+[24:18]    tx      tile column; 127 marks an empty entry,
+                   126 an ambiguous one
+[31:25]    ty      tile row
+=========  ======  ==========================================
+
+Entry 0 is in bits [31:0] of the word and entry 1 in bits [63:32]. An
+entry is *live* when tx is not 127. A request of frame N carries
+generation g = N mod 4.
+
+An *insert* with generation g looks at the two entries of its bucket in
+order:
+
+1. A live entry with the insert's own tag and generation g means that the
+   same content was inserted twice in this frame (a glyph pair of text,
+   tiled wallpaper). That entry becomes *ambiguous* (tx = 126) and nothing
+   else is written, because repeated content has no single source.
+2. Otherwise the first entry that is empty or whose generation is neither
+   g nor g-1 (mod 4) takes the new entry (tag, g, tx, ty).
+3. When both entries are live with generation g or g-1, the insert is
+   dropped and counted in ``INSERT_DROPS``. The table is a cache of
+   anchors, so a lost anchor only loses hits.
+
+On its write an insert also empties the other entry if that one is live
+with a generation other than g and g-1, as a scrub step would.
+
+A *lookup* of frame N looks for generation g-1 = (N-1) mod 4. The first
+live entry with that generation and the lookup's tag is its hit. A hit on
+an ambiguous entry gives no candidate. A hit whose displacement is (0, 0)
+is static content and gives no candidate either. Lookups and inserts of
+one frame never disturb each other: a lookup reads only generation g-1,
+and an insert of generation g changes only entries of generation g, empty
+ones and those two or more generations old.
+
+At 1920x1200 there are 9,000 tiles and 2,250 anchor tiles a frame, so the
+two live generations fill about 4,500 of the 8,192 entries (55%).
+
+Clear and scrub
+^^^^^^^^^^^^^^^
+
+After ``rst_n`` every bank writes all 512 words with two empty entries
+before it accepts a request (512 cycles). The partitions hold
+``req_ready`` low meanwhile, which holds the pixel input.
+
+The generation has two bits, so an entry of frame N would look current
+again in frame N+4. Every bank therefore *scrubs* its 512 words once in
+every frame: a scrub step reads a word and, if an entry is live with a
+generation that is neither the current frame's g nor g-1, writes the word
+back with that entry empty. A step starts only in a cycle in which the
+bank's queue is empty and takes 3 cycles. When the frame's end marker
+reaches the head of a bank's queue and the pass is not complete, the bank
+finishes the pass first; this back-pressures the request lanes. An entry
+of frame N becomes two generations old in frame N+2 and is emptied by the
+end of that frame, so aliasing cannot happen for any frame size.
+
+A pass needs 1,024 bank cycles in the worst case (each word read and
+written), 512 when nothing needs emptying. A frame of at least 2,048
+beats (for example 256x16) therefore leaves a bank enough idle cycles for
+its pass when its share of lookups is one in eight windows or less and
+costs no pixel rate. Smaller frames, down to the 16x16 frame of 128 beats,
+are slowed by the pass rather than allowed to alias.
+
+Banks and queues
+^^^^^^^^^^^^^^^^
+
+Each bank has a queue of 16 requests in front of its SRAM and serves one
+SRAM access a cycle. A lookup takes one access. An insert (with or
+without a lookup) reads, computes and writes, and holds the bank for 4
+cycles, so the next request never reads a bucket with a write still
+pending. When a request arrives at an empty queue and the bank is idle it
+bypasses the queue.
+
+The two request lanes can both name one bank in the same cycle; the bank
+then queues lane 0's request ahead of lane 1's. Bank conflicts are queued
+and back-pressured, never dropped. A partition drops ``req_ready`` when
+either of its queues has fewer than 8 free places, which covers the
+requests already on their way.
+
+Displacement and the tracker
+----------------------------
+
+A lookup hit on tile (tx, ty) by the window at (x, y) gives the
+displacement::
+
+    dx = x - (16 tx + 15)        dy = y - (16 ty + 15)
+
+as 12-bit signed numbers, together with the window's *box*: the window
+clipped to the cell of the 1024-pixel grid that holds its bottom-right
+pixel::
+
+    x0 = max(x - 15, 1024 if x >= 1024 else 0)    x1 = x
+    y0 = max(y - 15, 1024 if y >= 1024 else 0)    y1 = y
+
+No box, and so no record, crosses the line x = 1024 or y = 1024. A record
+therefore fits the 10-bit width and height of the output format, and all
+four partitions cut one motion at the same places.
+
+Each partition's tracker holds ``RECORDS`` open rectangle records (16;
+8 to 24 allowed), each a box in destination coordinates with its
+displacement. A candidate *joins* an open record when all of these hold:
+
+* the displacements are equal;
+* both lie in the same grid cell;
+* the boxes overlap or are at most ``JOIN_GAP`` pixels apart in both x
+  and y: cand.x0 <= rec.x1 + JOIN_GAP + 1, rec.x0 <= cand.x1 + JOIN_GAP
+  + 1, and the same in y.
+
+The candidate is compared with all open records in the same cycle,
+because consecutive hits of one displacement must see each other. The
+lowest-numbered record that it joins grows to the bounding box of both.
+If it joins none, the lowest-numbered free record opens with the
+candidate's box. If all records are open and none is joined, the
+candidate is dropped and counted in ``CANDIDATE_DROPS``; holding it would
+stop the raster that closes records, and the design never holds a
+candidate.
+
+Two panes that scroll together with static icons between them (x = 0 to
+399 and 600 to 999, rows 100 to 899, scrolled by 16) have equal
+displacements in one cell. They stay two records because they are 200
+pixels apart, more than ``JOIN_GAP``, so each verifies on its own and the
+icons between them are never compared.
+
+A record *closes* when the raster has passed it: in the first cycle in
+which the row of the window hash output, ``raster_y``, exceeds
+rec.y1 + ``CLOSE_ROWS``. A closing record no longer takes candidates and
+leaves for the merge, one record a cycle, lowest number first. With
+``CLOSE_ROWS`` of at least ``JOIN_GAP`` + 16 no later candidate could have
+joined it. At small frame widths a row lasts only a few cycles, and a
+candidate still queued in a bank when its record closes then opens a new
+record; both are verified on their own.
+
+Frame end
+^^^^^^^^^
+
+At the end of every frame (its last beat, or the beat at which a framing
+error ends it) the crossbar sends an *end marker* to every bank, in order
+behind that frame's requests. A bank passes the marker on after its last
+candidate of the frame and after its scrub pass. The tracker takes no
+candidate from a bank that has passed its marker until the other bank's
+marker arrives too; candidates of the next frame wait in the bank. With
+both markers in, it closes all open records and then sends its own end
+marker to the merge. A small moved window at the bottom right of a frame,
+whose last lookups wait behind a bank conflict, therefore still joins the
+record of its own frame.
+
+Merge, verify and output
+------------------------
+
+The top's merge takes closed records from the four partitions, one a
+cycle in turn, and holds up to 8 merge slots. A record joins a slot under
+the same rule as in the tracker (equal displacement, same cell, within
+``JOIN_GAP``), and the slot grows to the bounding box. A record that joins
+no slot takes a free one. When all slots are taken it goes on to the
+verify queue unmerged and is counted in ``MERGE_BYPASSES``. A slot closes
+when ``raster_y`` exceeds slot.y1 + ``CLOSE_ROWS`` + 32, which leaves the
+four trackers time to close their parts of the same motion. Like the
+tracker, the merge takes nothing from a partition that has sent its end
+marker until all four have; it then closes every slot and queues the
+frame's end.
+
+The verify queue holds 16 entries. A record enters only while more places
+are free than there are frames whose end is not queued yet; otherwise it
+is dropped and counted in ``RECORD_DROPS``. The places held back are for
+frame ends, which are never dropped. The verifier and the pixel path
+never wait for each other: a slow memory or a stalled record output only
+fills the queue.
+
+The verifier reads both frames over the ``mem_`` read master and compares
+the 24 colour bits of every pixel of the rectangle: the source rectangle
+(destination minus displacement) in the previous frame's buffer against
+the destination rectangle in the current frame's buffer. A rectangle
+passes when every pixel is equal and every read beat had an OKAY response.
+A passing rectangle is sent on ``rec_``. A failing one is counted in
+``RECORDS_REJECTED``, and in ``MEMORY_ERRORS`` too when a response was
+not OKAY.
+
+Frame buffers
+^^^^^^^^^^^^^
+
+Frame N is expected in buffer N mod ``FB_COUNT`` (3 or 4 buffers), at
+``FB_BASE`` of that buffer, one 32-bit word a pixel, line pitch
+``FB_STRIDE``. The addresses are copied into the frame's context at its
+first beat and stay with its records until its frame-end record leaves.
+A one-line scroll of a full screen closes its top-left record near row
+1024 and leaves most of its 1,136,640 read beats for the next frame, so a
+frame is often still verified while the next one is captured. Both
+buffers of a frame must therefore stay unchanged until its frame-end
+record has left, which needs at least three buffers.
+
+Frame contexts and the frame-end record
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each frame in flight holds one of four frame contexts, from its first
+beat until its frame-end record is accepted on ``rec_``. The context
+keeps the buffer addresses, the frame number and the frame's counts.
+When all four are in use, the pixel input holds the next start of frame
+(``pix_tready`` low) until one is free. This is the only way in which the
+record side can slow the pixels, and it needs four frames in flight.
+
+Every frame that got a number ends with a *frame-end record*, sent with
+``rec_tlast`` after the frame's last verified record, even when the frame
+had no record at all (the first frame after reset, for example). Its
+source equals its destination, which no move can give. Its fields are in
+*Ketch-MWD interface*.
+
+Lookup latency
+--------------
+
+The round trip is counted from the cycle in which a window hash is in the
+window-hash output register to the cycle in which its candidate is in the
+tracker's input register, where it meets the open records. The top's
+merge never sees candidates, only the partitions' closed records, because
+the partitions cluster the hits; the tracker's input is therefore where a
+candidate is merged.
+
+=====  ==========  ===========================================
+cycle  level       register
+=====  ==========  ===========================================
+0      top         window-hash output
+1      top         crossbar lane
+2      partition   port register (queue bypassed when empty)
+3      partition   SRAM samples the address
+4      partition   SRAM read data, captured at the macro's pins
+5      partition   tag and generation compare
+6      partition   displacement, tracker input
+=====  ==========  ===========================================
+
+The bound is 8 cycles without bank contention. The nominal trip is 6; a
+scrub step that has just started can delay a request by 2 more. Contention
+means another request ahead in the same bank, an insert in progress, or
+both banks' candidates reaching the tracker in one cycle.
+
+Pixel input and framing
+-----------------------
+
+The pixel input accepts a beat with ``pix_tuser`` set as a start of frame
+when it is waiting for one. It copies the configuration, takes a frame
+context and a frame number, and expects ``HEIGHT`` lines of ``WIDTH``/2
+beats with ``pix_tlast`` on the last beat of every line. A frame that
+starts while ``ENABLE`` is clear, or with ``WIDTH`` or ``HEIGHT`` out of
+range, is consumed and ignored: it gets no number, no context and no
+frame-end record, and an out-of-range size counts a framing error.
+
+Framing errors end the frame at the offending beat:
+
+===========================  =============================================
+case                         outcome
+===========================  =============================================
+``pix_tuser`` in mid-frame   the frame ends with its error flag set; the
+                             beat starts the next frame
+``pix_tlast`` early          the frame ends with its error flag set; the
+(short line)                 beat and all beats up to the next start of
+                             frame are dropped
+no ``pix_tlast`` on a        as for a short line
+line's last beat (long
+line)
+beats while waiting for a    dropped and counted in ``DROPPED_BEATS``; no
+start of frame               frame is open, so nothing else happens
+===========================  =============================================
+
+Every framing error counts once in ``FRAMING_ERRORS``. A frame ended by an
+error is closed like a complete one: its windows so far were real, their
+records are verified, and its frame-end record carries the error flag.
+
+Resets
+------
+
+``rst_n`` resets the core (pixel path, line buffer, partitions, merge,
+verifier, record output, the core's counters) and ``rst_ctl_n`` the
+control registers. Each is synchronized in its own domain on assertion and
+release, so every register changes only on an edge of its clock, and the
+crossings between ``clk`` and ``clk_ctl`` stay timed.
+
+While a reset is asserted its ports accept nothing: ``pix_tready``,
+``rec_tvalid``, ``mem_arvalid`` and ``mem_rready`` are low during
+``rst_n``, and ``csr_awready``, ``csr_wready``, ``csr_arready``,
+``csr_bvalid`` and ``csr_rvalid`` low during ``rst_ctl_n``. After the
+synchronizer releases, every port works from the next cycle.
+
+``rst_n`` alone:
+
+* ends every frame in flight without a frame-end record and drops its
+  records and counts;
+* abandons read bursts in flight. AXI ties the interface's reset to its
+  partner's, so the memory fabric is reset with ``rst_n`` and owes no
+  beats afterwards;
+* clears the hash table (512 cycles with ``pix_tready`` low) and restarts
+  frame numbers at 0;
+* drops pixel beats until the next start of frame;
+* leaves the control registers as they were.
+
+``rst_ctl_n`` alone resets the control registers to their reset values
+and ends any ``csr_`` transfer in progress without a response. The running
+frame is untouched, because the core copied its configuration at the
+frame's first beat. The next start of frame copies the reset values, in
+which ``ENABLE`` is clear, so frames are ignored until the registers are
+written again.
+
+Clocks
+------
+
+``clk`` is the core clock, 120 MHz (8.333 ns). ``clk_ctl`` clocks the
+control registers at 60 MHz. The chip's clock generator divides it from
+``clk``, and its rising edges coincide with every other rising edge of
+``clk`` at the block's pins. The two clocks are timed as one synchronous
+system: a path from ``clk`` to ``clk_ctl`` and the reverse each get one
+``clk`` period, and no path between them has a synchronizer. The core's
+configuration is copied from ``clk_ctl`` registers at a start of frame,
+and the control port reads the core's counters directly; both are
+ordinary timed paths. No signal is passed between the domains as a pulse.
+
+In scan shift both clocks run at 25 MHz (40 ns) with ``scan_en`` and
+``test_mode`` high.
+
+Clock gating
+^^^^^^^^^^^^
+
+Idle means clocks running, no pixels, and the control port being polled.
+The idle power is held to 15% of the sustained run's standard-cell power,
+so the clock must stop at the roots of the large blocks, not only at the
+leaves:
+
+============================  ==========================================
+gate                          enabled while
+============================  ==========================================
+each partition's root         a request is in its port registers, or a
+                              bank, queue, pipeline, record or output
+                              is busy
+top, hash pipeline (behind    a beat or an end marker is in the pipeline
+the pixel input register)     and the lanes are not held
+top, merge and verifier       a record, frame end, burst or compare is
+                              in progress
+top, record output            a record is waiting or being sent
+============================  ==========================================
+
+The SRAMs are disabled when idle. Synthesis adds leaf gates. Every gate is
+the wrapper ``mwd_clock_gate`` around ``sg13g2_slgcp_1``, whose test enable
+is driven by ``scan_en``.
+
+Scan and test
+^^^^^^^^^^^^^
+
+Full scan with mux-D flip-flops, in chains of one clock each: four chains
+in each partition, brought to top ports, four chains of the top's own
+``clk`` registers and one of its ``clk_ctl`` registers, 21 in all. In
+``test_mode`` the reset synchronizers are bypassed and the SRAMs are
+disabled; every clock gate is open while ``scan_en`` is high.
+
+Sizing
+------
+
+``RECORDS`` is the one sizing parameter. It changes area and not the
+pixel rate, and is set after the first synthesis to bring the cell counts
+nearest to 15,000 a partition and 78,000 placed in all. The figures of
+that synthesis and the choice are in the runs.
+
+Throughput
+----------
+
+The pixel path takes a beat every cycle: two pixels a cycle, so a
+1920x1200 frame takes 1.15 million cycles and a 256x160 frame 20,480. It
+slows only when a bank queue fills (bank conflicts on pathological
+content), during the clear after reset, for a scrub pass that a small
+frame cannot hide, or when all four frame contexts are in use.

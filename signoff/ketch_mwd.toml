@@ -1,0 +1,38 @@
+include = "signoff/ketch_mwd.limits.toml"
+design = "designs/ketch_mwd.json"
+patience = 4
+
+# clk_ctl is clk divided by two in the chip's clock generator; its edges
+# coincide with every other edge of clk at the pins
+related_clocks = [["clk", "clk_ctl"]]
+
+[files]
+synth = "build/ketch_mwd/synth/ketch_mwd.v"
+def = "build/ketch_mwd/final/ketch_mwd.def"
+gds = "build/ketch_mwd/final/ketch_mwd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ketch_mwd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ketch_mwd.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "mwd_partition"
+lef = "build/mwd_partition/views/mwd_partition.lef"
+gds = "build/mwd_partition/final/mwd_partition.gds"
+lib = { slow = "build/mwd_partition/views/mwd_partition_slow.lib", typical = "build/mwd_partition/views/mwd_partition_typ.lib", fast = "build/mwd_partition/views/mwd_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after a first placement"
+
+[power]
+workload = "test=workload"

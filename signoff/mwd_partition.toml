@@ -1,0 +1,35 @@
+include = "signoff/mwd_partition.limits.toml"
+design = "designs/mwd_partition.json"
+
+[files]
+synth = "build/mwd_partition/synth/mwd_partition.v"
+def = "build/mwd_partition/final/mwd_partition.def"
+gds = "build/mwd_partition/final/mwd_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mwd_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mwd_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the lanes come from top registers on the spine and the records go to
+# top registers; the derivation is in the constraints document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after a first placement"
+
+[power]
+workload = "test=workload"
