@@ -118,8 +118,8 @@ port takes one write at a time: ``csr_awready`` and ``csr_wready`` are high
 while that channel's half of the next write has not arrived and no write
 response is waiting. The register is written in the cycle after both
 halves are in, and ``csr_bvalid`` rises with it. Reads work alike, one at a
-time: ``csr_arready`` is high while no read data is waiting, and
-``csr_rvalid`` rises in the cycle after the address is taken. A read and a
+time: ``csr_arready`` is high while no read data is waiting, and ``csr_rvalid`` rises two cycles after the address is taken,
+because every input is first captured in a register at its pin. A read and a
 write that are taken in the same cycle on one register return the value
 from before the write. Byte enables apply to read-write registers; a write
 with no byte enable set changes nothing and answers OKAY.

@@ -154,8 +154,11 @@ bits       field   meaning
 =========  ======  ==========================================
 
 Entry 0 is in bits [31:0] of the word and entry 1 in bits [63:32]. An
-entry is *live* when tx is not 127. A request of frame N carries
-generation g = N mod 4.
+entry is *live* when tx is not 127. A request of frame N is served with
+generation g = N mod 4. Each end marker carries its frame's generation,
+and a bank takes the next frame's generation from the marker as it
+passes, so requests still queued at a frame change are served with their
+own frame's generation.
 
 An *insert* with generation g looks at the two entries of its bucket in
 order:
@@ -195,15 +198,17 @@ The generation has two bits, so an entry of frame N would look current
 again in frame N+4. Every bank therefore *scrubs* its 512 words once in
 every frame: a scrub step reads a word and, if an entry is live with a
 generation that is neither the current frame's g nor g-1, writes the word
-back with that entry empty. A step starts only in a cycle in which the
-bank's queue is empty and takes 3 cycles. When the frame's end marker
+back with that entry empty. A step reads a word, captures it and writes it back two cycles
+later; it starts only in a cycle in which the bank's queue is empty, and
+steps overlap, so a request waits for a scrub step by at most 2 cycles. When the frame's end marker
 reaches the head of a bank's queue and the pass is not complete, the bank
 finishes the pass first; this back-pressures the request lanes. An entry
 of frame N becomes two generations old in frame N+2 and is emptied by the
 end of that frame, so aliasing cannot happen for any frame size.
 
 A pass needs 1,024 bank cycles in the worst case (each word read and
-written), 512 when nothing needs emptying. A frame of at least 2,048
+written), 512 when nothing needs emptying. The clear after reset counts as
+the first frame's pass. A frame of at least 2,048
 beats (for example 256x16) therefore leaves a bank enough idle cycles for
 its pass when its share of lookups is one in eight windows or less and
 costs no pixel rate. Smaller frames, down to the 16x16 frame of 128 beats,
@@ -482,7 +487,9 @@ top, merge and verifier       a record, frame end, burst or compare is
 top, record output            a record is waiting or being sent
 ============================  ==========================================
 
-The SRAMs are disabled when idle. Synthesis adds leaf gates. Every gate is
+Every gate is also open while ``rst_n`` is asserted, so that every
+register behind it sees the reset at a clock edge. The SRAMs are disabled
+when idle. Synthesis adds leaf gates. Every gate is
 the wrapper ``mwd_clock_gate`` around ``sg13g2_slgcp_1``, whose test enable
 is driven by ``scan_en``.
 
@@ -507,7 +514,9 @@ Throughput
 ----------
 
 The pixel path takes a beat every cycle: two pixels a cycle, so a
-1920x1200 frame takes 1.15 million cycles and a 256x160 frame 20,480. It
-slows only when a bank queue fills (bank conflicts on pathological
-content), during the clear after reset, for a scrub pass that a small
-frame cannot hide, or when all four frame contexts are in use.
+1920x1200 frame takes 1.15 million cycles and a 256x160 frame 20,480. Starting a frame and ending one each take a
+cycle in which no beat is taken, so a frame costs its beats plus two
+cycles. Otherwise the pixel path slows only when a bank queue fills (bank
+conflicts on pathological content), during the clear after reset, for a
+scrub pass that a small frame cannot hide, or when all four frame
+contexts are in use.
