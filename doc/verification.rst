@@ -1,0 +1,223 @@
+Ketch-MWD verification
+======================
+
+The top-level testbench, ``tb/ketch_mwd_tb.sv``, treats ``ketch_mwd`` as a
+black box. It drives and watches only the top's ports, reads its stimulus and
+the reference model's predictions from a case folder, and judges every record,
+frame-end record and counter that the design produces. It was written from
+*Ketch-MWD specification* and *Ketch-MWD interface* alone, and it neither
+reaches into the design nor overrides a parameter.
+
+Each run is selected with ``+test=NAME`` and reads ``tests/cases/NAME/``
+(or the folder given by ``+case_dir=``). The clock period comes from
+``+period_ns`` (8.333 by default). A run ends with one ``BENCH PASS`` line, or
+with ``BENCH FAIL:`` and the reason at the first failed check. Before either,
+it prints a ``SUMMARY`` line with the number of checks, records, pixels
+compared, bursts and control port accesses.
+
+Testbench
+---------
+
+The bench is one clocked block that steps every model on the same ``clk``
+edge, so the models never race each other. The sequences of the runs sit in
+tasks that hand work to these models through queues.
+
+=====================  ==========================================================
+part                   behaviour
+=====================  ==========================================================
+clocks                 ``clk`` at ``+period_ns``; ``clk_ctl`` toggles on every
+                       rising edge of ``clk`` in the same time step, so its
+                       rising edges coincide with every other one of ``clk``
+resets                 ``rst_n`` and ``rst_ctl_n`` asserted at time 0 and
+                       released on a ``clk_ctl`` edge; ``scan_en``,
+                       ``test_mode`` and ``scan_in`` held at 0
+control port master    AXI4-Lite writes with address and data together, address
+                       first or data first (1 to 4 cycles apart), reads, random
+                       delays of ``csr_bready`` and ``csr_rready``, and a read
+                       and a write presented together
+pixel source           two pixels a beat, ``pix_tuser`` on the first beat,
+                       ``pix_tlast`` on each line's last beat; a beat every
+                       cycle or with random gaps; short line, long line, missing
+                       and early start of frame, and stray beats
+memory                 AXI4 read slave holding the frame buffers, with a
+                       latency of 40 to 128 cycles, data in order, random or
+                       long stalls of ``mem_arready`` and ``mem_rvalid``, and
+                       optional error responses; reset with ``rst_n``
+record sink            ``rec_tready`` always high, random, or held low for long
+                       periods
+=====================  ==========================================================
+
+The four buffers lie far apart in the address space (one of them above
+0x80000000), and the line pitch is the frame width plus 64 bytes, so lines do
+not start on 4 KiB boundaries and a wrong pitch reads the padding. Bits
+[31:24] of every word returned carry junk. A frame is written into buffer
+N mod ``FB_COUNT`` when its first beat is offered. The source holds back a
+frame that would overwrite a buffer still used by a frame in flight, unless the
+new content equals the old, because the specification asks the capture side to
+leave both buffers of a frame alone until its frame-end record has left.
+
+Checks in every run
+-------------------
+
+==============  ==========================================================  ========================================
+check           what must hold                                              rule
+==============  ==========================================================  ========================================
+true move       the source rectangle in buffer (N-1) mod ``FB_COUNT``       *Ketch-MWD specification*, Merge,
+                equals the destination rectangle in buffer N mod            verify and output
+                ``FB_COUNT``, 24 bits a pixel
+record shape    inside the frame, source inside the previous frame, no      *Ketch-MWD interface*, Records
+                crossing of x = 1024 or y = 1024, source differs from
+                destination
+frame ends      exactly one frame-end record for every numbered frame, in   *Ketch-MWD specification*, Frame
+                order, after the frame's last beat, with ``rec_tlast``      contexts and the frame-end record
+                on it only
+frame-end       frame numbers count from 0 after ``rst_n``, the framing     *Ketch-MWD interface*, Records
+fields          flag matches the faults injected, ``width_m1`` equals
+                the frame's normal records and unused flag bits are 0
+resets          ``pix_tready``, ``rec_tvalid``, ``mem_arvalid`` and         *Ketch-MWD specification*, Resets
+                ``mem_rready`` low during ``rst_n``, and the control
+                port's ready and valid outputs low during ``rst_ctl_n``
+record stream   ``rec_tdata`` and ``rec_tlast`` hold while ``rec_tvalid``   *Ketch-MWD interface*, Record stream
+                is high and ``rec_tready`` low
+memory reads    bursts 16-byte aligned, at most 16 beats, never across      *Ketch-MWD interface*, Memory read
+                4 KiB and only inside a frame held by a buffer, address     master
+                and length held until taken, and ``mem_rready`` high
+                whenever read data waits
+control port    one transfer at a time on each side, ready high on an       *Ketch-MWD interface*, Control port
+                idle port, responses held until taken and answered with
+                OKAY or SLVERR as the register map gives (timing below)
+registers       read-write registers read back what was written, masked     *Ketch-MWD interface*, Control
+                to their fields and byte enables, and a read taken with     registers
+                a write on the same register returns the old value
+contexts        a start of frame is never taken while four frames are in    *Ketch-MWD specification*, Frame
+                flight, and the pixel input is never held for more than     contexts and the frame-end record
+                4,096 cycles with fewer in flight
+known values    no handshake output is unknown once a reset has acted,      *Ketch-MWD interface*, Top-level
+                nor data that goes with a valid                             ports
+==============  ==========================================================  ========================================
+
+At the end of every run the bench reads the eleven counters and ``STATUS``.
+``FRAMES`` and ``RECORDS_SENT`` must equal the records it received since the
+last ``rst_n``, and ``RECORDS_REJECTED`` the sum of the frame-end records'
+rejected counts. ``STALL_CYCLES`` must equal the cycles in which the bench saw
+``pix_tvalid`` high and ``pix_tready`` low. ``MEMORY_ERRORS`` and
+``RECORD_DROPS`` must be non-zero exactly when some frame-end record carries
+the matching flag. ``STATUS`` must name the last frame started and show no
+frame in flight. Every counter that ``counters.hex`` gives (anything but
+FFFFFFFF) must match the model.
+
+Records are then compared with ``expect.hex`` in the case's mode. In mode 0 the
+normal records of every frame must equal the model's as a set, and the
+frame-end records must be equal. In mode 1, for every frame and displacement,
+the pixels covered by the design's records and by the model's may differ by at
+most the case's tolerance (the symmetric difference against the larger area).
+Mode 2 compares nothing with the model. After a mid-run ``rst_n`` only the
+frames started after it are compared, against the model's last frames.
+
+Runs
+----
+
+=============  ==================================================  ==================================================
+run            what it drives                                      what it checks beyond the common checks
+=============  ==================================================  ==================================================
+workload       two 256x160 text frames, the second scrolled up     records and counters against the model; prints
+               by 16, a beat every cycle, memory latency 40        ``FIGURE frame_cycles`` (first to last accepted
+               without stalls, ``rec_tready`` high                 beat of the second frame) and the second frame's
+                                                                   start and end times for the power window
+reset_core     frames back to back until a read burst is under     no output during ``rst_n``; ``FRAMES`` reads 0 in
+               way in mid-frame, then ``rst_n`` alone; in the      the first access after release; ``STATUS`` shows
+               first cycle after release a stray beat and a        the table clear; the stray beats are dropped;
+               control read, then a clean frame pair               numbering restarts at 0
+reset_ctl      ``rst_ctl_n`` alone in mid-frame while a write has  the cut write gets no response; registers read
+               its address taken and its data held back; a read    their reset values; the running frame ends
+               in the first cycle after release; the next frame    normally; the frame sent with ``ENABLE`` clear
+               with ``ENABLE`` clear, then the registers written   gets no number and no frame-end record;
+               again and that frame sent once more                 numbering goes on afterwards
+framing        stray beats, a short line, a long line, a missing   framing error flags on the right frames;
+               start of frame, an early start of frame and a       ``FRAMING_ERRORS`` and ``DROPPED_BEATS``; the
+               frame with ``WIDTH`` 0, with gaps in the stream     frames between the faults are numbered in order
+backpressure   ``rec_tready`` low three quarters of the time in    a frame-end record for every frame, in order;
+               long holds, memory held two thirds of the time      record drops flagged in frame-end records when
+               and randomly stalled                                ``RECORD_DROPS`` counts them; no hold of the
+                                                                   pixel input with fewer than four frames in flight
+drag           a bordered window dragged over a flat desktop       records and counters against the model
+repeat         tiled background and repeated text                  ``INSERT_DROPS`` and ``STALL_CYCLES`` against the
+                                                                   model
+gradient       a horizontal gradient at full rate                  ``STALL_CYCLES`` against the model
+panes          two panes scrolled together, a static line, a       two records for the panes, none for the line, the
+               small window moved at the bottom right              window's record in its own frame
+buffers        frames back to back with three buffers, memory      records compared in the right buffers while the
+               latency around 100 cycles and four bursts at most   previous frame is still verified
+               outstanding
+small          twelve 32x16 frames back to back                    records against the model, so aliasing over more
+                                                                   than four frames would show
+idle           one frame, then 20,000 cycles with no pixels and    ``STATUS`` idle at every poll; prints
+               ``STATUS`` polled                                   ``FIGURE idle_start_ns`` and ``idle_end_ns``
+fullscreen     a 1920x1200 screen scrolled by one line, two        records and counters against the model
+               frames (not in CI)
+=============  ==================================================  ==================================================
+
+Every run starts with both resets, a check of ``ID``, the reset values and
+the counters, and the programming of the registers. The reset_ctl, framing,
+idle and small runs also check the writable bits of every register, all three
+orders of address and data, byte enables, SLVERR on read-only and unmapped
+addresses, addresses with bits [1:0] set, and a read taken with a write.
+In the backpressure run the memory would also answer some bursts with SLVERR,
+but only when the case compares no records and leaves ``MEMORY_ERRORS``
+unchecked.
+
+Three more plusargs help when a run is repeated by hand: ``+seed=N`` changes
+the random gaps and stalls, ``+mem_errors=N`` makes the memory answer N bursts
+in a thousand with SLVERR, and ``+watchdog=N`` sets the cycle limit. The
+full-screen case is generated at run time and read with ``+case_dir=``::
+
+    python3 model/gen_cases.py --fullscreen
+    obj_dir/ketch_mwd_tb +test=fullscreen +case_dir=build/cases/fullscreen
+
+Decisions where the documents leave room
+----------------------------------------
+
+A reset is synchronized in two stages, so the bench allows four clock edges
+(of ``clk``, or of ``clk_ctl`` for ``rst_ctl_n``) after assertion before it
+requires the outputs low. For the same reason the first four cycles after
+``rst_n`` is released may or may not count in ``STALL_CYCLES``.
+
+Whether beats outside a frame also count as a framing error, and whether the
+beat at a line fault or the beats of an ignored frame count in
+``DROPPED_BEATS``, is not fixed by the specification. The bench accepts each
+reading in its own check, and the model's ``counters.hex`` decides where it
+gives a figure. The model counts a missing start of frame in
+``DROPPED_BEATS`` only.
+
+The interface puts the write response in the cycle after both halves of a
+write are in, and read data in the cycle after the address. The bench accepts
+either response one or two ``clk_ctl`` cycles after the handshake that
+completes the request, and fails it later than that.
+
+Reading memory outside the frame that a buffer holds (past its width or
+height, or outside all four buffers) fails the run, although the interface
+does not forbid it, because the verifier never needs such a pixel. A hold of
+the pixel input longer than 4,096 cycles with fewer than four frames in flight
+fails too. The longest hold we expect is a scrub pass after a small frame,
+512 steps of 3 cycles, about 1,500 cycles.
+
+What is not checked
+-------------------
+
+* Four frames in flight cannot be reached in the backpressure run. A fourth
+  frame would overwrite the source buffer of the oldest one, which the
+  specification forbids, and the model's frames all differ. The bench checks
+  that a start of frame is never taken with four in flight and never held
+  long with fewer.
+* The exact cycle of every handshake is not compared with the model, only
+  the order of records and frame-end records and the counters.
+* ``INSERT_DROPS``, ``CANDIDATE_DROPS`` and ``MERGE_BYPASSES`` are checked
+  only against the model, because they cannot be seen at the ports.
+* ``scan_out``, scan shift and ``test_mode`` are not exercised. Scan is left
+  to the sign-off flow.
+* A control write on the same ``clk`` edge as the start of frame that copies
+  the register is not produced, so that rule of the interface is untested.
+* Saturation of the frame-end counts at 1023 and the wrap of the counters
+  are not reached by any case.
+* No case in CI leaves ``MEMORY_ERRORS`` unchecked, so no run sends error
+  responses and the memory error flag is only checked to stay clear.

@@ -1,0 +1,791 @@
+#!/usr/bin/env python3
+"""Generates the bench cases of Ketch-MWD in tests/cases/ from the reference model."""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import mwd_model as mwd  # noqa: E402
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+FONT_SEED = 1207
+NOT_CHECKED = mwd.NOT_CHECKED
+
+
+def rgb(red, green, blue):
+    return (red << 16) | (green << 8) | blue
+
+
+def canvas(width, height, colour):
+    return np.full((height, width), colour, dtype=np.uint32)
+
+
+def fill(image, x, y, width, height, colour):
+    image[y:y + height, x:x + width] = colour
+
+
+# Procedural font
+
+def _segment_distance(px, py, ax, ay, bx, by):
+    vx, vy = bx - ax, by - ay
+    length = vx * vx + vy * vy
+    t = np.clip(((px - ax) * vx + (py - ay) * vy) / max(length, 1e-9), 0.0, 1.0)
+    return np.hypot(px - (ax + t * vx), py - (ay + t * vy))
+
+
+def make_font(seed=FONT_SEED, count=72, ink_width=6, ink_height=10, supersample=4):
+    """Glyph coverage maps of 12 x 8 pixels, drawn as random strokes and box-filtered."""
+    rng = np.random.default_rng(seed)
+    fine_y, fine_x = np.mgrid[0:ink_height * supersample, 0:ink_width * supersample]
+    px = (fine_x + 0.5) / supersample
+    py = (fine_y + 0.5) / supersample
+    glyphs = []
+    while len(glyphs) < count:
+        ink = np.zeros(px.shape, dtype=bool)
+        for _ in range(rng.integers(2, 5)):
+            thickness = rng.uniform(0.8, 1.5)
+            if rng.random() < 0.7:
+                points = rng.uniform([0.4, 0.4], [ink_width - 0.4, ink_height - 0.4],
+                                     size=(rng.integers(2, 4), 2))
+                for (ax, ay), (bx, by) in zip(points[:-1], points[1:]):
+                    ink |= _segment_distance(px, py, ax, ay, bx, by) < thickness / 2
+            else:
+                cx = rng.uniform(1.5, ink_width - 1.5)
+                cy = rng.uniform(2.0, ink_height - 2.0)
+                rx = rng.uniform(1.0, min(cx, ink_width - cx))
+                ry = rng.uniform(1.0, min(cy, ink_height - cy))
+                radius = np.hypot((px - cx) / rx, (py - cy) / ry)
+                angle = np.arctan2(py - cy, px - cx)
+                start = rng.uniform(-math.pi, math.pi)
+                span = rng.uniform(math.pi, 2 * math.pi)
+                inside = ((angle - start) % (2 * math.pi)) < span
+                ink |= inside & (np.abs(radius - 1.0) * min(rx, ry) < thickness / 2)
+        coverage = ink.reshape(ink_height, supersample, ink_width, supersample).mean(axis=(1, 3))
+        alpha = np.rint(coverage * 255).astype(np.int64)
+        if alpha.sum() < 255 * 6:
+            continue
+        cell = np.zeros((12, 8), dtype=np.int64)
+        cell[1:1 + ink_height, 1:1 + ink_width] = alpha
+        glyphs.append(cell)
+    return glyphs
+
+
+FONT = make_font()
+
+
+def blend(foreground, background, alpha):
+    """Mixes two colours by an 8-bit coverage map."""
+    out = np.zeros(alpha.shape, dtype=np.uint32)
+    for shift in (16, 8, 0):
+        front = (foreground >> shift) & 0xFF
+        back = (background >> shift) & 0xFF
+        channel = back + ((front - back) * alpha + 127) // 255
+        out |= channel.astype(np.uint32) << shift
+    return out
+
+
+def draw_text(image, x, y, glyph_line, background, colours=None, foreground=rgb(24, 24, 24)):
+    """Draws one 16-pixel text line; glyph_line holds glyph numbers, -1 for a space."""
+    for position, glyph in enumerate(glyph_line):
+        left = x + 8 * position
+        if glyph < 0 or left + 8 > image.shape[1]:
+            continue
+        colour = colours[position] if colours is not None else foreground
+        image[y + 2:y + 14, left:left + 8] = blend(colour, background, FONT[glyph])
+
+
+class TextSource:
+    """Lines of words from a fixed vocabulary, some words far more common than others."""
+
+    PALETTE = (rgb(24, 24, 24), rgb(24, 24, 24), rgb(24, 24, 24), rgb(20, 60, 160),
+               rgb(150, 30, 40), rgb(20, 110, 50))
+
+    def __init__(self, seed, words=160, glyphs=len(FONT)):
+        self.rng = np.random.default_rng(seed)
+        self.words = [list(self.rng.integers(0, glyphs, size=self.rng.integers(1, 8)))
+                      for _ in range(words)]
+        weights = 1.0 / np.arange(1, words + 1) ** 1.1
+        self.weights = weights / weights.sum()
+
+    def line(self, length, indent=0):
+        glyph_line = [-1] * indent
+        colours = [self.PALETTE[0]] * indent
+        while len(glyph_line) < length:
+            word = self.words[self.rng.choice(len(self.words), p=self.weights)]
+            colour = self.PALETTE[self.rng.integers(0, len(self.PALETTE))]
+            glyph_line += list(word) + [-1]
+            colours += [colour] * (len(word) + 1)
+        return glyph_line[:length], colours[:length]
+
+    def page(self, lines, length, blank_share=0.08):
+        page = []
+        for _ in range(lines):
+            if self.rng.random() < blank_share:
+                page.append(([-1] * length, [self.PALETTE[0]] * length))
+            else:
+                page.append(self.line(length, int(self.rng.choice([0, 0, 0, 2, 4]))))
+        return page
+
+
+def render_page(image, x, y, page, first, count, background):
+    for row in range(count):
+        glyph_line, colours = page[first + row]
+        draw_text(image, x, y + 16 * row, glyph_line, background, colours)
+
+
+def noise_tile(rng, width, height, palette=None):
+    if palette is None:
+        return rng.integers(0, 1 << 24, size=(height, width), dtype=np.int64).astype(np.uint32)
+    choice = rng.integers(0, len(palette), size=(height, width))
+    return np.array(palette, dtype=np.uint32)[choice]
+
+
+def is_anchor_tile(tile):
+    hashes = mwd.FrameHashes(tile)
+    return bool(hashes.anchor[15, 15])
+
+
+# Cases
+
+def picture(rng, width, height):
+    """A photo-like texture: a few smooth waves per channel and a little noise."""
+    ys, xs = np.mgrid[0:height, 0:width].astype(np.float64)
+    out = np.zeros((height, width), dtype=np.uint32)
+    for shift in (16, 8, 0):
+        field = np.zeros((height, width))
+        for _ in range(4):
+            fx, fy = rng.uniform(-0.15, 0.15, size=2)
+            field += np.sin(fx * xs + fy * ys + rng.uniform(0, 2 * math.pi))
+        field = 128 + 20 * field + rng.integers(-6, 7, size=(height, width))
+        out |= np.clip(field, 0, 255).astype(np.uint32) << shift
+    return out
+
+
+def anchored_page(source, lines, length, background):
+    """Text lines whose every 16-pixel tile (a glyph pair on the grid) is an anchor."""
+    page = []
+    for _ in range(lines):
+        glyph_line, colours = source.line(length)
+        for pair in range(0, length, 2):
+            while True:
+                tile = canvas(16, 16, background)
+                draw_text(tile, 0, 0, glyph_line[pair:pair + 2], background,
+                          colours[pair:pair + 2])
+                if is_anchor_tile(tile):
+                    break
+                glyph_line[pair:pair + 2] = [int(g) for g in source.rng.integers(0, len(FONT), 2)]
+        page.append((glyph_line, colours))
+    return page
+
+
+class Case:
+    def __init__(self, name, frames, summary, fb_count=3, close_rows=0x30, join_gap=0x20,
+                 mode=None, unchecked=(), counter_notes=None, assumptions=()):
+        self.name = name
+        self.frames = [np.asarray(frame, dtype=np.uint32) & 0xFFFFFF for frame in frames]
+        self.summary = summary
+        self.fb_count = fb_count
+        self.close_rows = close_rows
+        self.join_gap = join_gap
+        self.mode = mode
+        self.unchecked = set(unchecked)
+        self.counter_notes = counter_notes or {}
+        self.assumptions = list(assumptions)
+        self.no_expect = False
+        self.what_if = None
+
+
+DESKTOP = rgb(58, 110, 165)
+PAPER = rgb(250, 250, 246)
+TITLE = rgb(70, 100, 180)
+FRAME_GREY = rgb(40, 40, 40)
+
+
+def case_workload(variant=0):
+    width, height = 256, 160
+    page = TextSource(seed=11 + 1000 * variant).page(11, 31)
+    frames = []
+    for first in (0, 1):
+        image = canvas(width, height, PAPER)
+        render_page(image, 4, 0, page, first, 10, PAPER)
+        frames.append(image)
+    return Case("workload", frames,
+                "Dense text, 31 columns of 8 pixels, the second frame scrolled up by 16 lines.",
+                close_rows=0x40)
+
+
+def _static_line_choice(background):
+    """Row and colour of the static line whose window at x = 115 is an anchor."""
+    for row in range(80, 96):
+        for level in (90, 70, 110, 130, 50):
+            colour = rgb(level, level, level)
+            block = canvas(16, 16, background)
+            block[row - 80, 4:] = colour
+            if mwd.FrameHashes(block).anchor[15, 15]:
+                return row, colour
+    raise RuntimeError("no anchor for the static line")
+
+
+def _titled_window(rng, width, height, seed):
+    window = canvas(width, height, FRAME_GREY)
+    title, _ = TextSource(seed=seed).line(max(2, (width - 16) // 8))
+    bar = canvas(width - 2, 16, TITLE)
+    draw_text(bar, 4, 0, title, TITLE, foreground=rgb(250, 250, 250))
+    window[1:9, 1:width - 1] = bar[4:12]
+    window[9:height - 1, 1:width - 1] = picture(rng, width - 2, height - 10)
+    return window
+
+
+def case_panes(variant=0):
+    width, height = 256, 160
+    gap_colour = rgb(236, 236, 232)
+    rng = np.random.default_rng(23 + 1000 * variant)
+    icons = [((96, 8), noise_tile(rng, 14, 14, [rgb(200, 60, 40), rgb(250, 210, 60),
+                                                  rgb(60, 60, 60)])),
+             ((136, 24), noise_tile(rng, 14, 14, [rgb(40, 120, 200), rgb(240, 240, 240),
+                                                    rgb(30, 30, 90)])),
+             ((112, 48), noise_tile(rng, 14, 14, [rgb(40, 160, 80), rgb(20, 70, 30),
+                                                    rgb(230, 230, 200)]))]
+    line_row, line_colour = _static_line_choice(gap_colour)
+    left_text = anchored_page(TextSource(seed=31 + 1000 * variant), 8, 10, PAPER)
+    right_text = anchored_page(TextSource(seed=37 + 1000 * variant), 8, 10, PAPER)
+    small = _titled_window(rng, 40, 28, 41)
+    frames = []
+    for first, (x, y) in ((0, (205, 121)), (1, (216, 132))):
+        image = canvas(width, height, gap_colour)
+        fill(image, 0, 0, 80, 112, PAPER)
+        fill(image, 176, 0, 80, 112, PAPER)
+        render_page(image, 0, 0, left_text, first, 7, PAPER)
+        render_page(image, 176, 0, right_text, first, 7, PAPER)
+        for (icon_x, icon_y), icon in icons:
+            image[icon_y:icon_y + 14, icon_x:icon_x + 14] = icon
+        fill(image, 100, line_row, 40, 1, line_colour)
+        image[y:y + 28, x:x + 40] = small
+        frames.append(image)
+    case = Case("panes", frames,
+                "Two text panes (x 0-79 and 176-255, rows 0-111) scrolled up by 16 with static "
+                f"icons between them, a static line from x 100 to 139 at row {line_row}, and a "
+                "40 x 28 window moved by (11, 11) into the bottom-right corner.", fb_count=4)
+    case.what_if = _panes_what_if
+    return case
+
+
+def _panes_what_if(case):
+    model = mwd.Model(case.close_rows, case.join_gap, suppression=False)
+    results = model.run(case.frames)
+    line = [box for box in results[1].sent + results[1].rejected
+            if 84 <= box.x0 and box.x1 <= 171]
+    return (f"without equal-hash suppression the static line gives {len(line)} record(s) "
+            f"in frame 1: {line}")
+
+
+def case_drag(variant=0):
+    width, height = 192, 128
+    rng = np.random.default_rng(53 + 1000 * variant)
+    window = _titled_window(rng, 112, 80, 59)
+    frames = []
+    for x, y in ((24, 16), (61, 37), (38, 48)):
+        image = canvas(width, height, DESKTOP)
+        image[y:y + 80, x:x + 112] = window
+        frames.append(image)
+    case = Case("drag", frames,
+                "A 112 x 80 bordered window with a picture dragged over a flat desktop, by "
+                "(37, 21) and then (-23, 11).", fb_count=4, close_rows=0x40)
+    case.what_if = _drag_what_if
+    return case
+
+
+def _drag_what_if(case):
+    lines = []
+    for flat_rule in (True, False):
+        hashes = mwd.FrameHashes(case.frames[1], flat_rule=flat_rule)
+        requests = hashes.requests()
+        keys = requests["bank"] * 512 + requests["bucket"]
+        counts = np.bincount(keys)
+        top = int(counts.argmax())
+        same = requests["hash"][keys == top]
+        values, repeats = np.unique(same, return_counts=True)
+        lines.append(f"flat rule {'on' if flat_rule else 'off'}: {len(keys)} lookups, "
+                     f"{int(counts.max())} to bank {top >> 9} bucket {top & 511}, "
+                     f"{int(repeats.max())} of them with hash {int(values[repeats.argmax()]):08X}")
+    return "; ".join(lines)
+
+
+def _colliding_tiles(rng, count=3, tries=20000):
+    """Random anchor tiles of which `count` share one bank and bucket."""
+    seen = {}
+    for _ in range(tries):
+        tile = noise_tile(rng, 16, 16, [rgb(200, 200, 200), rgb(30, 30, 30), rgb(200, 40, 40),
+                                        rgb(40, 40, 200)])
+        hashes = mwd.FrameHashes(tile)
+        if not hashes.anchor[15, 15]:
+            continue
+        value = int(hashes.windows[15, 15])
+        group = seen.setdefault(value & 0xFFF, {})
+        group.setdefault((value >> 12) & 0xFFFF, tile)
+        if len(group) == count:
+            return list(group.values())
+    raise RuntimeError("no colliding tiles found")
+
+
+def case_repeat(variant=0):
+    width, height = 256, 160
+    rng = np.random.default_rng(71 + 1000 * variant)
+    paper = canvas(32, 32, rgb(214, 206, 186))
+    for index in range(32):
+        paper[index, (index + np.arange(4)) % 32] = rgb(190, 180, 160)
+        paper[index, (31 - index + np.arange(2)) % 32] = rgb(160, 150, 130)
+    for colour in (rgb(120, 90, 60), rgb(90, 110, 70)):
+        x, y = rng.integers(0, 28, size=2)
+        paper[y:y + 4, x:x + 4] = colour
+    wallpaper = np.tile(paper, (height // 32, width // 32))
+
+    source = TextSource(seed=73 + 1000 * variant, words=24)
+    labels = [source.words[0][:2] + [-1, -1], source.words[1][:2] + [-1, -1]]
+    lines = []
+    for row in range(8):
+        body, colours = source.line(14)
+        lines.append((labels[row % 2] + body, [rgb(150, 30, 40)] * 4 + colours))
+    panel = canvas(144, 128, PAPER)
+    render_page(panel, 0, 0, lines, 0, 8, PAPER)
+
+    colliding = _colliding_tiles(rng)
+    frames = []
+    for panel_x in (32, 56):
+        image = wallpaper.copy()
+        image[16:144, panel_x:panel_x + 144] = panel
+        fill(image, 0, 144, 256, 16, rgb(200, 200, 200))
+        for index, tile in enumerate(colliding):
+            image[144:160, 16 + 96 * index:32 + 96 * index] = tile
+        frames.append(image)
+    return Case("repeat", frames,
+                "A wallpaper of period 32 behind a text panel whose lines start with one of two "
+                "labels on the grid; the panel moves by (24, 0). A static status bar holds "
+                "three tiles that share one bucket.", close_rows=0x40)
+
+
+def case_gradient(variant=0):
+    width, height = 256, 128
+    for base in range(0, 64):
+        frames = []
+        for offset in (0, 16):
+            image = canvas(width, height, 0)
+            for y in range(96):
+                level = (base + 2 * (y + offset)) & 0xFF
+                image[y, :] = rgb(level, level, level)
+            levels = np.arange(width, dtype=np.uint32)
+            image[96:, :] = (levels << 16) | (levels << 8) | levels
+            frames.append(image)
+        hashes = mwd.FrameHashes(frames[0])
+        anchors = sum(bool(hashes.anchor[y, 15]) for y in (31, 47, 63, 79, 95))
+        if anchors >= 3:
+            break
+    case = Case("gradient", frames,
+                "Rows 0-95 are grey bands that change every row (a toolbar gradient), scrolled "
+                "up by 16 in the second frame; rows 96-127 are a gradient along x.")
+    case.what_if = _gradient_what_if
+    return case
+
+
+def _gradient_what_if(case):
+    model = mwd.Model(case.close_rows, case.join_gap, suppression=False)
+    results = model.run(case.frames)
+    height, width = case.frames[0].shape
+    stalls = mwd.stall_estimate(results, width, height)
+    return (f"without equal-hash suppression: {results[1].figures['lookups']} lookups in "
+            f"frame 1, {results[1].figures['most_per_bank']} to one bank, about {stalls} "
+            f"stall cycles for {len(results) * width * height // 2} beats")
+
+
+def case_buffers(variant=0):
+    width, height = 128, 96
+    page = anchored_page(TextSource(seed=83 + 1000 * variant), 10, 16, PAPER)
+    frames = []
+    for first in range(5):
+        image = canvas(width, height, PAPER)
+        render_page(image, 0, 0, page, first, 6, PAPER)
+        frames.append(image)
+    return Case("buffers", frames,
+                "Five frames of text, each scrolled up by 16 from the one before, with three "
+                "frame buffers.", fb_count=3, close_rows=0x40)
+
+
+def case_small(variant=0):
+    rng = np.random.default_rng(97 + 1000 * variant)
+    tiles = []
+    while len(tiles) < 15:
+        tile = noise_tile(rng, 16, 16)
+        if is_anchor_tile(tile):
+            tiles.append(tile)
+    a, b, c, d, e, f, g, h, i, j, k, l, m, n, o = tiles
+    sequence = [(a, b), (b, a), (c, d), (e, f), (g, h), (b, i), (i, b), (j, k), (l, m),
+                (n, o), (a, b), (b, a)]
+    frames = [np.hstack(pair) for pair in sequence]
+    case = Case("small", frames,
+                "Twelve 32 x 16 frames of two anchor tiles each; tiles swap places in frames 1, "
+                "6 and 11, and frames 5 and 10 repeat tiles of frames four and five frames "
+                "earlier, which only aliasing would find.", unchecked={"STALL_CYCLES"})
+    case.what_if = _small_what_if
+    return case
+
+
+def _small_what_if(case):
+    model = mwd.Model(case.close_rows, case.join_gap, scrub=False)
+    results = model.run(case.frames)
+    return (f"without the scrub: records sent per frame "
+            f"{[len(r.sent) for r in results]}, rejected {[len(r.rejected) for r in results]}")
+
+
+def case_backpressure(variant=0):
+    width, height = 128, 96
+    rng = np.random.default_rng(101 + 1000 * variant)
+    sprites = [noise_tile(rng, 28, 28, [rgb(230, 230, 230), rgb(30, 30, 30),
+                                        rgb(200, 50, 50), rgb(50, 50, 200)]) for _ in range(6)]
+    moves = rng.integers(0, 12, size=(6, 6, 2))
+    frames = []
+    for frame in range(6):
+        image = canvas(width, height, rgb(90, 120, 90))
+        for index, sprite in enumerate(sprites):
+            x = 42 * (index % 3) + int(moves[frame, index, 0])
+            y = 48 * (index // 3) + int(moves[frame, index, 1]) + 4
+            image[y:y + 28, x:x + 28] = sprite
+        frames.append(image)
+    return Case("backpressure", frames,
+                "Six textured 28 x 28 sprites on a flat background, each moved every frame.",
+                fb_count=4, mode=2, close_rows=0x40,
+                unchecked={"RECORD_DROPS", "RECORDS_SENT", "RECORDS_REJECTED", "STALL_CYCLES"},
+                assumptions=["rec_tready and the memory stall, so record drops, records sent "
+                             "and rejects depend on timing; records are not compared."])
+
+
+def case_reset_core(variant=0):
+    width, height = 128, 64
+    rng = np.random.default_rng(113 + 1000 * variant)
+    window = _titled_window(rng, 56, 40, 117)
+    frames = []
+    for x, y in ((20, 12), (33, 19)):
+        image = canvas(width, height, DESKTOP)
+        image[y:y + 40, x:x + 56] = window
+        frames.append(image)
+    return Case("reset_core", frames,
+                "A 56 x 40 window moved by (13, 7): the frame pair streamed after the last "
+                "rst_n.", mode=2, close_rows=0x40, unchecked={"DROPPED_BEATS", "STALL_CYCLES"},
+                assumptions=["The counters are those of the clean frame pair after the last "
+                             "rst_n, streamed as frames 0 and 1."])
+
+
+def case_reset_ctl(variant=0):
+    width, height = 128, 64
+    page = anchored_page(TextSource(seed=127 + 1000 * variant), 5, 16, PAPER)
+    frames = []
+    for first in (0, 1, 1):
+        image = canvas(width, height, PAPER)
+        render_page(image, 0, 0, page, first, 4, PAPER)
+        frames.append(image)
+    return Case("reset_ctl", frames,
+                "Text scrolled up by 16 in frame 1; frame 2 repeats frame 1, so it sends no "
+                "record whether it is ignored or, after the registers are written again, "
+                "numbered.", mode=2, close_rows=0x40,
+                unchecked={"FRAMES", "DROPPED_BEATS", "RECORDS_REJECTED"},
+                assumptions=["expect.hex holds frames 0 and 1 as streamed around rst_ctl_n "
+                             "and frame 2 as if it were numbered."])
+
+
+def case_framing(variant=0):
+    width, height = 64, 32
+    rng = np.random.default_rng(131 + 1000 * variant)
+    frames = [noise_tile(rng, width, height) for _ in range(6)]
+    case = Case("framing", frames,
+                "Six frames of random pixels: no window of one matches a tile of another, so "
+                "no record can appear however the frames are cut.", mode=2,
+                unchecked={"FRAMES", "DROPPED_BEATS", "STALL_CYCLES"},
+                counter_notes={"FRAMING_ERRORS": 4},
+                assumptions=["One short line, one long line, one early start of frame and "
+                             "one out-of-range size, each counting one framing error; a "
+                             "missing start of frame counts dropped beats only."])
+    case.no_expect = True
+    case.what_if = _framing_check
+    return case
+
+
+def _framing_check(case):
+    """Checks that no anchor window of any frame equals a grid anchor of another frame."""
+    inserted = set()
+    looked_up = []
+    for index, frame in enumerate(case.frames):
+        requests = mwd.FrameHashes(frame).requests()
+        for value, insert in zip(requests["hash"].tolist(), requests["insert"].tolist()):
+            looked_up.append((index, value & 0x0FFFFFFF))
+            if insert:
+                inserted.add((index, value & 0x0FFFFFFF))
+    inserted_values = {}
+    for index, value in inserted:
+        inserted_values.setdefault(value, set()).add(index)
+    shared = sum(1 for index, value in looked_up
+                 if inserted_values.get(value, set()) - {index})
+    if shared:
+        raise RuntimeError("framing frames share a hash")
+    buckets = {}
+    for index, value in inserted:
+        buckets.setdefault(value & 0xFFF, set()).add(value >> 12)
+    fullest = max(len(tags) for tags in buckets.values())
+    if fullest > 2:
+        raise RuntimeError("framing frames could drop an insert")
+    return (f"no lookup of any frame matches an insert of another frame, and no bucket "
+            f"receives more than {fullest} tags over all frames")
+
+
+def case_idle(variant=0):
+    width, height = 128, 64
+    page = TextSource(seed=137 + 1000 * variant).page(4, 15)
+    image = canvas(width, height, PAPER)
+    render_page(image, 4, 0, page, 0, 4, PAPER)
+    return Case("idle", [image], "One frame of text, then 20,000 idle cycles.")
+
+
+def case_fullscreen(variant=0):
+    width, height = 1920, 1200
+    page = TextSource(seed=149 + 1000 * variant, words=4000).page(76, 238)
+    frames = []
+    for first in (0, 1):
+        image = canvas(width, height, PAPER)
+        render_page(image, 4, 0, page, first, 75, PAPER)
+        frames.append(image)
+    return Case("fullscreen", frames, "A 1920 x 1200 screen of text scrolled up by one line.",
+                close_rows=0x40, unchecked={"STALL_CYCLES"})
+
+
+CI_CASES = {
+    "workload": case_workload,
+    "reset_core": case_reset_core,
+    "reset_ctl": case_reset_ctl,
+    "framing": case_framing,
+    "backpressure": case_backpressure,
+    "drag": case_drag,
+    "repeat": case_repeat,
+    "gradient": case_gradient,
+    "panes": case_panes,
+    "buffers": case_buffers,
+    "small": case_small,
+    "idle": case_idle,
+}
+
+
+def _repeat_goal(case, report):
+    first, second = report["results"]
+    return (first.figures["inserts_repeated"] >= 3 and report["counters"]["INSERT_DROPS"] >= 4
+            and report["analysis"]["bank_waiting_most"] <= 6
+            and any((box.dx, box.dy) == (24, 0) for box in second.sent))
+
+
+def _panes_goal(case, report):
+    sent = report["results"][1].sent
+    scroll = [box for box in sent if (box.dx, box.dy) == (0, -16)]
+    return (len(scroll) == 2 and sum(box.x1 < 88 for box in scroll) == 1
+            and sum(box.x0 >= 168 for box in scroll) == 1
+            and sum((box.dx, box.dy) == (11, 11) for box in sent) == 1
+            and not any(84 <= box.x0 and box.x1 <= 171 for box in sent))
+
+
+def _drag_goal(case, report):
+    _, first, second = report["results"]
+    return (any((box.dx, box.dy) == (37, 21) for box in first.sent)
+            and any((box.dx, box.dy) == (-23, 11) for box in second.sent))
+
+
+# Cases whose content seed is searched until every order gives the same records
+SEARCHED = {
+    "workload": None,
+    "drag": _drag_goal,
+    "repeat": _repeat_goal,
+    "panes": _panes_goal,
+    "buffers": None,
+    "reset_core": None,
+    "reset_ctl": None,
+}
+VARIANTS = 40
+
+# The lanes are held when a queue has fewer than 8 free places. We claim no
+# stall only with two places to spare, for the requests already on their way.
+STALL_FREE_WAITING = mwd.READY_FREE_PLACES - 2
+
+
+# Expected results
+
+def predict(case, analysis_enabled=True):
+    model = mwd.Model(case.close_rows, case.join_gap)
+    results = model.run(case.frames)
+    counters = dict(model.counters)
+    report = {"results": results, "counters": counters}
+    if analysis_enabled:
+        analysis = mwd.analyse(case.frames, case.close_rows, case.join_gap,
+                               model_results=results)
+        report["analysis"] = analysis
+    else:
+        analysis = None
+
+    mode = case.mode
+    tolerance = 0
+    if mode is None:
+        mode = 0 if analysis is None or analysis["same_in_every_order"] else 1
+    if mode == 1:
+        tolerance = max(5, math.ceil(2 * analysis["coverage_error_percent"]))
+        if tolerance > 50:
+            mode, tolerance = 2, 0
+    report["mode"] = mode
+    report["tolerance"] = tolerance
+
+    expected = dict(counters)
+    expected["FRAMING_ERRORS"] = 0
+    expected["DROPPED_BEATS"] = 0
+    expected["RECORD_DROPS"] = 0
+    expected["MEMORY_ERRORS"] = 0
+    expected["STALL_CYCLES"] = 0
+    if analysis is not None:
+        orders_agree = analysis["same_in_every_order"]
+        for name, key in (("CANDIDATE_DROPS", "candidate_drops"),
+                          ("MERGE_BYPASSES", "merge_bypasses")):
+            if any(variant[key] != counters[name] for variant in analysis["variants"]):
+                expected[name] = NOT_CHECKED
+        if not orders_agree:
+            expected["RECORDS_SENT"] = NOT_CHECKED
+            expected["RECORDS_REJECTED"] = NOT_CHECKED
+        if analysis["verify_queue_most"] > mwd.VERIFY_PLACES - mwd.FRAME_CONTEXTS:
+            expected["RECORD_DROPS"] = NOT_CHECKED
+        if analysis["bank_waiting_most"] > STALL_FREE_WAITING:
+            expected["STALL_CYCLES"] = NOT_CHECKED
+    expected.update(case.counter_notes)
+    for name in case.unchecked:
+        expected[name] = NOT_CHECKED
+    report["expected_counters"] = expected
+    return report
+
+
+def write_case(case, directory, command, report):
+    directory.mkdir(parents=True, exist_ok=True)
+    header = f"// Generated by {command}; do not edit."
+    height, width = case.frames[0].shape
+    results = report["results"]
+
+    words = []
+    if not case.no_expect:
+        for result in results:
+            words += result.words()
+    config = [width, height, len(case.frames), case.fb_count, case.close_rows, case.join_gap,
+              len(words), report["mode"], report["tolerance"], len(case.frames)] + [0] * 6
+    names = ["WIDTH", "HEIGHT", "frames", "FB_COUNT", "CLOSE_ROWS", "JOIN_GAP",
+             "expect.hex lines", "compare mode", "coverage tolerance, percent",
+             "frames valid in memory"] + ["reserved"] * 6
+    lines = [header, f"// case {case.name}: {case.summary}"]
+    for assumption in case.assumptions:
+        lines.append(f"// {assumption}")
+    lines += [f"{value:08X} // {name}" for value, name in zip(config, names)]
+    (directory / "config.hex").write_text("\n".join(lines) + "\n")
+
+    pixels = np.concatenate([frame.reshape(-1) for frame in case.frames])
+    body = "\n".join(f"{value:06X}" for value in pixels.tolist())
+    (directory / "frames.hex").write_text(header + "\n" + body + "\n")
+
+    lines = [header]
+    for result in results if words else ():
+        for box in result.sent:
+            lines.append(f"{box.record_word():016X} // frame {result.number}: src "
+                         f"({box.x0 - box.dx}, {box.y0 - box.dy}) dst ({box.x0}, {box.y0}) "
+                         f"{box.x1 - box.x0 + 1} x {box.y1 - box.y0 + 1}")
+        lines.append(f"{result.end_word:016X} // frame {result.number}: end, "
+                     f"{len(result.sent)} sent, {len(result.rejected)} rejected")
+    (directory / "expect.hex").write_text("\n".join(lines) + "\n")
+
+    expected = report["expected_counters"]
+    lines = [header, "// FFFFFFFF: not checked"]
+    lines += [f"{expected[name]:08X} // {name}" for name in mwd.COUNTER_NAMES]
+    (directory / "counters.hex").write_text("\n".join(lines) + "\n")
+
+
+def describe(case, report):
+    results = report["results"]
+    lines = [f"{case.name}: {len(case.frames)} frames of {case.frames[0].shape[1]} x "
+             f"{case.frames[0].shape[0]}, compare mode {report['mode']}"
+             + (f" (tolerance {report['tolerance']}%)" if report["mode"] == 1 else "")]
+    for result in results:
+        figures = result.figures
+        lines.append(
+            f"  frame {result.number}: lookups {figures['lookups']}, inserts "
+            f"{figures['inserts']} (dropped {figures['insert_drops']}, made ambiguous "
+            f"{figures['inserts_ambiguous']}, repeated {figures['inserts_repeated']}), "
+            f"flat windows {figures['flat_windows']}, hits {figures['hits']} (ambiguous "
+            f"{figures['ambiguous_hits']}, static {figures['static_hits']}), candidates "
+            f"{figures['candidates']}, most open records {figures['most_open_records']}, "
+            f"most merge slots {figures['most_merge_slots']}, sent {len(result.sent)}, "
+            f"rejected {len(result.rejected)}, most per bank {figures['most_per_bank']}, "
+            f"most per bucket {figures['most_per_bucket']}")
+        for box in result.sent:
+            lines.append(f"    sent {box}")
+        for box in result.rejected:
+            lines.append(f"    rejected {box}")
+    analysis = report.get("analysis")
+    if analysis is not None:
+        lines.append(
+            f"  orders agree: {analysis['same_in_every_order']}, coverage error "
+            f"{analysis['coverage_error_percent']:.1f}%, bank queue most waiting "
+            f"{analysis['bank_waiting_most']}, end-marker wait {analysis['marker_wait_most']}, "
+            f"stall estimate {analysis['stall_estimate']} cycles, "
+            f"verify queue most {analysis['verify_queue_most']}, same for RECORDS 8/24: "
+            f"{analysis['same_for_records']}")
+    expected = report["expected_counters"]
+    lines.append("  counters: " + ", ".join(
+        f"{name}={'-' if expected[name] == NOT_CHECKED else expected[name]}"
+        for name in mwd.COUNTER_NAMES))
+    return "\n".join(lines)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Generate the Ketch-MWD bench cases.")
+    parser.add_argument("--out", type=Path, help="folder for the case folders "
+                        "(tests/cases, or build/cases with --fullscreen)")
+    parser.add_argument("--only", nargs="+", metavar="NAME", help="generate only these cases")
+    parser.add_argument("--fullscreen", action="store_true",
+                        help="generate the 1920 x 1200 case only")
+    parser.add_argument("--quiet", action="store_true", help="print no predictions")
+    arguments = parser.parse_args(argv)
+
+    if arguments.fullscreen:
+        builders = {"fullscreen": case_fullscreen}
+        out = arguments.out or REPOSITORY / "build" / "cases"
+        command = "python3 model/gen_cases.py --fullscreen"
+    else:
+        builders = CI_CASES
+        if arguments.only:
+            unknown = set(arguments.only) - set(builders)
+            if unknown:
+                parser.error(f"unknown case {', '.join(sorted(unknown))}")
+            builders = {name: builders[name] for name in arguments.only}
+        out = arguments.out or REPOSITORY / "tests" / "cases"
+        command = "python3 model/gen_cases.py"
+
+    for name, builder in builders.items():
+        goal = SEARCHED.get(name)
+        for variant in range(VARIANTS if name in SEARCHED else 1):
+            case = builder(variant)
+            report = predict(case)
+            if name not in SEARCHED:
+                break
+            if report["analysis"]["same_in_every_order"] and (goal is None or goal(case, report)):
+                break
+        else:
+            raise RuntimeError(f"no content seed of case {name} meets its goal")
+        report["variant"] = variant
+        extra = case.what_if(case) if case.what_if else None
+        write_case(case, out / name, command, report)
+        if not arguments.quiet:
+            print(describe(case, report), flush=True)
+            print(f"  content variant {variant}" + (f"; {extra}" if extra else ""), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
