@@ -104,7 +104,20 @@ rejected counts. ``STALL_CYCLES`` must equal the cycles in which the bench saw
 ``RECORD_DROPS`` must be non-zero exactly when some frame-end record carries
 the matching flag. ``STATUS`` must name the last frame started and show no
 frame in flight. Every counter that ``counters.hex`` gives (anything but
-FFFFFFFF) must match the model.
+FFFFFFFF) must match the model, with one allowance for ``STALL_CYCLES``.
+
+The model leaves out the cycle that starting a frame takes and the cycle that
+ending one takes (*Ketch-MWD specification*, Throughput). The bench therefore
+sorts every stall cycle it sees. A frame boundary opens when a start of frame
+or the last beat of a frame is taken, and it stays open for the next four
+beats, because the input buffer takes a beat or two before the stall shows at
+``pix_tready``. Up to two stall cycles of each boundary count as frame-boundary
+cycles. ``STALL_CYCLES`` must then lie between the model's figure and that
+figure plus the frame-boundary cycles. Any other stall cycle fails a run whose
+case gives the figure, whether it comes from a bank queue, the table clear or
+anything else. The bench prints the split before the counters are judged::
+
+    STALLS 5, 5 of them at 6 frame boundaries
 
 Records are then compared with ``expect.hex`` in the case's mode. In mode 0 the
 normal records of every frame must equal the model's as a set, and the
@@ -157,11 +170,17 @@ fullscreen     a 1920x1200 screen scrolled by one line, two        records and c
                frames (not in CI)
 =============  ==================================================  ==================================================
 
-Every run starts with both resets, a check of ``ID``, the reset values and
-the counters, and the programming of the registers. The reset_ctl, framing,
-idle and small runs also check the writable bits of every register, all three
-orders of address and data, byte enables, SLVERR on read-only and unmapped
-addresses, addresses with bits [1:0] set, and a read taken with a write.
+Every run starts with both resets, a check of ``ID``, the reset values and the
+counters, and the programming of the registers. The source then waits for the
+table clear by polling ``STATUS`` until bit 16 reads 0, and only then offers
+its first beat. Waiting for ``pix_tready`` is not enough, because the input
+buffer takes two beats while the clear holds the lanes. The model's
+``STALL_CYCLES`` assumes this wait. The reset_core run is the one exception,
+since it offers beats during the clear on purpose, and its case leaves
+``STALL_CYCLES`` unchecked. The reset_ctl, framing, idle and small runs also
+check the writable bits of every register, all three orders of address and
+data, byte enables, SLVERR on read-only and unmapped addresses, addresses with
+bits [1:0] set, and a read taken with a write.
 In the backpressure run the memory would also answer some bursts with SLVERR,
 but only when the case compares no records and leaves ``MEMORY_ERRORS``
 unchecked.
@@ -182,6 +201,15 @@ A reset is synchronized in two stages, so the bench allows four clock edges
 requires the outputs low. For the same reason the first four cycles after
 ``rst_n`` is released may or may not count in ``STALL_CYCLES``.
 
+The specification gives the clear after ``rst_n`` as 512 cycles. The bench
+fails a run when ``STATUS`` bit 16 still reads 1 more than 1,024 cycles after
+the release, which leaves room for the synchronizer and the polling reads.
+
+The specification says that starting and ending a frame take a cycle each, but
+not where such a cycle shows at the pins. The bench allows two stall cycles at
+each frame boundary, counted over the boundary's next four beats, as described
+above.
+
 Whether beats outside a frame also count as a framing error, and whether the
 beat at a line fault or the beats of an ignored frame count in
 ``DROPPED_BEATS``, is not fixed by the specification. The bench accepts each
@@ -200,6 +228,52 @@ does not forbid it, because the verifier never needs such a pixel. A hold of
 the pixel input longer than 4,096 cycles with fewer than four frames in flight
 fails too. The longest hold we expect is a scrub pass after a small frame,
 512 steps of 3 cycles, about 1,500 cycles.
+
+Results
+-------
+
+The table below comes from the sign-off command's bench step, run from the
+project's root::
+
+    signoff run signoff/ketch_mwd.toml --only design,bench -j 2
+
+It builds the bench in Verilator and runs the twelve runs. Cycles are those of
+the ``SUMMARY`` line, and the wall time is that of each run alone on this
+machine (15 cores shared with other jobs), with the bench already built. The
+build takes about 30 s, and the twelve runs take 11.7 s together.
+
+=============  ========  ============  ==========  =======
+run            cycles    stall cycles  boundaries  wall, s
+=============  ========  ============  ==========  =======
+workload         60,501  2 (2)                  3     1.10
+reset_core       21,857  520 (2)                3     0.47
+reset_ctl        20,791  4 (4)                  5     0.49
+framing          13,227  10 (10)               15     0.38
+backpressure    117,105  8 (6)                  7     1.65
+drag             42,607  6 (3)                  4     0.78
+repeat           47,343  2 (2)                  3     0.73
+gradient         34,465  2 (2)                  3     0.59
+panes            51,327  12 (2)                 3     1.02
+buffers         268,735  5 (5)                  6     3.68
+small             7,795  12 (12)               13     0.27
+idle             25,569  1 (1)                  2     0.47
+=============  ========  ============  ==========  =======
+
+Every run passes. The stall cycles are those the bench saw since the last
+``rst_n``, with the frame-boundary cycles in parentheses. The workload run
+prints ``FIGURE frame_cycles 20481``, which is the second frame's 20,480 beats
+and its start cycle, and the power window from 175,155 ns to 345,815 ns. The
+idle run's window runs from 43,415 ns to 210,112 ns.
+
+At every start of frame whose first beats came back to back, one stall cycle
+showed two beats after the start of frame was taken. An end cycle showed only
+where the end of a frame is found at the next start of frame, that is after an
+early start of frame or after an ignored frame. A frame that ends on its last
+beat cost no cycle. The stall cycles away from frame boundaries come from the
+table clear in reset_core (511 cycles), which offers beats during it, and from
+full bank queues in reset_core (7 cycles), backpressure (2), drag (3) and panes
+(10). The cases of those runs leave ``STALL_CYCLES`` unchecked. The same twelve
+runs also pass in the four-state simulator, with the same cycle counts.
 
 What is not checked
 -------------------
