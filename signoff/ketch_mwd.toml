@@ -28,6 +28,25 @@ lef = "build/mwd_partition/views/mwd_partition.lef"
 gds = "build/mwd_partition/final/mwd_partition.gds"
 lib = { slow = "build/mwd_partition/views/mwd_partition_slow.lib", typical = "build/mwd_partition/views/mwd_partition_typ.lib", fast = "build/mwd_partition/views/mwd_partition_fast.lib" }
 
+# scan and test ports in functional mode, and the drive and load of every
+# port; the interface budgets are the specification's, above
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan shift at 25 MHz: 40% of the period on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

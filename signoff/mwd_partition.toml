@@ -24,6 +24,17 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan shift at 25 MHz: 40% of the period on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
