@@ -1,0 +1,6 @@
+# laypnr settings beyond OpenROAD's, read by every layout stage of both levels
+
+# Repair adds no buffers against crosstalk, which no limit asks for. On the
+# first placement of the top they came to some 4,000 cells, on the lanes,
+# the reset tree and the wires to the line-buffer SRAMs.
+set_signoff_parts -noise_cures 0

@@ -1,0 +1,22 @@
+# Commands of the synthesis, layout, simulation and equivalence tools
+
+# every build and simulation runs on four threads
+THREADS := 4
+
+# $(call synthesize,TOP,RESULTS,SDC,FILE_LIST,RESETS[,BLOCK_LIB,BLOCK_LEF])
+synthesize = gatesyn tools/synth.tcl top=$(1) results=$(2) sdc=$(3) files=$(4) \
+	threads=$(THREADS) resets="$(5)" block_lib=$(6) block_lef=$(7) > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# settings that the layout scripts read from here
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# $(call layout,SCRIPT,LOG)
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
+
+# $(call simulate,FILE_LIST,TOP)
+simulate = poppy sim -f $(1) --top $(2)
+
+# $(call prove,JOB)
+prove = eqcheck --config $(1)
