@@ -3,7 +3,7 @@
 // clock, and everything else runs behind one root clock gate that opens
 // while a request, a bank, the tracker or the output has work.
 module mwd_partition #(
-    parameter RECORDS = 16
+    parameter RECORDS = 15
 ) (
     input  wire        clk,
     input  wire        rst_n,

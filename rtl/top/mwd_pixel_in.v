@@ -120,6 +120,11 @@ module mwd_pixel_in (
     wire hand_valid = head_valid & in_frame;
     wire [10:0] next_number = numbered ? frame_number + 11'd1 : 11'd0;
 
+    // The settings tables are written through a byte mask. A variable
+    // part-select on the left becomes a select at a negative offset in the
+    // Verilog that Yosys writes, and Verilator evaluates that wrongly.
+    wire [31:0] table_mask = 32'h000000ff << {next_number[1:0], 3'b000};
+
     assign take = advance & head_valid & consume;
     assign head_work = head_valid & ~held;
     assign hand_beat = hand_valid & ~start_error & ~line_error;
@@ -151,8 +156,8 @@ module mwd_pixel_in (
                 column <= 10'd0;
                 row <= 11'd0;
                 first_beat <= 1'b1;
-                close_rows_table[{next_number[1:0], 3'b000} +: 8] <= cfg_close_rows;
-                join_gap_table[{next_number[1:0], 3'b000} +: 8] <= cfg_join_gap;
+                close_rows_table <= (close_rows_table & ~table_mask) | ({4{cfg_close_rows}} & table_mask);
+                join_gap_table <= (join_gap_table & ~table_mask) | ({4{cfg_join_gap}} & table_mask);
             end
 
             if (starting) begin
