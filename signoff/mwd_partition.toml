@@ -1,10 +1,14 @@
 include = "signoff/mwd_partition.limits.toml"
 design = "designs/mwd_partition.json"
 
+# build folder of the layout; CI builds into another
+[vars]
+build = "build"
+
 [files]
-synth = "build/mwd_partition/synth/mwd_partition.v"
-def = "build/mwd_partition/final/mwd_partition.def"
-gds = "build/mwd_partition/final/mwd_partition.gds"
+synth = "$build/mwd_partition/synth/mwd_partition.v"
+def = "$build/mwd_partition/final/mwd_partition.def"
+gds = "$build/mwd_partition/final/mwd_partition.gds"
 
 [[mode]]
 name = "func"
@@ -42,5 +46,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after a first placement"
 
+# power of the sustained run between the second frame's first and last
+# accepted beats, so that the pixel path is at its full rate throughout
 [power]
 workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"

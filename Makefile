@@ -1,0 +1,159 @@
+# Ketch-MWD implementation: the partition, then the top, from RTL to placement
+#
+# Each stage keeps a stamp with the digest of its inputs' contents and runs
+# again only when that digest changes. The tools' own commands are in tools/.
+
+include tools/tools.mk
+
+BUILD ?= build
+IMAGES ?= doc/images
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM_DIR
+
+# RTL as the design files list it, or flat in rtl/ until it is sorted
+PARTITION_RTL ?= $(sort $(wildcard rtl/lib/*.v rtl/partition/*.v))
+TOP_RTL ?= $(sort $(wildcard rtl/lib/*.v rtl/partition/*.v rtl/top/*.v))
+ifeq ($(strip $(TOP_RTL)),)
+PARTITION_RTL := $(sort $(wildcard rtl/*.v))
+TOP_RTL := $(PARTITION_RTL)
+endif
+
+PARTITION := $(BUILD)/mwd_partition
+TOP := $(BUILD)/ketch_mwd
+COMMON := $(filter-out flow/common/image.tcl,$(sort $(wildcard flow/common/*.tcl)))
+VIEWS := $(PARTITION)/views/mwd_partition_slow.lib $(PARTITION)/views/mwd_partition.lef
+
+.PHONY: all partition-synth partition-floorplan partition-place partition-abstract \
+	top-synth top-floorplan top-place images check FORCE
+
+all: top-place
+
+# digest of the files' contents, in a fixed order
+digest = sha256sum $(sort $(1)) | cut -d' ' -f1 | sha256sum | cut -c1-64
+current = test -f $(1) && test "$$(cat $(1))" = "$$($(call digest,$(2)))"
+seal = $(call digest,$(2)) > $(1)
+
+# $(call stage,STAMP,INPUTS,TITLE,COMMANDS)
+define stage
+	@mkdir -p $(dir $(1))
+	@if $(call current,$(1),$(2)); then echo "$(3) is current"; else \
+	  echo "$(3)"; rm -f $(1); $(4) && $(call seal,$(1),$(2)); fi
+endef
+
+# partition
+
+PARTITION_SYNTH_IN := $(PARTITION_RTL) constraints/mwd_partition.func.sdc tools/synth.tcl tools/tools.mk
+PARTITION_FLOORPLAN_IN := $(PARTITION)/synth/mwd_partition.v constraints/mwd_partition.func.sdc \
+	$(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/mwd_partition/,setup.tcl floorplan.tcl pdn.tcl)
+PARTITION_PLACE_IN := $(PARTITION)/floorplan/mwd_partition.odb constraints/mwd_partition.func.sdc \
+	constraints/mwd_partition.shift.sdc $(COMMON) $(LAYOUT_HOOKS) \
+	$(addprefix flow/mwd_partition/,setup.tcl place.tcl)
+PARTITION_ABSTRACT_IN := $(PARTITION)/place/mwd_partition.odb constraints/mwd_partition.func.sdc \
+	$(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/mwd_partition/,setup.tcl abstract.tcl)
+
+partition-synth: $(PARTITION)/synth/stamp
+partition-floorplan: $(PARTITION)/floorplan/stamp
+partition-place: $(PARTITION)/place/stamp
+partition-abstract: $(PARTITION)/views/stamp
+
+$(PARTITION)/synth/stamp: FORCE
+	$(call stage,$@,$(PARTITION_SYNTH_IN),synthesis of mwd_partition, \
+	  printf '%s\n' $(PARTITION_RTL) > $(@D)/files.txt && \
+	  $(call synthesize,mwd_partition,$(@D),constraints/mwd_partition.func.sdc,$(@D)/files.txt,rst_n))
+
+$(PARTITION)/floorplan/stamp: $(PARTITION)/synth/stamp FORCE
+	$(call stage,$@,$(PARTITION_FLOORPLAN_IN),floorplan of mwd_partition, \
+	  RESULTS_DIR=$(PARTITION) $(call layout,flow/mwd_partition/floorplan.tcl,$(@D)/floorplan.log))
+
+$(PARTITION)/place/stamp: $(PARTITION)/floorplan/stamp FORCE
+	$(call stage,$@,$(PARTITION_PLACE_IN),placement of mwd_partition, \
+	  RESULTS_DIR=$(PARTITION) $(call layout,flow/mwd_partition/place.tcl,$(@D)/place.log) && \
+	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition STAGE=place MODE=shift \
+	    $(call layout,flow/common/report_mode.tcl,$(@D)/shift.log))
+
+# one session for each corner's view
+$(PARTITION)/views/stamp: $(PARTITION)/place/stamp FORCE
+	$(call stage,$@,$(PARTITION_ABSTRACT_IN),abstract of mwd_partition, \
+	  for corner in slow typ fast; do \
+	    RESULTS_DIR=$(PARTITION) CORNER=$$corner \
+	      $(call layout,flow/mwd_partition/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
+	  done)
+
+include tools/eqcheck.mk
+
+# top
+
+TOP_SYNTH_IN := $(TOP_RTL) $(VIEWS) constraints/ketch_mwd.func.sdc tools/synth.tcl tools/tools.mk
+TOP_FLOORPLAN_IN := $(TOP)/synth/ketch_mwd.v $(VIEWS) constraints/ketch_mwd.func.sdc $(COMMON) \
+	$(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl floorplan.tcl pdn.tcl)
+TOP_PLACE_IN := $(TOP)/floorplan/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
+	constraints/ketch_mwd.shift.sdc $(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl place.tcl)
+
+top-synth: $(TOP)/synth/stamp
+top-floorplan: $(TOP)/floorplan/stamp
+top-place: $(TOP)/place/stamp
+
+$(TOP)/synth/stamp: $(PARTITION)/views/stamp FORCE
+	$(call stage,$@,$(TOP_SYNTH_IN),synthesis of ketch_mwd, \
+	  printf '%s\n' $(TOP_RTL) > $(@D)/files.txt && \
+	  $(call synthesize,ketch_mwd,$(@D),constraints/ketch_mwd.func.sdc,$(@D)/files.txt,rst_n rst_ctl_n,$(word 1,$(VIEWS)),$(word 2,$(VIEWS))))
+
+$(TOP)/floorplan/stamp: $(TOP)/synth/stamp FORCE
+	$(call stage,$@,$(TOP_FLOORPLAN_IN),floorplan of ketch_mwd, \
+	  RESULTS_DIR=$(TOP) BLOCK_DIR=$(PARTITION)/views \
+	    $(call layout,flow/ketch_mwd/floorplan.tcl,$(@D)/floorplan.log))
+
+$(TOP)/place/stamp: $(TOP)/floorplan/stamp FORCE
+	$(call stage,$@,$(TOP_PLACE_IN),placement of ketch_mwd, \
+	  RESULTS_DIR=$(TOP) BLOCK_DIR=$(PARTITION)/views \
+	    $(call layout,flow/ketch_mwd/place.tcl,$(@D)/place.log) && \
+	  RESULTS_DIR=$(TOP) BLOCK_DIR=$(PARTITION)/views DESIGN_NAME=ketch_mwd STAGE=place MODE=shift \
+	    $(call layout,flow/common/report_mode.tcl,$(@D)/shift.log))
+
+# pictures of both placed levels, cut to 64 colours to keep them small
+
+images: $(PARTITION)/place/stamp $(TOP)/place/stamp
+	@mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PARTITION)/place/mwd_partition.def \
+	  IMAGE_FILE=$(IMAGES)/mwd_partition_place.png \
+	  openroad -no_splash -exit flow/common/image.tcl > $(PARTITION)/place/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/place/ketch_mwd.def \
+	  IMAGE_FILE=$(IMAGES)/ketch_mwd_place.png BLOCK_LEF=$(PARTITION)/views/mwd_partition.lef \
+	  openroad -no_splash -exit flow/common/image.tcl > $(TOP)/place/image.log 2>&1
+	for image in mwd_partition_place ketch_mwd_place; do \
+	  magick $(IMAGES)/$$image.png -colors 64 -strip png8:$(IMAGES)/$$image.png || exit 1; \
+	done
+
+# floorplan and scan targets of both placed levels
+
+check: $(PARTITION)/place/stamp $(TOP)/place/stamp
+	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+	DESIGN_NAME=ketch_mwd DEF=$(TOP)/place/ketch_mwd.def BLOCK_LEF=$(PARTITION)/views/mwd_partition.lef \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# continuous integration: the checks that run on every landing
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci model-test function partition-early top-early check-partition
+
+ci: model-test function partition-place partition-eqcheck partition-early top-early check-partition
+
+model-test:
+	python3 model/test_model.py
+
+function:
+	signoff run signoff/ketch_mwd.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_ketch_mwd
+	signoff run signoff/mwd_partition.toml --only lock,design,bench -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_mwd_partition
+
+partition-early: $(PARTITION)/place/stamp
+	signoff run signoff/mwd_partition.toml --early $(PARTITION)/place/mwd_partition.def -D build=$(BUILD) \
+	  --out $(SIGNOFF_OUT)/early_mwd_partition
+
+top-early: $(TOP)/synth/stamp
+	signoff run signoff/ketch_mwd.toml --early $(TOP)/synth/ketch_mwd.v \
+	  -D build=$(BUILD) --out $(SIGNOFF_OUT)/early_ketch_mwd
+
+check-partition: $(PARTITION)/place/stamp
+	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,151 @@
+Ketch-MWD constraints
+=====================
+
+Ketch-MWD is timed as two levels, the top ``ketch_mwd`` and the hardened
+partition ``mwd_partition``, each in two modes. Functional mode (``func``)
+times the design at speed, and shift mode (``shift``) times the scan chains at
+the tester's clock. Every level and mode has its own SDC file in
+``constraints/``, and synthesis, placement and sign-off all read the same
+files.
+
+Clocks
+------
+
+The core clock ``clk`` runs at 120 MHz. The control clock ``clk_ctl`` exists
+at the top only and clocks the control registers.
+
+===========  =======  ===========  ============  ============  ===========
+clock        level    func period  shift period  setup margin  hold margin
+===========  =======  ===========  ============  ============  ===========
+``clk``      both     8.333 ns     40 ns         0.25 ns       0.05 ns
+``clk_ctl``  top      16.666 ns    40 ns         0.25 ns       0.05 ns
+===========  =======  ===========  ============  ============  ===========
+
+The chip's clock generator makes ``clk_ctl`` by dividing ``clk`` by two, so
+the rising edges of ``clk_ctl`` coincide with every other rising edge of
+``clk`` at our pins. We therefore declare both as plain clocks on their ports
+with aligned waveforms and time them together as one synchronous system. A
+path from ``clk`` to ``clk_ctl`` is launched at a ``clk`` edge that falls
+between two ``clk_ctl`` edges and gets one ``clk`` period, and the reverse
+path gets one ``clk`` period as well. There are no false paths or clock groups
+between the two clocks. The configuration copy at the start of a frame and
+the counter reads from the control port are ordinary timed paths. Note that
+the two clock trees must be balanced against each other for this to hold
+after clock tree synthesis.
+
+In shift mode both clocks run at 25 MHz with coinciding rising edges.
+
+Every SDC file applies an on-chip variation derate of 5% to cells and nets,
+early and late (0.95 and 1.05). Together with the setup uncertainty of
+0.25 ns, this is the margin the flow closes against at the slow corner
+(1.08 V, 125 C). The margins in the table are the clocks' uncertainties.
+
+Before the clock tree is built the clocks are ideal. Once the flow sets the
+Tcl variable ``clock_tree_built`` to 1, the files propagate all clocks, and
+the port budgets are counted from the mean clock arrival at the registers
+(``at_mean_arrival``, from the sign-off helper ``/opt/signoff/sdc.tcl``). The
+flow must source the SDC again after clock tree synthesis, with the variable
+set, before repairing timing.
+
+Modes
+-----
+
+=========  ===========  =============  ==========================================
+mode       ``scan_en``  ``test_mode``  what is timed
+=========  ===========  =============  ==========================================
+func       0            0              the design at speed; scan inputs are idle
+shift      1            1              the chains and all ports at 25 MHz
+=========  ===========  =============  ==========================================
+
+Both test controls are held by case analysis. In shift mode every flop takes
+its scan input, every clock gate is open, the SRAMs are disabled and the reset
+synchronizers are bypassed, so ``rst_n`` and ``rst_ctl_n`` reach the
+registers' reset pins directly and are timed as tester inputs. Capture mode
+(``scan_en`` low with ``test_mode`` high) is not constrained yet.
+
+Top-level ports
+---------------
+
+The budgets below are those of the specification's limits. An input budget
+is the latest arrival after the mean clock arrival at the registers, and an
+output budget is the time that the outside needs before the next edge. All
+minimum delays are 0.
+
+====================  ===========  =========  =========
+interface             clock        inputs     outputs
+====================  ===========  =========  =========
+pixel stream (west)   ``clk``      3.8 ns     3.3 ns
+record stream (east)  ``clk``      3.8 ns     3.3 ns
+memory reads (north)  ``clk``      4.4 ns     4.4 ns
+control port (east)   ``clk_ctl``  7.5 ns     7.5 ns
+scan and test (west)  ``clk``      3.3 ns     3.3 ns
+scan chain 20         ``clk_ctl``  6.7 ns     6.7 ns
+====================  ===========  =========  =========
+
+The ready signals have no budget of their own and are held to those of their
+streams (``pix_tready`` to the record output budget, ``rec_tready`` to the
+pixel input budget). The scan and test ports have no figure in the
+specification. We give them 40% of their clock's period, the share used for
+the partition below, because scan chains 0 to 15 pass through the partitions
+and chains 16 to 20 start and end at top flops on the same clocks. In shift
+mode every top-level port gets 40% of the 40 ns cycle, which is when the
+tester drives and strobes its pins; the control port, ``rst_ctl_n`` and
+chain 20 are counted against ``clk_ctl`` and all other ports against ``clk``.
+
+Every input is driven by an ``sg13g2_buf_4`` and every output carries 20 fF.
+
+``rst_n`` and ``rst_ctl_n`` are asynchronous. In functional mode they reach
+only the first stage of their reset synchronizers, and the bypass multiplexer
+is held by ``test_mode``. Each gets a ``set_max_delay`` of 2.0 ns without clock
+latency, which keeps the first stage near the pin, and a false hold path.
+Besides the case analysis of the test controls, these are the only exceptions
+in the top's constraints, and the partition has none.
+
+Partition budgets
+-----------------
+
+The partition sees only ``clk``. All its inputs come from top registers on the
+spine and all its outputs are registers that feed top registers, so every
+crossing of the partition boundary is one clock period shared between the top
+and the partition. We give the top 40% of the period (3.333 ns) on each side
+and leave 60% (5.0 ns, less uncertainty and setup) inside the partition:
+
+* input: ``set_input_delay -max 3.333`` and ``-min 0``;
+* output: ``set_output_delay -max 3.333`` and ``-min 0``.
+
+The top's 40% covers the launching register's clock-to-output delay (about
+0.45 ns for ``sg13g2_sdfrbpq_2`` at the slow corner), the repeated wire from
+the spine to the partition's north edge and the skew between the top's clock
+tree and the partition's. Repeaters on Metal4 and Metal5 cost about 0.2 ns per
+100 um at the slow corner. The lanes are shared by all four partitions, so the
+lane registers must sit near the middle of the spine: from there the farthest
+lane pin is about 1.2 mm away, which gives 0.45 + 2.4 = 2.85 ns and leaves
+about 0.5 ns for clock skew. A lane register left at one end of the spine
+needs twice that wire and misses the budget. On the output side the
+partition's record and ready registers drive the pins, and the 40% pays for
+the wire to the merge's and the crossbar's input registers and their setup.
+Inside the partition the inputs are registered next to the pins, so the 60%
+is far more than the port registers need. The margin is meant for the
+request and reset fan-out inside the partition.
+
+``rst_n`` of the partition is already synchronized at the top and is timed
+like any other input, through recovery and removal checks. ``scan_en`` and
+``test_mode`` are held by case analysis in both modes and keep an input delay
+for completeness. In shift mode every partition port gets 40% of the 40 ns
+cycle, as at the top.
+
+The top's own constraints do not carry the input budget. The partition's
+timing view asks only for the short way from each pin to its port register,
+so the top would meet timing with lane arrivals of 4 to 5 ns, and the repair
+then builds the lanes from the weakest repeaters. The top's placement script
+therefore holds the lane registers to a region in the middle of the spine and
+puts a ``set_max_delay`` of 40% of the period on every partition input that a
+top register drives (lanes, raster row, tracking settings, ``out_ready`` and
+``rst_n``) while it places and repairs. It takes the path delay off again
+before the reports, so neither the reports nor sign-off read it.
+
+The partition's timing views are written from the same SDC without the input
+drivers, because the timing model would otherwise add the driver of the clock
+port to every arc. The abstract script sets the Tcl variable ``timing_view``
+before it reads the SDC to leave them out, and writes one view a session for
+the slow, typical and fast corners.

@@ -1,0 +1,42 @@
+# ketch_mwd: libraries and block-wide settings, read by every stage
+
+set design ketch_mwd
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set views $::env(BLOCK_DIR)
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+
+source flow/common/scan.tcl
+source flow/common/report.tcl
+source flow/common/power.tcl
+source flow/common/ties.tcl
+
+# slow corner only until the tree is built; the partition by its own view
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty $views/mwd_partition_slow.lib
+
+# cells that placement and repair must not add
+set_dont_use {
+    sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_lgcp_1
+    sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+}
+
+# signal routing through TopMetal2, over the partitions on TopMetal2 alone
+set signal_layers Metal2-TopMetal2
+
+proc block_settings {} {
+    global platform signal_layers
+    set_routing_layers -signal $signal_layers
+    source $platform/setRC.tcl
+    # the layout tool's own settings, where it has any
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        source $::env(LAYOUT_HOOKS)
+    }
+}
+
+proc load_stage {db mode} {
+    read_db $db
+    block_settings
+    read_sdc constraints/ketch_mwd.$mode.sdc
+}

@@ -1,0 +1,1 @@
+# Clock tree stage: not used yet; the flow ends at placement for now.

@@ -1,0 +1,1 @@
+# ECO stage: not used yet; the flow ends at placement for now.

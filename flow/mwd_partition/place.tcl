@@ -1,0 +1,36 @@
+# mwd_partition: placement, scan stitching and repair
+
+source flow/mwd_partition/setup.tcl
+load_stage $results/floorplan/$design.odb func
+
+set density 0.62
+
+# Synthesis buffers come out before the first placement, so that repair
+# buffers each net for the places its cells end up at.
+remove_buffers
+
+# first placement, for the chains
+global_placement -density $density
+scan_stitch {clk {0 1 2 3}} {}
+
+# placement with the chains in
+# The timed placement only weights nets: it keeps none of the buffers that it
+# tries while the cells are still spread out, and repair_design buffers the
+# final places.
+global_placement -timing_driven -incremental -density $density \
+    -keep_resize_below_overflow 0
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+file mkdir $results/place
+write_db $results/place/$design.odb
+write_def $results/place/$design.def
+write_verilog $results/place/$design.v
+
+report_stage place func

@@ -1,0 +1,183 @@
+Runs
+====
+
+Every implementation run that we keep a figure of has a row here, and every
+run that decided something has a record of its own beside this file. All
+runs so far stop at placement, so no run has a clock tree, routes or a DRC
+count yet.
+
+Timing is that of the slow corner (1.08 V, 125 C) with 5% on-chip variation
+and 0.25 ns of setup uncertainty, under ideal clocks. WNS, TNS and hold are
+those of functional mode, in ns. Shift mode met setup and hold in every run
+listed. Area is the standard-cell area in um2 and cells counts the placed
+standard cells without the macros. Overflow is the density overflow at the
+end of global placement. The RTL column gives the commit whose ``rtl/`` was
+built, and the partition's ``RECORDS`` where a trial set it in a copy of the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - date
+     - commit or RTL state
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - 2026-12-22
+     - 2594f26, first flow
+     - mwd_partition
+     - placement
+     - 0.000
+     - 0.000
+     - -0.501
+     - 0.099
+     - not routed
+     - 365,364
+     - 15,998
+   * - 2026-12-22
+     - 2594f26, first flow
+     - ketch_mwd
+     - placement
+     - 0.000
+     - 0.000
+     - -0.554
+     - 0.099
+     - not routed
+     - 747,678
+     - 42,223
+   * - 2026-12-22
+     - 2594f26, RECORDS 12
+     - mwd_partition
+     - placement
+     - 0.000
+     - 0.000
+     - -0.511
+     - 0.099
+     - not routed
+     - 329,800
+     - 13,761
+   * - 2026-12-22
+     - 2594f26, RECORDS 14
+     - mwd_partition
+     - placement
+     - 0.000
+     - 0.000
+     - -0.502
+     - 0.099
+     - not routed
+     - 345,110
+     - 14,554
+   * - 2026-12-22
+     - 2594f26, RECORDS 15
+     - mwd_partition
+     - placement
+     - 0.000
+     - 0.000
+     - -0.504
+     - 0.099
+     - not routed
+     - 354,427
+     - 15,200
+   * - 2026-12-22
+     - 2594f26, RECORDS 16
+     - mwd_partition
+     - placement
+     - 0.000
+     - 0.000
+     - -0.511
+     - 0.099
+     - not routed
+     - 361,621
+     - 15,363
+   * - 2026-12-22
+     - 2594f26, RECORDS 20
+     - mwd_partition
+     - placement
+     - 0.000
+     - 0.000
+     - -0.508
+     - 0.099
+     - not routed
+     - 393,072
+     - 16,999
+   * - 2026-12-22
+     - 2594f26, RECORDS 15, 57% rows
+     - mwd_partition
+     - placement
+     - 0.000
+     - 0.000
+     - -0.498
+     - 0.100
+     - not routed
+     - 355,593
+     - 15,171
+   * - 2026-12-22
+     - 2594f26
+     - ketch_mwd
+     - placement
+     - 0.000
+     - 0.000
+     - -0.493
+     - 0.098
+     - not routed
+     - 679,729
+     - 36,289
+   * - 2026-12-22
+     - 2594f26, RECORDS 15
+     - ketch_mwd
+     - placement
+     - 0.000
+     - 0.000
+     - -0.510
+     - 0.099
+     - not routed
+     - 680,191
+     - 36,364
+   * - 2026-12-22
+     - 2594f26, RECORDS 15, 57% rows
+     - ketch_mwd
+     - placement
+     - 0.000
+     - 0.000
+     - -0.367
+     - 0.099
+     - not routed
+     - 675,525
+     - 36,252
+   * - 2026-12-22
+     - b7faebf with a changed ``mwd_pixel_in.v``
+     - ketch_mwd
+     - placement
+     - 0.000
+     - 0.000
+     - -0.412
+     - 0.100
+     - not routed
+     - 681,510
+     - 36,827
+
+The first two rows are the flow as it was set up on stubs. All later rows
+share ties among neighbouring SRAM pins, take the synthesis buffers out
+before placement and leave out the buffering against crosstalk, and the top
+rows also hold the lane registers to the middle of the spine and the
+partition inputs to their budget. "57% rows" is a trial of the partition
+floorplan at 56.8% utilization in place of 52%.
+
+Records
+-------
+
+* ``2026-12-22-partition-first-placement.rst``, the partition's first
+  placement on the real RTL;
+* ``2026-12-22-top-first-placement.rst``, the same for the top;
+* ``2026-12-22-records-sizing.rst``, the choice of ``RECORDS`` and the die
+  that follows;
+* ``2026-12-22-placement-buffers.rst``, where the top's buffers came from
+  and what the flow now does about them.
+
+The tools' own log lines behind these records are in ``tools/logs/``.
