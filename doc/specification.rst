@@ -520,3 +520,114 @@ cycles. Otherwise the pixel path slows only when a bank queue fills (bank
 conflicts on pathological content), during the clear after reset, for a
 scrub pass that a small frame cannot hide, or when all four frame
 contexts are in use.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: pixels enter on the west, the line
+buffer and hash pipeline run west to east across the north half, the
+request lanes run along a spine above the partitions, and records and the
+memory port leave on the east and north.
+
+::
+
+    north edge: mem_ pins over the verifier, supply taps
+    +------------------------------------------------------------------+
+    | pixel in |  line buffer: 4 facing SRAM pairs      | verifier     |
+    | digest   |  (R90 and R270, pins toward each pair's | merge, CSR   |
+    |          |   channel), column partials in channel | record out   |
+    |----------+----------------------------------------+--------------|
+    |  window hash, crossbar lane registers (the spine)                |
+    |---------------+--+---------------+--+---------------+--+---------|
+    |   u_part0     |  |   u_part1     |  |   u_part2     |  | u_part3 |
+    |   ports on    |  |               |  |               |  |         |
+    |   north edge  |  |               |  |               |  |         |
+    +------------------------------------------------------------------+
+    south edge: supply taps, a margin of about 60 um under the partitions
+
+Sizes
+^^^^^
+
+The partition is 690 um wide. Its two bank SRAMs (784.48 x 191.34 um each)
+stand along its west edge in R90, pins facing east, and along its east edge
+in R270, pins facing west, so both banks' pins face the logic between them.
+The bank logic is at the bottom and the tracker and queues near the ports
+on the north edge. The height follows from the starting utilization of 52%
+(standard-cell area after scan insertion over the row area left by the
+macros and their halos). With ``RECORDS`` = 15 the placed partition holds
+about 354,000 um2 of cells, so it needs about 681,000 um2 of rows and is
+about 1440 um tall.
+
+Four partitions in a row with channels of 40 um take 4 x 690 + 3 x 40 =
+2880 um, and they sit about 60 um above the south edge. Above them the
+spine carries the window hash and the lane registers, and above the spine
+the line buffer's eight SRAMs stand upright (784 um tall) in four facing
+pairs. With a spine of about 120 um the die is about 2450 um tall, and the
+outline of about 1.25:1 makes it about 3060 um wide; the width beyond the
+partition row goes to the top's own logic on the east. The outline is fixed
+at RTL freeze from the placement of that RTL.
+
+Partition ports are on its north edge, facing the spine. Every partition
+input comes from a top register and every output goes to one, so each
+boundary path has a whole cycle less the wire. We give the partition 40%
+of the period (3.33 ns) for the inside of each boundary path and the top
+the rest; the derivation is in *Ketch-MWD constraints*. The lane registers
+sit in the middle of the spine, so that the farthest partition's lane bits
+arrive well within the top's share.
+
+Routing and power
+^^^^^^^^^^^^^^^^^
+
+The partitions route signals on Metal1 to Metal5 (TopMetal1 is allowed) and
+the top through TopMetal2. The SRAMs block Metal1 to Metal4, so partition
+straps share Metal5 and TopMetal1 with the request lanes and the SRAM pin
+escapes. Each partition has Metal1 rails, Metal5 straps over its SRAMs on
+their supply pins and TopMetal1 stripes, which are its supply pins at the
+top. The top adds TopMetal2 straps that cross the partitions' TopMetal1
+pins, a TopMetal1 and TopMetal2 mesh over its own area, and TopMetal1 stubs
+in the south margin. Supply enters at ten TopMetal2 taps, five on the north
+edge (VDD, VSS, VDD, VSS, VDD) and five on the south edge (VSS, VDD, VSS,
+VDD, VSS). All four partition instances carry the same grid, and the grid
+is never thinned to help routing or timing.
+
+The static drop limit of 2% at 1.25 times peak power is 1.6% at the
+sustained run's power. The top takes 1.2% and each partition 0.4%, since
+the drops of the two levels add. Because each level's own analysis treats
+the other's wires as ideal, the whole grid is also analysed flat, fed only
+at the taps, at 1.25 times the sustained run's power, with the worst strap
+and via current densities held to 70% of the technology LEF's DC limits.
+The power of the sustained run is taken between the second frame's first
+and last accepted beats, when the pixel path is at full rate; the
+verifier's power from the run's tail is added to it for the flat analysis,
+because in continuous traffic the verification of one frame overlaps the
+pixels of the next.
+
+Clock distribution
+^^^^^^^^^^^^^^^^^^
+
+``clk`` enters on the west edge and ``clk_ctl`` on the east. Each level
+builds its own tree below its root gates, and the top's tree allows for
+the insertion delay that the partition's timing view gives, so that the
+registers on both sides of a partition boundary see the clock at about the
+same time. The two top clocks are balanced against each other, because
+paths between them are timed as synchronous.
+
+Known weaknesses
+----------------
+
+These follow from the hash and sizes that the plan fixes, and were found by
+the reference model and the first layouts.
+
+* The window hash rotates each digest by 2r + i, so the 256 positions of a
+  window fall into 32 classes that the hash cannot tell apart. A mark on a
+  plain background keeps its hash when it moves by two columns and one row
+  inside the window, so text gives false candidates, which the pixel
+  compare rejects at the cost of read bandwidth.
+* For a window whose texture lies only in its bottom rows, the bank and
+  anchor bits depend on few pixels. Below a uniform area a whole row of
+  such windows can become anchors in one bank and fill its queue, which
+  slows the pixel input for a few cycles.
+* The top's own logic places about 36,000 cells, twice the estimate of
+  18,000, so the design places about 97,000 cells in all rather than
+  78,000. ``RECORDS`` cannot close that gap (8 records would still give
+  about 85,000).
