@@ -80,6 +80,7 @@ $(PARTITION)/views/stamp: $(PARTITION)/place/stamp FORCE
 	  done)
 
 include tools/eqcheck.mk
+include scripts/checks.mk
 
 # top
 

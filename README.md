@@ -10,7 +10,28 @@ rectangle against both frames in memory, and sends the verified moves out as
 
 ![placed top level](doc/images/ketch_mwd_place.png)
 
-STATUS_TABLE
+## Status
+
+Figures are from commit 79f8706 unless the row says otherwise; the runs
+are listed in `runs/README.rst`. Neither level is routed yet, so nothing is
+signed off: no `signoff run` of either level has ended in SIGNOFF PASS.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| clock, both levels | 8.333 ns (120 MHz), slow corner, 5% OCV, 0.25 ns setup uncertainty | placed: WNS 0.000 at both levels, func and shift; hold -0.41 ns at the top and -0.50 ns in the partition before the clock tree | placement runs of RTL 2594f26 and b7faebf, `runs/README.rst` |
+| pixel rate, scrolled 256x160 frame | at most 20,531 cycles | 20,481 cycles (RTL) | `signoff run --only bench`, run `workload` |
+| bench and coverage | every run passes | 12 of 12 runs pass at both levels (RTL) | `make function` |
+| mutants | 26 of 30 (all), 14 of 20 (control) | 21 of 30, 12 of 20: open | `signoff run --only mutants` |
+| partition starting utilization | 52% | 52% at 690 x 1440 um | partition placement, RECORDS 15 |
+| channels between partitions | at most 40 um | 40 um (floorplan) | top placement |
+| placed cells | about 78,000 in all | partition 15,200, top 36,827, about 97,600 in all: open | placement runs with RECORDS 15 |
+| static IR drop per rail | 2% at 1.25 times peak power | not measured: open | needs the routed levels |
+| supply current density | under 70% of the LEF's DC limits | not measured: open | needs the routed levels |
+| idle standard-cell power | at most 15% of peak | not measured: open | needs the final netlist |
+| lookup round trip | at most 8 cycles | 6 cycles on the RTL; final netlist not measured | partition unit bench |
+| routing, DRC, LVS, antennas | clean | not routed: open | |
+
+Open items, each with its reason, are listed in `signoff/pending`.
 
 ## Documents
 
