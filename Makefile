@@ -8,6 +8,7 @@ include tools/tools.mk
 BUILD ?= build
 IMAGES ?= doc/images
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON_EXE ?= python3
 export PLATFORM_DIR
 
 # RTL as the design files list it, or flat in rtl/ until it is sorted
@@ -20,10 +21,11 @@ endif
 
 PARTITION := $(BUILD)/mwd_partition
 TOP := $(BUILD)/ketch_mwd
-COMMON := $(filter-out flow/common/image.tcl,$(sort $(wildcard flow/common/*.tcl)))
+COMMON := $(filter-out $(addprefix flow/common/,image.tcl clock.tcl route.tcl eco.tcl final.tcl),$(sort $(wildcard flow/common/*.tcl)))
 VIEWS := $(PARTITION)/views/mwd_partition_slow.lib $(PARTITION)/views/mwd_partition.lef
 
-.PHONY: all partition-synth partition-floorplan partition-place partition-abstract \
+.PHONY: all partition-synth partition-floorplan partition-place partition-clock partition-route \
+	partition-eco partition-final partition-abstract \
 	top-synth top-floorplan top-place images check FORCE
 
 all: top-place
@@ -48,12 +50,22 @@ PARTITION_FLOORPLAN_IN := $(PARTITION)/synth/mwd_partition.v constraints/mwd_par
 PARTITION_PLACE_IN := $(PARTITION)/floorplan/mwd_partition.odb constraints/mwd_partition.func.sdc \
 	constraints/mwd_partition.shift.sdc $(COMMON) $(LAYOUT_HOOKS) \
 	$(addprefix flow/mwd_partition/,setup.tcl place.tcl)
-PARTITION_ABSTRACT_IN := $(PARTITION)/place/mwd_partition.odb constraints/mwd_partition.func.sdc \
-	$(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/mwd_partition/,setup.tcl abstract.tcl)
+PARTITION_CLOCK_IN := $(PARTITION)/place/mwd_partition.odb constraints/mwd_partition.func.sdc \
+	$(COMMON) $(LAYOUT_HOOKS) flow/mwd_partition/setup.tcl
+PARTITION_ROUTE_IN := $(PARTITION)/clock/mwd_partition.odb $(PARTITION_CLOCK_IN)
+PARTITION_ECO_IN := $(PARTITION)/route/mwd_partition.odb $(PARTITION_CLOCK_IN)
+PARTITION_FINAL_IN := $(PARTITION)/eco/mwd_partition.odb $(PARTITION_CLOCK_IN) flow/common/gds.py
+PARTITION_ABSTRACT_IN := $(PARTITION)/final/mwd_partition.odb $(PARTITION)/final/mwd_partition.spef \
+	constraints/mwd_partition.func.sdc $(COMMON) $(LAYOUT_HOOKS) \
+	$(addprefix flow/mwd_partition/,setup.tcl abstract.tcl)
 
 partition-synth: $(PARTITION)/synth/stamp
 partition-floorplan: $(PARTITION)/floorplan/stamp
 partition-place: $(PARTITION)/place/stamp
+partition-clock: $(PARTITION)/clock/stamp
+partition-route: $(PARTITION)/route/stamp
+partition-eco: $(PARTITION)/eco/stamp
+partition-final: $(PARTITION)/final/stamp
 partition-abstract: $(PARTITION)/views/stamp
 
 $(PARTITION)/synth/stamp: FORCE
@@ -71,8 +83,35 @@ $(PARTITION)/place/stamp: $(PARTITION)/floorplan/stamp FORCE
 	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition STAGE=place MODE=shift \
 	    $(call layout,flow/common/report_mode.tcl,$(@D)/shift.log))
 
+# clock tree, routing and ECO repair at the slow and fast corners together
+$(PARTITION)/clock/stamp: $(PARTITION)/place/stamp FORCE
+	$(call stage,$@,$(PARTITION_CLOCK_IN) flow/common/clock.tcl,clock tree of mwd_partition, \
+	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
+	    $(call layout,flow/common/clock.tcl,$(@D)/clock.log))
+
+$(PARTITION)/route/stamp: $(PARTITION)/clock/stamp FORCE
+	$(call stage,$@,$(PARTITION_ROUTE_IN) flow/common/route.tcl,routing of mwd_partition, \
+	  mkdir -p $(@D) && RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
+	    $(call layout,flow/common/route.tcl,$(@D)/route.log))
+
+$(PARTITION)/eco/stamp: $(PARTITION)/route/stamp FORCE
+	$(call stage,$@,$(PARTITION_ECO_IN) flow/common/eco.tcl,ECO of mwd_partition, \
+	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
+	    $(call layout,flow/common/eco.tcl,$(@D)/eco.log))
+
+# final netlists, DEF, parasitics and GDS
+$(PARTITION)/final/stamp: $(PARTITION)/eco/stamp FORCE
+	$(call stage,$@,$(PARTITION_FINAL_IN) flow/common/final.tcl,final views of mwd_partition, \
+	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
+	    $(call layout,flow/common/final.tcl,$(@D)/final.log) && \
+	  $(PYTHON_EXE) flow/common/gds.py mwd_partition $(@D)/mwd_partition.def $(@D)/mwd_partition.gds \
+	    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef -- \
+	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	    > $(@D)/gds.log 2>&1)
+
 # one session for each corner's view
-$(PARTITION)/views/stamp: $(PARTITION)/place/stamp FORCE
+$(PARTITION)/views/stamp: $(PARTITION)/final/stamp FORCE
 	$(call stage,$@,$(PARTITION_ABSTRACT_IN),abstract of mwd_partition, \
 	  for corner in slow typ fast; do \
 	    RESULTS_DIR=$(PARTITION) CORNER=$$corner \

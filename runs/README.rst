@@ -2,9 +2,7 @@ Runs
 ====
 
 Every implementation run that we keep a figure of has a row here, and every
-run that decided something has a record of its own beside this file. All
-runs so far stop at placement, so no run has a clock tree, routes or a DRC
-count yet.
+run that decided something has a record of its own beside this file. The partition is routed; the top still stops at placement.
 
 Timing is that of the slow corner (1.08 V, 125 C) with 5% on-chip variation
 and 0.25 ns of setup uncertainty, under ideal clocks. WNS, TNS and hold are
@@ -161,6 +159,17 @@ RTL.
      - not routed
      - 681,510
      - 36,827
+   * - 2026-12-22
+     - 81ca59b, flow of the partition route
+     - mwd_partition
+     - final (routed, GDS)
+     - 0.000
+     - 0.000
+     - +0.032 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 388,487
+     - 17,467
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -177,6 +186,8 @@ Records
 * ``2026-12-22-top-first-placement.rst``, the same for the top;
 * ``2026-12-22-records-sizing.rst``, the choice of ``RECORDS`` and the die
   that follows;
+* ``2026-12-22-partition-route.rst``, the partition's first route to GDS
+  and sign-off;
 * ``2026-12-22-placement-buffers.rst``, where the top's buffers came from
   and what the flow now does about them.
 

@@ -113,7 +113,10 @@ proc report_stage {stage mode} {
     global results
     set prefix $results/$stage/$mode
 
-    estimate_parasitics -placement
+    # the final stage is timed on its extracted wires
+    if {$stage ne "final"} {
+        estimate_parasitics -placement
+    }
 
     set summary [cell_summary]
     dict set summary stage $stage

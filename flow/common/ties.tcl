@@ -57,7 +57,7 @@ proc share_ties {{most 8} {span 50.0}} {
                 if {[llength $run] && ($item eq "" || $full || $far)} {
                     set name tie_shared_[incr made]
                     set tie [odb::dbInst_create $block $master $name]
-                    set net [odb::dbNet_create $block $name]
+                    set net [odb::dbNet_create $block ${name}_low]
                     [$tie findITerm $output] connect $net
                     set sum_x 0
                     set sum_y 0

@@ -11,10 +11,9 @@ source flow/common/report.tcl
 source flow/common/power.tcl
 source flow/common/ties.tcl
 
-# slow corner only until the tree is built; the partition by its own view
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
-read_liberty $views/mwd_partition_slow.lib
+# the partition by its own view
+source flow/common/libraries.tcl
+set corner [read_libraries $platform $sram $views]
 
 # cells that placement and repair must not add
 set_dont_use {
@@ -24,6 +23,7 @@ set_dont_use {
 
 # signal routing through TopMetal2, over the partitions on TopMetal2 alone
 set signal_layers Metal2-TopMetal2
+set route_top_layer TopMetal2
 
 proc block_settings {} {
     global platform signal_layers

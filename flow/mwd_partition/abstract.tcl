@@ -4,8 +4,9 @@ source flow/mwd_partition/setup.tcl
 
 # The view is written without input drivers; see the constraints.
 set ::timing_view 1
-load_stage $results/place/$design.odb func
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage $results/final/$design.odb func
+read_spef $results/final/$design.spef
 
 file mkdir $results/views
 write_timing_model -library_name mwd_partition_$corner -cell_name mwd_partition \

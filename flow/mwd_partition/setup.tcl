@@ -10,16 +10,9 @@ source flow/common/report.tcl
 source flow/common/power.tcl
 source flow/common/ties.tcl
 
-# one corner a session: the slow one unless CORNER names another
-set corner slow
-if {[info exists ::env(CORNER)]} {
-    set corner $::env(CORNER)
-}
-set conditions [dict get {
-    slow {1p08V_125C 1p08V_125C} typ {1p20V_25C 1p20V_25C} fast {1p32V_m40C 1p32V_m55C}
-} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_${corner}_[lindex $conditions 0].lib
-read_liberty $platform/lib/${sram}_${corner}_[lindex $conditions 1].lib
+# one corner a session, or slow and fast together for repair
+source flow/common/libraries.tcl
+set corner [read_libraries $platform $sram]
 
 # cells that placement and repair must not add
 set_dont_use {
@@ -29,6 +22,7 @@ set_dont_use {
 
 # signal routing stays below the supply pins on TopMetal1
 set signal_layers Metal2-Metal5
+set route_top_layer Metal5
 
 proc block_settings {} {
     global platform signal_layers

@@ -1,0 +1,28 @@
+# Clock tree of one level (DESIGN_NAME), then setup and hold repair at the
+# slow and fast corners together
+
+source flow/$::env(DESIGN_NAME)/setup.tcl
+load_stage $results/place/$design.odb func
+
+# IHP's fanout limit of 8 binds the tree's leaves too.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -apply_ndr none
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# The SRAMs' inputs need hold margin at the fast corner.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+file mkdir $results/clock
+write_db $results/clock/$design.odb
+report_stage clock func

@@ -1,0 +1,31 @@
+# Global route, antennas, detailed route and fill of one level (DESIGN_NAME)
+
+source flow/$::env(DESIGN_NAME)/setup.tcl
+
+# The port budgets count from the clock's mean arrival, which needs the built tree.
+set ::clock_tree_built 1
+load_stage $results/clock/$design.odb func
+
+# Room on the lower layers, where the cells' pins crowd Metal2.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $results/route/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc $results/route/drc.rpt \
+    -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_antennas
+
+write_db $results/route/$design.odb

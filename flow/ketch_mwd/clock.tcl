@@ -1,1 +1,0 @@
-# Clock tree stage: not used yet; the flow ends at placement for now.

@@ -1,1 +1,0 @@
-# ECO stage: not used yet; the flow ends at placement for now.
