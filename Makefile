@@ -99,11 +99,18 @@ $(PARTITION)/eco/stamp: $(PARTITION)/route/stamp FORCE
 	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
 	    $(call layout,flow/common/eco.tcl,$(@D)/eco.log))
 
+# $(call final_reports,LEVEL_DIR,DESIGN): both modes at both corners, one session each
+final_reports = for mode in func shift; do for corner in slow fast; do \
+	  RESULTS_DIR=$(1) DESIGN_NAME=$(2) STAGE=final MODE=$$mode CORNER=$$corner \
+	    $(call layout,flow/common/report_mode.tcl,$(1)/final/report_$${mode}_$$corner.log) || exit 1; \
+	  done; done
+
 # final netlists, DEF, parasitics and GDS
 $(PARTITION)/final/stamp: $(PARTITION)/eco/stamp FORCE
 	$(call stage,$@,$(PARTITION_FINAL_IN) flow/common/final.tcl,final views of mwd_partition, \
-	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
+	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition \
 	    $(call layout,flow/common/final.tcl,$(@D)/final.log) && \
+	  $(call final_reports,$(PARTITION),mwd_partition) && \
 	  $(PYTHON_EXE) flow/common/gds.py mwd_partition $(@D)/mwd_partition.def $(@D)/mwd_partition.gds \
 	    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef -- \

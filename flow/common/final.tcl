@@ -14,4 +14,3 @@ write_verilog -include_pwr_gnd $results/final/${design}_pg.v
 # one extraction from the kit's rule file serves every corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final/$design.spef
-report_stage final func

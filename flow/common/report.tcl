@@ -112,6 +112,9 @@ proc block_input_arrivals {} {
 proc report_stage {stage mode} {
     global results
     set prefix $results/$stage/$mode
+    if {$stage eq "final"} {
+        set prefix ${prefix}_$::corner
+    }
 
     # the final stage is timed on its extracted wires
     if {$stage ne "final"} {

@@ -210,6 +210,9 @@ proc scan_stitch {chains resets} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffer [$db findMaster sg13g2_buf_2]
+    # chain order, one line a chain: its scan bit, then its cells from scan_in
+    set order_file [open [file join $::results scan_chains.txt] w]
+    puts $order_file "# scan chains of [$block getName] as stitched: bit, then cells from scan_in to scan_out"
 
     set domains {}
     foreach inst [$block getInsts] {
@@ -251,7 +254,9 @@ proc scan_stitch {chains resets} {
                 set previous [odb::dbNet_create $block "scan_in_$bit"]
                 $scan_in connect $previous
             }
+            set names {}
             foreach inst [lrange $flops $first $last] {
+                lappend names [$inst getName]
                 set scd [$inst findITerm SCD]
                 $scd disconnect
                 $scd connect $previous
@@ -269,8 +274,10 @@ proc scan_stitch {chains resets} {
             set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$bit"]
             [$driver findITerm A] connect $previous
             [$driver findITerm X] connect $out
+            puts $order_file "$bit [join $names]"
             utl::info FLW 3 "Scan chain $bit on $port: [expr {$last - $first + 1}] flops."
             set first [expr {$last + 1}]
         }
     }
+    close $order_file
 }

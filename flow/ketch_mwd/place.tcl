@@ -13,6 +13,9 @@ remove_buffers
 global_placement -density $density
 scan_stitch {clk {16 17 18 19} clk_ctl {20}} {rst_n rst_ctl_n}
 
+# a buffer at every port that switches, placed with the rest
+buffer_ports -inputs -outputs
+
 # partition input budget
 # Every partition input but the clock and test controls comes from a top
 # register and gets 40% of the period outside the partition. The timing view

@@ -13,6 +13,9 @@ remove_buffers
 global_placement -density $density
 scan_stitch {clk {0 1 2 3}} {}
 
+# a buffer at every port that switches, placed with the rest
+buffer_ports -inputs -outputs
+
 # placement with the chains in
 # The timed placement only weights nets: it keeps none of the buffers that it
 # tries while the cells are still spread out, and repair_design buffers the
