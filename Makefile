@@ -22,11 +22,12 @@ endif
 PARTITION := $(BUILD)/mwd_partition
 TOP := $(BUILD)/ketch_mwd
 COMMON := $(filter-out $(addprefix flow/common/,image.tcl clock.tcl route.tcl eco.tcl final.tcl),$(sort $(wildcard flow/common/*.tcl)))
-VIEWS := $(PARTITION)/views/mwd_partition_slow.lib $(PARTITION)/views/mwd_partition.lef
+VIEWS := $(PARTITION)/views/mwd_partition_slow.lib $(PARTITION)/views/mwd_partition.lef \
+	$(PARTITION)/views/mwd_partition_typ.lib $(PARTITION)/views/mwd_partition_fast.lib
 
 .PHONY: all partition-synth partition-floorplan partition-place partition-clock partition-route \
 	partition-eco partition-final partition-abstract \
-	top-synth top-floorplan top-place images check FORCE
+	top-synth top-floorplan top-place top-clock top-route top-eco top-final images check FORCE
 
 all: top-place
 
@@ -83,39 +84,43 @@ $(PARTITION)/place/stamp: $(PARTITION)/floorplan/stamp FORCE
 	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition STAGE=place MODE=shift \
 	    $(call layout,flow/common/report_mode.tcl,$(@D)/shift.log))
 
+# $(call run_stage,LEVEL_DIR,DESIGN,STAGE[,BLOCK_VIEWS[,single]]): one layout stage
+# after placement, with the slow and fast corners loaded unless single
+run_stage = RESULTS_DIR=$(1) DESIGN_NAME=$(2) $(if $(4),BLOCK_DIR=$(4)) \
+	$(if $(5),,CORNERS="slow fast") $(call layout,flow/common/$(3).tcl,$(1)/$(3)/$(3).log)
+
+# $(call final_reports,LEVEL_DIR,DESIGN[,BLOCK_VIEWS]): both modes at both corners, one session each
+final_reports = for mode in func shift; do for corner in slow fast; do \
+	  RESULTS_DIR=$(1) DESIGN_NAME=$(2) $(if $(3),BLOCK_DIR=$(3)) STAGE=final MODE=$$mode CORNER=$$corner \
+	    $(call layout,flow/common/report_mode.tcl,$(1)/final/report_$${mode}_$$corner.log) || exit 1; \
+	  done; done
+
+# $(call stream_gds,LEVEL_DIR,DESIGN[,BLOCK_LEF,BLOCK_GDS]): the final DEF to GDS
+stream_gds = $(PYTHON_EXE) flow/common/gds.py $(2) $(1)/final/$(2).def $(1)/final/$(2).gds \
+	$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(3) -- \
+	$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(4) \
+	> $(1)/final/gds.log 2>&1 || { tail -5 $(1)/final/gds.log; exit 1; }
+
 # clock tree, routing and ECO repair at the slow and fast corners together
 $(PARTITION)/clock/stamp: $(PARTITION)/place/stamp FORCE
 	$(call stage,$@,$(PARTITION_CLOCK_IN) flow/common/clock.tcl,clock tree of mwd_partition, \
-	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
-	    $(call layout,flow/common/clock.tcl,$(@D)/clock.log))
+	  $(call run_stage,$(PARTITION),mwd_partition,clock))
 
 $(PARTITION)/route/stamp: $(PARTITION)/clock/stamp FORCE
 	$(call stage,$@,$(PARTITION_ROUTE_IN) flow/common/route.tcl,routing of mwd_partition, \
-	  mkdir -p $(@D) && RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
-	    $(call layout,flow/common/route.tcl,$(@D)/route.log))
+	  $(call run_stage,$(PARTITION),mwd_partition,route))
 
 $(PARTITION)/eco/stamp: $(PARTITION)/route/stamp FORCE
 	$(call stage,$@,$(PARTITION_ECO_IN) flow/common/eco.tcl,ECO of mwd_partition, \
-	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition CORNERS="slow fast" \
-	    $(call layout,flow/common/eco.tcl,$(@D)/eco.log))
-
-# $(call final_reports,LEVEL_DIR,DESIGN): both modes at both corners, one session each
-final_reports = for mode in func shift; do for corner in slow fast; do \
-	  RESULTS_DIR=$(1) DESIGN_NAME=$(2) STAGE=final MODE=$$mode CORNER=$$corner \
-	    $(call layout,flow/common/report_mode.tcl,$(1)/final/report_$${mode}_$$corner.log) || exit 1; \
-	  done; done
+	  $(call run_stage,$(PARTITION),mwd_partition,eco))
 
 # final netlists, DEF, parasitics and GDS
 $(PARTITION)/final/stamp: $(PARTITION)/eco/stamp FORCE
 	$(call stage,$@,$(PARTITION_FINAL_IN) flow/common/final.tcl,final views of mwd_partition, \
-	  RESULTS_DIR=$(PARTITION) DESIGN_NAME=mwd_partition \
-	    $(call layout,flow/common/final.tcl,$(@D)/final.log) && \
+	  $(call run_stage,$(PARTITION),mwd_partition,final,,single) && \
 	  $(call final_reports,$(PARTITION),mwd_partition) && \
-	  $(PYTHON_EXE) flow/common/gds.py mwd_partition $(@D)/mwd_partition.def $(@D)/mwd_partition.gds \
-	    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef -- \
-	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
-	    > $(@D)/gds.log 2>&1)
+	  $(call stream_gds,$(PARTITION),mwd_partition))
 
 # one session for each corner's view
 $(PARTITION)/views/stamp: $(PARTITION)/final/stamp FORCE
@@ -156,6 +161,35 @@ $(TOP)/place/stamp: $(TOP)/floorplan/stamp FORCE
 	    $(call layout,flow/ketch_mwd/place.tcl,$(@D)/place.log) && \
 	  RESULTS_DIR=$(TOP) BLOCK_DIR=$(PARTITION)/views DESIGN_NAME=ketch_mwd STAGE=place MODE=shift \
 	    $(call layout,flow/common/report_mode.tcl,$(@D)/shift.log))
+
+TOP_CLOCK_IN := $(TOP)/place/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
+	$(COMMON) $(LAYOUT_HOOKS) flow/ketch_mwd/setup.tcl
+TOP_ROUTE_IN := $(TOP)/clock/ketch_mwd.odb $(TOP_CLOCK_IN)
+TOP_ECO_IN := $(TOP)/route/ketch_mwd.odb $(TOP_CLOCK_IN)
+TOP_FINAL_IN := $(TOP)/eco/ketch_mwd.odb $(TOP_CLOCK_IN) flow/common/gds.py $(PARTITION)/final/mwd_partition.gds
+
+top-clock: $(TOP)/clock/stamp
+top-route: $(TOP)/route/stamp
+top-eco: $(TOP)/eco/stamp
+top-final: $(TOP)/final/stamp
+
+$(TOP)/clock/stamp: $(TOP)/place/stamp FORCE
+	$(call stage,$@,$(TOP_CLOCK_IN) flow/common/clock.tcl,clock tree of ketch_mwd, \
+	  $(call run_stage,$(TOP),ketch_mwd,clock,$(PARTITION)/views))
+
+$(TOP)/route/stamp: $(TOP)/clock/stamp FORCE
+	$(call stage,$@,$(TOP_ROUTE_IN) flow/common/route.tcl,routing of ketch_mwd, \
+	  $(call run_stage,$(TOP),ketch_mwd,route,$(PARTITION)/views))
+
+$(TOP)/eco/stamp: $(TOP)/route/stamp FORCE
+	$(call stage,$@,$(TOP_ECO_IN) flow/common/eco.tcl,ECO of ketch_mwd, \
+	  $(call run_stage,$(TOP),ketch_mwd,eco,$(PARTITION)/views))
+
+$(TOP)/final/stamp: $(TOP)/eco/stamp FORCE
+	$(call stage,$@,$(TOP_FINAL_IN) flow/common/final.tcl,final views of ketch_mwd, \
+	  $(call run_stage,$(TOP),ketch_mwd,final,$(PARTITION)/views,single) && \
+	  $(call final_reports,$(TOP),ketch_mwd,$(PARTITION)/views) && \
+	  $(call stream_gds,$(TOP),ketch_mwd,$(PARTITION)/views/mwd_partition.lef,$(PARTITION)/final/mwd_partition.gds))
 
 # pictures of both placed levels, cut to 64 colours to keep them small
 

@@ -53,6 +53,7 @@ proc by_x {insts} {
 # targets of each level
 if {$design eq "mwd_partition"} {
     set width_range {680 700}
+    set height_range {1430 1450}
     set utilization_range {48 65}
     set halo 10.0
     set top_layer Metal5
@@ -60,7 +61,8 @@ if {$design eq "mwd_partition"} {
     set chains {clk {0 1 2 3}}
     set resets {}
 } else {
-    set width_range {2950 2970}
+    set width_range {3050 3070}
+    set height_range {2440 2460}
     set utilization_range {5 70}
     set halo 10.0
     set top_layer TopMetal2
@@ -75,8 +77,10 @@ if {$design eq "mwd_partition"} {
 
 # die
 set width [um [$die dx]]
-verdict [expr {$width >= [lindex $width_range 0] && $width <= [lindex $width_range 1]}] \
-    die [format "%.2f x %.2f um" $width [um [$die dy]]]
+set height [um [$die dy]]
+verdict [expr {$width >= [lindex $width_range 0] && $width <= [lindex $width_range 1]
+    && $height >= [lindex $height_range 0] && $height <= [lindex $height_range 1]}] \
+    die [format "%.2f x %.2f um" $width $height]
 
 # utilization of the rows left by the macros and their halos
 set cell_area 0.0

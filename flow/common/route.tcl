@@ -6,6 +6,11 @@ source flow/$::env(DESIGN_NAME)/setup.tcl
 set ::clock_tree_built 1
 load_stage $results/clock/$design.odb func
 
+# level's own work ahead of routing
+if {[llength [info procs before_global_route]]} {
+    before_global_route
+}
+
 # Room on the lower layers, where the cells' pins crowd Metal2.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -15,8 +15,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # die, with room for the supply ring between core and die edge
-# The die grows north past 2370 um only if the partitions, a spine of at least
-# 120 um and the line buffer do not fit one above the other.
+# The height stacks the south margin, the partitions, the spine and the line
+# buffer, and the width keeps the outline near 1.25:1.
 set partition [$db findMaster mwd_partition]
 set partition_width [expr {double([$partition getWidth]) / $dbu}]
 set partition_height [expr {double([$partition getHeight]) / $dbu}]
@@ -25,14 +25,14 @@ set sram_width [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_height [expr {double([$sram_master getWidth]) / $dbu}]
 set halo 10.0
 set spine 120.0
-set width 2960.0
+set south_margin 60.0
+set width 3060.0
 set margin_x 20.16
 set margin_y 22.68
-set needed [expr {60.0 + $partition_height + 2 * $halo + $spine + $sram_height + $margin_y}]
-set height [expr {max(2370.0, ceil($needed / 3.78) * 3.78)}]
-if {$height > 2370.0} {
-    utl::warn FLW 11 [format "Die height %.2f um, not 2370, for partitions %.2f um tall." $height $partition_height]
-}
+set needed [expr {$south_margin + $partition_height + 2 * $halo + $spine + $sram_height + $margin_y}]
+set height [expr {ceil($needed / 3.78) * 3.78}]
+utl::info FLW 11 [format "Die %.2f x %.2f um (%.3f:1) for partitions %.2f um tall." \
+    $width $height [expr {$width / $height}] $partition_height]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \
     -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
@@ -64,12 +64,12 @@ proc snap {value grid} {
 }
 
 # partitions in a row along the south edge
-# They stand 60 um above the die edge with 40 um channels between them, and
-# the spine runs east to west right above them.
+# They stand 60 um from the south and west edges with 40 um channels between
+# them, which leaves the east end to the top's own logic, and the spine runs
+# east to west right above them.
 set channel 40.0
-set row_width [expr {4 * $partition_width + 3 * $channel}]
-set x [snap [expr {($width - $row_width) / 2}] 0.48]
-set y [snap 60.0 0.42]
+set x [snap $south_margin 0.48]
+set y [snap $south_margin 0.42]
 foreach name [instances_of mwd_partition] {
     place_macro -macro_name $name -orientation R0 -location [list $x $y]
     set x [snap [expr {$x + $partition_width + $channel}] 0.48]

@@ -18,7 +18,7 @@ set corner [read_libraries $platform $sram $views]
 # cells that placement and repair must not add
 set_dont_use {
     sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_lgcp_1
-    sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+    sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_sdfbbp_1
 }
 
 # signal routing through TopMetal2, over the partitions on TopMetal2 alone
@@ -39,4 +39,35 @@ proc load_stage {db mode} {
     read_db $db
     block_settings
     read_sdc constraints/ketch_mwd.$mode.sdc
+}
+
+# antenna diodes beside the partitions' inputs
+# The partition's abstract carries no gate areas, so the router's antenna
+# check can't see the gates behind these pins. Each input net gets a diode
+# just north of its pin, ahead of global routing.
+proc before_global_route {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "mwd_partition"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set cell [odb::dbInst_create $block $diode "partition_antenna_$count"]
+            $cell setLocation [$box xCenter] [expr {[[$inst getBBox] yMax] + 12 * $dbu}]
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            incr count
+        }
+    }
+    global_connect
+    detailed_placement
+    utl::info FLW 30 "Placed $count antenna diodes beside partition inputs."
 }

@@ -17,7 +17,7 @@ set corner [read_libraries $platform $sram]
 # cells that placement and repair must not add
 set_dont_use {
     sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_lgcp_1
-    sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+    sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_sdfbbp_1
 }
 
 # signal routing stays below the supply pins on TopMetal1
