@@ -216,6 +216,22 @@ check: $(PARTITION)/place/stamp $(TOP)/place/stamp
 # continuous integration: the checks that run on every landing
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# every level from a clean checkout to GDS, then a whole sign-off run of each
+# level and the project's own checks; every step runs, and any failure fails
+.PHONY: signoff
+PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x
+
+signoff: top-final partition-abstract
+	@failed=""; \
+	signoff run signoff/mwd_partition.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/mwd_partition \
+	  || failed="$$failed mwd_partition"; \
+	signoff run signoff/ketch_mwd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd \
+	  || failed="$$failed ketch_mwd"; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
 .PHONY: ci model-test function partition-early top-early check-partition
 
 ci: model-test function partition-place partition-eqcheck partition-early top-early check-partition
