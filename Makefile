@@ -191,17 +191,17 @@ $(TOP)/final/stamp: $(TOP)/eco/stamp FORCE
 	  $(call final_reports,$(TOP),ketch_mwd,$(PARTITION)/views) && \
 	  $(call stream_gds,$(TOP),ketch_mwd,$(PARTITION)/views/mwd_partition.lef,$(PARTITION)/final/mwd_partition.gds))
 
-# pictures of both placed levels, cut to 64 colours to keep them small
+# pictures of both routed levels, cut to 64 colours to keep them small
 
-images: $(PARTITION)/place/stamp $(TOP)/place/stamp
+images: $(PARTITION)/final/stamp $(TOP)/final/stamp
 	@mkdir -p $(IMAGES)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PARTITION)/place/mwd_partition.def \
-	  IMAGE_FILE=$(IMAGES)/mwd_partition_place.png \
-	  openroad -no_splash -exit flow/common/image.tcl > $(PARTITION)/place/image.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/place/ketch_mwd.def \
-	  IMAGE_FILE=$(IMAGES)/ketch_mwd_place.png BLOCK_LEF=$(PARTITION)/views/mwd_partition.lef \
-	  openroad -no_splash -exit flow/common/image.tcl > $(TOP)/place/image.log 2>&1
-	for image in mwd_partition_place ketch_mwd_place; do \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PARTITION)/final/mwd_partition.def \
+	  IMAGE_FILE=$(IMAGES)/mwd_partition_final.png \
+	  openroad -no_splash -exit flow/common/image.tcl > $(PARTITION)/final/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/ketch_mwd.def \
+	  IMAGE_FILE=$(IMAGES)/ketch_mwd_final.png BLOCK_LEF=$(PARTITION)/views/mwd_partition.lef \
+	  openroad -no_splash -exit flow/common/image.tcl > $(TOP)/final/image.log 2>&1
+	for image in mwd_partition_final ketch_mwd_final; do \
 	  magick $(IMAGES)/$$image.png -colors 64 -strip png8:$(IMAGES)/$$image.png || exit 1; \
 	done
 
@@ -220,12 +220,13 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # level and the project's own checks; every step runs, and any failure fails
 .PHONY: signoff
 PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x
+SIGNOFF_ARGS ?=
 
 signoff: top-final partition-abstract
 	@failed=""; \
-	signoff run signoff/mwd_partition.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/mwd_partition \
+	signoff run signoff/mwd_partition.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/mwd_partition \
 	  || failed="$$failed mwd_partition"; \
-	signoff run signoff/ketch_mwd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd \
+	signoff run signoff/ketch_mwd.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd \
 	  || failed="$$failed ketch_mwd"; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
@@ -241,7 +242,7 @@ model-test:
 
 function:
 	signoff run signoff/ketch_mwd.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_ketch_mwd
-	signoff run signoff/mwd_partition.toml --only lock,design,bench -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_mwd_partition
+	signoff run signoff/mwd_partition.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_mwd_partition
 
 partition-early: $(PARTITION)/place/stamp
 	signoff run signoff/mwd_partition.toml --early $(PARTITION)/place/mwd_partition.def -D build=$(BUILD) \

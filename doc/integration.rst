@@ -59,7 +59,7 @@ frames are in flight at once.
 Physical
 --------
 
-The block is a rectangle of about 2960 x 2370 um with the pixel input on
+The block is a rectangle of 3060 x 2449.44 um with the pixel input on
 the west edge, the record stream and control port on the east edge and
 the memory port on the north edge. Supply enters at ten TopMetal2 taps,
 five on each of the north and south edges, alternating VDD and VSS, where

@@ -249,8 +249,8 @@ No box, and so no record, crosses the line x = 1024 or y = 1024. A record
 therefore fits the 10-bit width and height of the output format, and all
 four partitions cut one motion at the same places.
 
-Each partition's tracker holds ``RECORDS`` open rectangle records (16;
-8 to 24 allowed), each a box in destination coordinates with its
+Each partition's tracker holds ``RECORDS`` open rectangle records (15 in
+this design, chosen as the Sizing section says; 8 to 24 allowed), each a box in destination coordinates with its
 displacement. A candidate *joins* an open record when all of these hold:
 
 * the displacements are equal;
@@ -559,13 +559,13 @@ about 354,000 um2 of cells, so it needs about 681,000 um2 of rows and is
 about 1440 um tall.
 
 Four partitions in a row with channels of 40 um take 4 x 690 + 3 x 40 =
-2880 um, and they sit about 60 um above the south edge. Above them the
+2880 um, and they sit 60 um from the south and west edges. Above them the
 spine carries the window hash and the lane registers, and above the spine
 the line buffer's eight SRAMs stand upright (784 um tall) in four facing
-pairs. With a spine of about 120 um the die is about 2450 um tall, and the
-outline of about 1.25:1 makes it about 3060 um wide; the width beyond the
-partition row goes to the top's own logic on the east. The outline is fixed
-at RTL freeze from the placement of that RTL.
+pairs. With a spine of about 120 um the die is 2449.44 um tall, and the
+outline of 1.25:1 makes it 3060 um wide; the width beyond the partition
+row goes to the top's own logic on the east. This outline, 3060 x 2449.44
+um, is fixed at RTL freeze.
 
 Partition ports are on its north edge, facing the spine. Every partition
 input comes from a top register and every output goes to one, so each
@@ -628,6 +628,7 @@ the reference model and the first layouts.
   such windows can become anchors in one bank and fill its queue, which
   slows the pixel input for a few cycles.
 * The top's own logic places about 36,000 cells, twice the estimate of
-  18,000, so the design places about 97,000 cells in all rather than
-  78,000. ``RECORDS`` cannot close that gap (8 records would still give
-  about 85,000).
+  18,000, and about 40,700 once routed, with the clock tree, port buffers
+  and repair. A routed partition holds about 17,300. The design therefore
+  has about 110,000 cells in all rather than 78,000. ``RECORDS`` cannot
+  close that gap (8 records would still give about 85,000 placed).

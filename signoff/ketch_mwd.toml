@@ -63,3 +63,41 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+# read data carries 24-bit pixels in 32-bit words; the top byte of each
+# word is not part of the frame buffer format
+[[allow]]
+what = "unread_input"
+names = ["mem_rdata[31]", "mem_rdata[30]", "mem_rdata[29]", "mem_rdata[28]", "mem_rdata[27]", "mem_rdata[26]", "mem_rdata[25]", "mem_rdata[24]",
+         "mem_rdata[63]", "mem_rdata[62]", "mem_rdata[61]", "mem_rdata[60]", "mem_rdata[59]", "mem_rdata[58]", "mem_rdata[57]", "mem_rdata[56]",
+         "mem_rdata[95]", "mem_rdata[94]", "mem_rdata[93]", "mem_rdata[92]", "mem_rdata[91]", "mem_rdata[90]", "mem_rdata[89]", "mem_rdata[88]",
+         "mem_rdata[127]", "mem_rdata[126]", "mem_rdata[125]", "mem_rdata[124]", "mem_rdata[123]", "mem_rdata[122]", "mem_rdata[121]", "mem_rdata[120]"]
+reason = "bits 31:24 of each 32-bit pixel word are unused by the frame buffer format"
+
+# control registers are 32-bit words, so the byte offset is not decoded
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "AXI4-Lite registers are word aligned; the two low address bits are ignored"
+
+# both resets assert asynchronously and release through a two-stage
+# synchronizer of clk; in test_mode the synchronizers are bypassed
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage"]
+modes = ["func"]
+reason = "core reset, asynchronous assertion and synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n"]
+to = ["u_reset_ctl.stage"]
+modes = ["func"]
+reason = "control port reset, asynchronous assertion and synchronized release"
+
+# read bursts start on 16-byte beats and are at most 16 beats long
+[[allow]]
+what = "constant_output"
+names = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_arlen[4]", "mem_arlen[5]", "mem_arlen[6]", "mem_arlen[7]"]
+reason = "AXI4 read addresses are aligned to the 128-bit beat and bursts are 16 beats at most"

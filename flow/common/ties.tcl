@@ -100,3 +100,39 @@ proc share_ties {{most 8} {span 50.0}} {
 
     utl::info FLW 41 "Shared ties: $pins macro pins on $made tie cells."
 }
+
+# One tie cell for each constant output port
+# Synthesis ties every constant output to one net, which joins the ports to
+# each other in the netlist. Each port gets a tie and a net of its own name.
+proc tie_each_port {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set made 0
+    foreach net [$block getNets] {
+        set ports [$net getBTerms]
+        if {[llength $ports] < 2} {
+            continue
+        }
+        set driver [iterm_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^sg13g2_tie(lo|hi)$} [$master getName]]} {
+            continue
+        }
+        set output [[$driver getMTerm] getName]
+        foreach bterm $ports {
+            set tie [odb::dbInst_create $block $master tie_port_[incr made]]
+            $bterm disconnect
+            set own [$block findNet [$bterm getName]]
+            if {$own eq "NULL"} {
+                set own [odb::dbNet_create $block [$bterm getName]]
+            }
+            [$tie findITerm $output] connect $own
+            $bterm connect $own
+        }
+        remove_dead_drivers $net
+    }
+    utl::info FLW 31 "Gave $made constant output ports a tie cell each."
+}

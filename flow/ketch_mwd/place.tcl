@@ -15,6 +15,7 @@ scan_stitch {clk {16 17 18 19} clk_ctl {20}} {rst_n rst_ctl_n}
 
 # a buffer at every port that switches, placed with the rest
 buffer_ports -inputs -outputs
+tie_each_port
 
 # partition input budget
 # Every partition input but the clock and test controls comes from a top

@@ -15,6 +15,7 @@ scan_stitch {clk {0 1 2 3}} {}
 
 # a buffer at every port that switches, placed with the rest
 buffer_ports -inputs -outputs
+tie_each_port
 
 # placement with the chains in
 # The timed placement only weights nets: it keeps none of the buffers that it
