@@ -132,6 +132,8 @@ $(PARTITION)/views/stamp: $(PARTITION)/final/stamp FORCE
 
 include tools/eqcheck.mk
 include scripts/checks.mk
+include scripts/flat.mk
+include scripts/measure.mk
 
 # top
 
@@ -219,7 +221,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # every level from a clean checkout to GDS, then a whole sign-off run of each
 # level and the project's own checks; every step runs, and any failure fails
 .PHONY: signoff
-PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x
+PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x flat-timing measure
 SIGNOFF_ARGS ?=
 
 signoff: top-final partition-abstract
@@ -229,7 +231,7 @@ signoff: top-final partition-abstract
 	signoff run signoff/ketch_mwd.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd \
 	  || failed="$$failed ketch_mwd"; \
 	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) FLAT_PARASITICS=signoff || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

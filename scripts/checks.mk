@@ -4,9 +4,12 @@
 
 FINAL_STAGE ?= final
 
-# Chain order files, wherever the layout writes them; they give lengths only.
-PARTITION_CHAINS ?= $(firstword $(wildcard $(PARTITION)/$(FINAL_STAGE)/*chain* $(PARTITION)/*chain*) missing-partition-chain-order)
-TOP_CHAINS ?= $(firstword $(wildcard $(TOP)/$(FINAL_STAGE)/*chain* $(TOP)/*chain*) missing-top-chain-order)
+# stop with a message when an input file is missing or empty
+need_files = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
+# chain order files, written at placement
+PARTITION_CHAINS ?= $(PARTITION)/scan_chains.txt
+TOP_CHAINS ?= $(TOP)/scan_chains.txt
 
 # $(call scan_shift,LEVEL_DIR,DESIGN,BENCH_ARGS)
 define scan_shift
@@ -24,30 +27,53 @@ check-scan-partition:
 
 check-scan-top:
 	$(call scan_shift,$(TOP),ketch_mwd,--netlist $(TOP)/$(FINAL_STAGE)/ketch_mwd.v \
-	  --netlist $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v --chains $(PARTITION_CHAINS)=4x4 \
+	  --netlist $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v --chains $(PARTITION_CHAINS)=4x4:u_part \
 	  --chains $(TOP_CHAINS))
 
-# lookup round trip on the partition's final netlist, and the outputs after
-# reset from an unknown state; both benches stop with an error on a miss
+# Netlist benches in four states with the kit's cell models. Each bench ends
+# with RESULT DONE, or with RESULT FAIL and an error.
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
-.PHONY: check-lookup-trip check-reset-x
+# $(call netlist_bench,FILE_LIST,BENCH_TOP,REPORT,NETLISTS,BENCH_FILE)
+define netlist_bench
+	$(call need_files,$(4))
+	@mkdir -p $(dir $(1))
+	printf '%s\n' -nospecify $(4) $(KIT_MODELS) $(5) > $(1)
+	$(call simulate,$(1),$(2)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -q '^RESULT DONE' $(3) || { tail -20 $(3); echo "$@: $(3) does not end in RESULT DONE"; exit 1; }
+	tail -5 $(3)
+endef
 
-check-lookup-trip:
-	@mkdir -p $(PARTITION)/checks
-	printf '%s\n' -nospecify $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v $(KIT_MODELS) \
-	  tb/mwd_lookup_trip_tb.v > $(PARTITION)/checks/lookup_trip.f
-	$(call simulate,$(PARTITION)/checks/lookup_trip.f,mwd_lookup_trip_tb) \
-	  > $(PARTITION)/checks/lookup_trip.rpt 2>&1 || { tail -20 $(PARTITION)/checks/lookup_trip.rpt; exit 1; }
-	tail -5 $(PARTITION)/checks/lookup_trip.rpt
+.PHONY: check-lookup-trip check-lookup-trip-partition check-lookup-trip-top check-reset-x
 
+TOP_FINAL_NETLIST := $(TOP)/$(FINAL_STAGE)/ketch_mwd.v
+PARTITION_FINAL_NETLIST := $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v
+
+# Lookup round trip: the partition's part from its lane pins, and the whole
+# trip from the window-hash output register once the top has a final netlist.
+check-lookup-trip: check-lookup-trip-partition $(if $(wildcard $(TOP_FINAL_NETLIST)),check-lookup-trip-top)
+	@test -s $(TOP_FINAL_NETLIST) || echo "check-lookup-trip: partition part only; \
+	the whole trip needs $(TOP_FINAL_NETLIST)"
+
+check-lookup-trip-partition:
+	$(call netlist_bench,$(PARTITION)/checks/lookup_trip.f,mwd_lookup_trip_tb,$(PARTITION)/checks/lookup_trip.rpt, \
+	  $(PARTITION_FINAL_NETLIST),tb/mwd_lookup_trip_tb.v)
+
+check-lookup-trip-top:
+	$(call netlist_bench,$(TOP)/checks/lookup_trip.f,mwd_lookup_trip_top_tb,$(TOP)/checks/lookup_trip.rpt, \
+	  $(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST),tb/mwd_lookup_trip_tb.v)
+
+# Outputs after reset from an unknown state, on the top's synthesized netlist
+# and also on its final one once that exists
 check-reset-x:
-	@mkdir -p $(TOP)/checks
-	printf '%s\n' -nospecify $(TOP)/synth/ketch_mwd.v $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v \
-	  $(KIT_MODELS) tb/ketch_mwd_reset_x_tb.v > $(TOP)/checks/reset_x.f
-	$(call simulate,$(TOP)/checks/reset_x.f,ketch_mwd_reset_x_tb) \
-	  > $(TOP)/checks/reset_x.rpt 2>&1 || { tail -20 $(TOP)/checks/reset_x.rpt; exit 1; }
-	tail -5 $(TOP)/checks/reset_x.rpt
+	$(call netlist_bench,$(TOP)/checks/reset_x.f,ketch_mwd_reset_x_tb,$(TOP)/checks/reset_x.rpt, \
+	  $(TOP)/synth/ketch_mwd.v $(PARTITION_FINAL_NETLIST),tb/ketch_mwd_reset_x_tb.v)
+ifneq ($(wildcard $(TOP_FINAL_NETLIST)),)
+	$(call netlist_bench,$(TOP)/checks/reset_x_final.f,ketch_mwd_reset_x_tb,$(TOP)/checks/reset_x_final.rpt, \
+	  $(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST),tb/ketch_mwd_reset_x_tb.v)
+else
+	@echo "check-reset-x: synthesized top only; $(TOP_FINAL_NETLIST) does not exist yet"
+endif

@@ -3,9 +3,11 @@
 
 'bench' writes a testbench that shifts a pattern through every chain with
 scan_en and test_mode high, and the simulator's file list. 'judge' reads the
-simulation log and writes the report. The chain order files give only each
-chain's length: the bench takes nothing else from them, and a chain that is
-broken or of another length shows as mismatches at scan_out.
+simulation log and writes the report. A chain that is broken or of another
+length shows as mismatches at scan_out. At each of the last edges of the
+shift, every cell that the chain order files list must hold the bit shifted
+in as many edges before as its place in the chain, so a cell out of order or
+missing from the netlist fails too.
 """
 
 import argparse
@@ -15,6 +17,7 @@ import re
 import sys
 
 MARGIN = 16
+CELL_CHECKS = 8
 PERIOD_NS = 40
 CELL_MODELS = ["ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
                "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
@@ -26,8 +29,9 @@ class CheckError(Exception):
     pass
 
 
-def chain_lengths(path):
-    """Lengths by chain bit from a scan DEF (SCANCHAINS) or a text order file.
+def chain_cells(path):
+    """Cells by chain bit, from scan_in to scan_out, from a scan DEF
+    (SCANCHAINS) or a text order file.
 
     The text form has one or more instances after a leading chain bit on each
     line ('3 u_a u_b ...' or one instance a line); '#' starts a comment.
@@ -35,7 +39,7 @@ def chain_lengths(path):
     if not os.path.isfile(path):
         raise CheckError(f"chain order file {path} is missing")
     text = open(path).read()
-    lengths = {}
+    chains = {}
     section = re.search(r"^\s*SCANCHAINS\s+\d+\s*;(.*?)^\s*END\s+SCANCHAINS", text, re.S | re.M)
     if section:
         for chain in re.split(r"^\s*-\s+", section.group(1), flags=re.M)[1:]:
@@ -47,7 +51,7 @@ def chain_lengths(path):
             cells = []
             for group in ordered:
                 cells += re.findall(r"(\S+)\s*(?:\([^)]*\)\s*)+", group)
-            lengths[int(bit.group(1))] = len(cells)
+            chains[int(bit.group(1))] = [cell.replace("\\", "") for cell in cells]
     else:
         for number, line in enumerate(text.splitlines(), 1):
             line = line.split("#", 1)[0].strip()
@@ -56,11 +60,25 @@ def chain_lengths(path):
             fields = line.replace(":", " ").split()
             if not fields[0].isdigit() or len(fields) < 2:
                 raise CheckError(f"{path}:{number}: cannot read '{line[:60]}'")
-            bit = int(fields[0])
-            lengths[bit] = lengths.get(bit, 0) + len(fields) - 1
-    if not lengths or min(lengths.values()) == 0:
+            chains.setdefault(int(fields[0]), []).extend(cell.replace("\\", "") for cell in fields[1:])
+    if not chains or min(len(cells) for cells in chains.values()) == 0:
         raise CheckError(f"no chain with cells in {path}")
-    return lengths
+    for bit, cells in chains.items():
+        if len(set(cells)) != len(cells):
+            raise CheckError(f"chain {bit} in {path} lists a cell twice")
+    return chains
+
+
+def scan_flops(netlists):
+    """Scan flops by module, and instances of other modules by parent."""
+    flops = {}
+    children = {}
+    for netlist in netlists:
+        text = open(netlist).read()
+        for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.S | re.M):
+            flops[module] = len(re.findall(r"^\s*sg13g2_sdf\w*\s", body, re.M))
+            children[module] = re.findall(r"^\s*(\w+)\s+(\\?\S+)\s*\(", body, re.M)
+    return flops, children
 
 
 def module_ports(netlist, module):
@@ -100,18 +118,35 @@ def write_bench(args):
             raise CheckError(f"{args.design} has no port {name}")
     width = ports["scan_in"][1]
 
-    lengths = {}
+    # chain bit: [(instance path, cell)] from scan_in to scan_out
+    cells = {}
     for item in args.chains:
         path, _, mapping = item.partition("=")
-        found = chain_lengths(path)
+        found = chain_cells(path)
         if mapping:
-            # chain c of instance p is bit stride*p + c at this level
-            instances, stride = mapping.split("x")
-            for part in range(int(instances)):
-                for bit, length in found.items():
-                    lengths[int(stride) * part + bit] = length
+            # chain c of instance PREFIXp is bit stride*p + c at this level
+            match = re.fullmatch(r"(\d+)x(\d+):(\w+)", mapping)
+            if not match:
+                raise CheckError(f"mapping '{mapping}' is not COUNTxSTRIDE:PREFIX")
+            count, stride, prefix = int(match.group(1)), int(match.group(2)), match.group(3)
+            for part in range(count):
+                for bit, names in found.items():
+                    cells[stride * part + bit] = [(f"{prefix}{part}.", name) for name in names]
         else:
-            lengths.update(found)
+            for bit, names in found.items():
+                cells[bit] = [("", name) for name in names]
+    lengths = {bit: len(names) for bit, names in cells.items()}
+
+    # the order files must name every scan flop of the design once
+    flops, children = scan_flops(args.netlist)
+    if args.design not in flops:
+        raise CheckError(f"module {args.design} not found in {args.netlist}")
+    expected = flops[args.design] + sum(flops.get(kind, 0) for kind, _ in children[args.design])
+    listed = {(prefix, name) for chain in cells.values() for prefix, name in chain}
+    if len(listed) != sum(lengths.values()):
+        raise CheckError("the order files list a cell in two chains")
+    if len(listed) != expected:
+        raise CheckError(f"the order files list {len(listed)} cells, the netlist has {expected} scan flops")
     missing = [bit for bit in range(width) if bit not in lengths]
     if missing:
         raise CheckError(f"no length for chains {missing}")
@@ -130,7 +165,8 @@ def write_bench(args):
             out.write(f"  {kind} [{size - 1}:0] {name};\n")
         out.write(f"  reg [{width - 1}:0] pattern [0:{cycles - 1}];\n")
         out.write(f"  integer errors [0:{width - 1}];\n  integer checked [0:{width - 1}];\n")
-        out.write(f"  integer length [0:{width - 1}];\n  integer cycle;\n  integer bit;\n\n")
+        out.write(f"  integer length [0:{width - 1}];\n  integer cells [0:{width - 1}];\n")
+        out.write(f"  integer cell_errors [0:{width - 1}];\n  integer cycle;\n  integer bit;\n\n")
         connections = ",\n".join(f"    .{name}({name})" for name in sorted(ports))
         out.write(f"  {args.design} dut (\n{connections});\n\n")
 
@@ -145,6 +181,7 @@ def write_bench(args):
         for bit in range(width):
             out.write(f"    length[{bit}] = {lengths[bit]};\n")
             out.write(f"    errors[{bit}] = 0;\n    checked[{bit}] = 0;\n")
+            out.write(f"    cells[{bit}] = {len(cells[bit])};\n    cell_errors[{bit}] = 0;\n")
         columns = [pattern_bits(cycles, bit) for bit in range(width)]
         for cycle in range(cycles):
             word = "".join(str(columns[bit][cycle]) for bit in reversed(range(width)))
@@ -169,14 +206,28 @@ def write_bench(args):
                   "            errors[bit] = errors[bit] + 1;\n"
                   "        end\n"
                   "      end\n")
+        out.write(f"      if (cycle >= {cycles - CELL_CHECKS}) check_cells;\n")
         out.write("      #1;\n")
         for clock in clocks:
             out.write(f"      {clock} = 1'b0;\n")
         out.write("    end\n")
         out.write(f"    for (bit = 0; bit < {width}; bit = bit + 1)\n"
+                  "      $display(\"SCAN chain %0d cells %0d cell_mismatches %0d\","
+                  " bit, cells[bit], cell_errors[bit]);\n")
+        out.write(f"    for (bit = 0; bit < {width}; bit = bit + 1)\n"
                   "      $display(\"SCAN chain %0d length %0d checked %0d mismatches %0d\","
                   " bit, length[bit], checked[bit], errors[bit]);\n")
-        out.write("    $display(\"SCAN done\");\n    $finish;\n  end\nendmodule\n")
+        out.write("    $display(\"SCAN done\");\n    $finish;\n  end\n\n")
+
+        # After edge 'cycle', cell k of a chain holds the bit applied k edges
+        # earlier. Two cells swapped in the order hold equal bits at one edge
+        # half the time, so the check runs at the last CELL_CHECKS edges.
+        out.write("  task check_cells;\n    begin\n")
+        for bit in sorted(cells):
+            for place, (prefix, name) in enumerate(cells[bit]):
+                out.write(f"      if (dut.{prefix}\\{name} .Q !== pattern[cycle - {place}][{bit}])"
+                          f" cell_errors[{bit}] = cell_errors[{bit}] + 1;\n")
+        out.write("    end\n  endtask\nendmodule\n")
 
     pdk = os.environ.get("PDK_ROOT", "")
     models = [os.path.join(pdk, path) for path in CELL_MODELS] + [os.path.join(pdk, path) for path in SRAM_MODELS]
@@ -201,26 +252,32 @@ def judge(args):
             bit, length = line.split()
             lengths[int(bit)] = int(length)
     results = {}
+    held = {}
     done = False
     if os.path.isfile(args.log):
         for line in open(args.log, errors="replace"):
             found = re.search(r"SCAN chain (\d+) length (\d+) checked (\d+) mismatches (\d+)", line)
             if found:
                 results[int(found.group(1))] = tuple(int(value) for value in found.groups()[1:])
+            found = re.search(r"SCAN chain (\d+) cells (\d+) cell_mismatches (\d+)", line)
+            if found:
+                held[int(found.group(1))] = (int(found.group(2)), int(found.group(3)))
             if "SCAN done" in line:
                 done = True
     lines = [f"Scan shift of {args.design}: every chain with scan_en and test_mode high",
-             f"Pattern: 0011 repeated, then PRBS7; compared from the first full shift", "",
-             f"{'chain':>5} {'length':>7} {'checked':>8} {'mismatches':>10}"]
+             f"Pattern: 0011 repeated, then PRBS7; compared at scan_out from the first full shift,",
+             f"and in every listed cell at the last {CELL_CHECKS} edges", "",
+             f"{'chain':>5} {'length':>7} {'checked':>8} {'mismatches':>10} {'cells':>6} {'cell misses':>11}"]
     failed = []
-    for bit in sorted(set(lengths) | set(results)):
-        if bit not in results:
+    for bit in sorted(set(lengths) | set(results) | set(held)):
+        if bit not in results or bit not in held:
             lines.append(f"{bit:>5} {lengths.get(bit, 0):>7} {'-':>8} {'no result':>10}")
             failed.append(bit)
             continue
         length, checked, errors = results[bit]
-        lines.append(f"{bit:>5} {length:>7} {checked:>8} {errors:>10}")
-        if errors or checked < MARGIN:
+        cells, wrong = held[bit]
+        lines.append(f"{bit:>5} {length:>7} {checked:>8} {errors:>10} {cells:>6} {wrong:>11}")
+        if errors or wrong or checked < MARGIN or cells != length:
             failed.append(bit)
     lines.append("")
     if not done or not results or not lengths:
@@ -229,7 +286,7 @@ def judge(args):
         lines.append(f"FAIL {len(failed)} of {len(results)} chains broken: {failed}")
     else:
         flops = sum(result[0] for result in results.values())
-        lines.append(f"PASS {len(results)} chains, {flops} flops shifted without a mismatch")
+        lines.append(f"PASS {len(results)} chains, {flops} flops shifted in order without a mismatch")
     write_report(args.report, lines)
     return 0 if lines[-1].startswith("PASS") else 1
 
@@ -247,7 +304,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--chains", action="append", default=[],
-                        help="order file, or FILE=NxS for a block of N instances, chain bits S apart")
+                        help="order file, or FILE=NxS:PREFIX for N instances PREFIX0 and on, chain bits S apart")
     parser.add_argument("--out", default=".")
     parser.add_argument("--log")
     parser.add_argument("--report", required=True)

@@ -267,8 +267,12 @@ module ketch_mwd_reset_x_tb;
 
         $display("CYCLES checked=%0d valid=%0d frame_ends=%0d unknown=%0d", cycle, valid_cycles, frame_ends, failures);
         if (frame_ends != 1) $display("ERROR %0d frame-end records, expected 1", frame_ends);
-        if (failures != 0 || frame_ends != 1) $display("RESULT FAIL");
-        else $display("RESULT DONE");
+        if (failures != 0 || frame_ends != 1) begin
+            $display("RESULT FAIL");
+            $error("reset from an unknown state: %0d unknown outputs, %0d frame ends", failures, frame_ends);
+        end else begin
+            $display("RESULT DONE");
+        end
         $finish;
     end
 
@@ -276,6 +280,7 @@ module ketch_mwd_reset_x_tb;
         #200000;
         $display("ERROR time-out at cycle %0d", cycle);
         $display("RESULT FAIL");
+        $error("reset from an unknown state: time-out");
         $finish;
     end
 

@@ -19,6 +19,8 @@ module mwd_lookup_trip_tb;
     localparam [15:0] TAG = 16'h5A3C;
     localparam [8:0] BUCKET = 9'd37;
     localparam integer TIMEOUT = 64;
+    // the bound of 8 cycles less the top's lane register
+    localparam integer LIMIT = 7;
 
     reg clk;
     reg rst_n;
@@ -173,8 +175,16 @@ module mwd_lookup_trip_tb;
         if (trip < 0) worst = trip;
 
         $display("WORST partition_cycles=%0d", worst);
-        if (failures != 0) $display("RESULT FAIL");
-        else $display("RESULT DONE");
+        if (worst > LIMIT) begin
+            $display("ERROR partition part of the trip is %0d cycles, more than %0d", worst, LIMIT);
+            failures = failures + 1;
+        end
+        if (failures != 0) begin
+            $display("RESULT FAIL");
+            $error("lookup round trip: %0d failures", failures);
+        end else begin
+            $display("RESULT DONE");
+        end
         $finish;
     end
 
@@ -182,6 +192,428 @@ module mwd_lookup_trip_tb;
         #2000000;
         $display("ERROR time-out");
         $display("RESULT FAIL");
+        $error("lookup round trip: time-out");
+        $finish;
+    end
+
+endmodule
+
+// Lookup round trip of ketch_mwd on its netlist, from the window-hash output
+// register to the tracker input of each partition. The output register's nets
+// are forced, so that requests are placed exactly; everything after them is the
+// netlist's own.
+module mwd_lookup_trip_top_tb;
+
+    localparam [15:0] TAG = 16'h5A3C;
+    localparam [8:0] BUCKET = 9'd37;
+    localparam integer TIMEOUT = 64;
+    localparam integer LIMIT = 8;
+
+    reg clk;
+    reg clk_ctl;
+    reg rst_n;
+    reg rst_ctl_n;
+
+    wire pix_tready;
+    wire [63:0] rec_tdata;
+    wire rec_tvalid;
+    wire rec_tlast;
+    wire [31:0] mem_araddr;
+    wire [7:0] mem_arlen;
+    wire mem_arvalid;
+    wire mem_rready;
+    wire csr_awready;
+    wire csr_wready;
+    wire [1:0] csr_bresp;
+    wire csr_bvalid;
+    wire csr_arready;
+    wire [31:0] csr_rdata;
+    wire [1:0] csr_rresp;
+    wire csr_rvalid;
+    wire [20:0] scan_out;
+
+    // window-hash output register, as forced
+    reg win0_valid;
+    reg win1_valid;
+    reg win1_insert;
+    reg win_end;
+    reg [27:0] win0_hash;
+    reg [27:0] win1_hash;
+    reg [9:0] win_pair;
+    reg [10:0] win_row;
+    reg [1:0] win_gen;
+    reg [7:0] close_rows;
+    reg [7:0] join_gap;
+
+    integer failures;
+    integer trip;
+    integer worst;
+    integer part;
+
+    ketch_mwd dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .clk_ctl     (clk_ctl),
+        .rst_ctl_n   (rst_ctl_n),
+        .scan_en     (1'b0),
+        .test_mode   (1'b0),
+        .scan_in     (21'd0),
+        .scan_out    (scan_out),
+        .pix_tdata   (48'd0),
+        .pix_tvalid  (1'b0),
+        .pix_tready  (pix_tready),
+        .pix_tuser   (1'b0),
+        .pix_tlast   (1'b0),
+        .rec_tdata   (rec_tdata),
+        .rec_tvalid  (rec_tvalid),
+        .rec_tready  (1'b1),
+        .rec_tlast   (rec_tlast),
+        .mem_araddr  (mem_araddr),
+        .mem_arlen   (mem_arlen),
+        .mem_arvalid (mem_arvalid),
+        .mem_arready (1'b1),
+        .mem_rdata   (128'd0),
+        .mem_rresp   (2'd0),
+        .mem_rlast   (1'b0),
+        .mem_rvalid  (1'b0),
+        .mem_rready  (mem_rready),
+        .csr_awaddr  (12'd0),
+        .csr_awvalid (1'b0),
+        .csr_awready (csr_awready),
+        .csr_wdata   (32'd0),
+        .csr_wstrb   (4'h0),
+        .csr_wvalid  (1'b0),
+        .csr_wready  (csr_wready),
+        .csr_bresp   (csr_bresp),
+        .csr_bvalid  (csr_bvalid),
+        .csr_bready  (1'b0),
+        .csr_araddr  (12'd0),
+        .csr_arvalid (1'b0),
+        .csr_arready (csr_arready),
+        .csr_rdata   (csr_rdata),
+        .csr_rresp   (csr_rresp),
+        .csr_rvalid  (csr_rvalid),
+        .csr_rready  (1'b0)
+    );
+
+    initial begin
+        clk = 1'b0;
+        clk_ctl = 1'b0;
+        forever begin
+            #4.1665;
+            clk = 1'b1;
+            clk_ctl = ~clk_ctl;
+            #4.1665;
+            clk = 1'b0;
+        end
+    end
+
+    wire [3:0] ready = {dut.u_part3.req_ready, dut.u_part2.req_ready, dut.u_part1.req_ready, dut.u_part0.req_ready};
+
+    // tracker input of partition 'part', as in the partition's own bench
+    reg found;
+    reg [11:0] found_dx;
+    reg [11:0] found_dy;
+
+    task sample;
+        begin
+            case (part)
+                0: begin
+                    found = dut.u_part0.\u_tracker.in_valid  === 1'b1 && dut.u_part0.\u_tracker.in_end  === 1'b0;
+                    found_dx = {dut.u_part0.\u_tracker.in_dx[11] , dut.u_part0.\u_tracker.in_dx[10] , dut.u_part0.\u_tracker.in_dx[9] , dut.u_part0.\u_tracker.in_dx[8] , dut.u_part0.\u_tracker.in_dx[7] , dut.u_part0.\u_tracker.in_dx[6] , dut.u_part0.\u_tracker.in_dx[5] , dut.u_part0.\u_tracker.in_dx[4] , dut.u_part0.\u_tracker.in_dx[3] , dut.u_part0.\u_tracker.in_dx[2] , dut.u_part0.\u_tracker.in_dx[1] , dut.u_part0.\u_tracker.in_dx[0] };
+                    found_dy = {dut.u_part0.\u_tracker.in_dy[11] , dut.u_part0.\u_tracker.in_dy[10] , dut.u_part0.\u_tracker.in_dy[9] , dut.u_part0.\u_tracker.in_dy[8] , dut.u_part0.\u_tracker.in_dy[7] , dut.u_part0.\u_tracker.in_dy[6] , dut.u_part0.\u_tracker.in_dy[5] , dut.u_part0.\u_tracker.in_dy[4] , dut.u_part0.\u_tracker.in_dy[3] , dut.u_part0.\u_tracker.in_dy[2] , dut.u_part0.\u_tracker.in_dy[1] , dut.u_part0.\u_tracker.in_dy[0] };
+                end
+                1: begin
+                    found = dut.u_part1.\u_tracker.in_valid  === 1'b1 && dut.u_part1.\u_tracker.in_end  === 1'b0;
+                    found_dx = {dut.u_part1.\u_tracker.in_dx[11] , dut.u_part1.\u_tracker.in_dx[10] , dut.u_part1.\u_tracker.in_dx[9] , dut.u_part1.\u_tracker.in_dx[8] , dut.u_part1.\u_tracker.in_dx[7] , dut.u_part1.\u_tracker.in_dx[6] , dut.u_part1.\u_tracker.in_dx[5] , dut.u_part1.\u_tracker.in_dx[4] , dut.u_part1.\u_tracker.in_dx[3] , dut.u_part1.\u_tracker.in_dx[2] , dut.u_part1.\u_tracker.in_dx[1] , dut.u_part1.\u_tracker.in_dx[0] };
+                    found_dy = {dut.u_part1.\u_tracker.in_dy[11] , dut.u_part1.\u_tracker.in_dy[10] , dut.u_part1.\u_tracker.in_dy[9] , dut.u_part1.\u_tracker.in_dy[8] , dut.u_part1.\u_tracker.in_dy[7] , dut.u_part1.\u_tracker.in_dy[6] , dut.u_part1.\u_tracker.in_dy[5] , dut.u_part1.\u_tracker.in_dy[4] , dut.u_part1.\u_tracker.in_dy[3] , dut.u_part1.\u_tracker.in_dy[2] , dut.u_part1.\u_tracker.in_dy[1] , dut.u_part1.\u_tracker.in_dy[0] };
+                end
+                2: begin
+                    found = dut.u_part2.\u_tracker.in_valid  === 1'b1 && dut.u_part2.\u_tracker.in_end  === 1'b0;
+                    found_dx = {dut.u_part2.\u_tracker.in_dx[11] , dut.u_part2.\u_tracker.in_dx[10] , dut.u_part2.\u_tracker.in_dx[9] , dut.u_part2.\u_tracker.in_dx[8] , dut.u_part2.\u_tracker.in_dx[7] , dut.u_part2.\u_tracker.in_dx[6] , dut.u_part2.\u_tracker.in_dx[5] , dut.u_part2.\u_tracker.in_dx[4] , dut.u_part2.\u_tracker.in_dx[3] , dut.u_part2.\u_tracker.in_dx[2] , dut.u_part2.\u_tracker.in_dx[1] , dut.u_part2.\u_tracker.in_dx[0] };
+                    found_dy = {dut.u_part2.\u_tracker.in_dy[11] , dut.u_part2.\u_tracker.in_dy[10] , dut.u_part2.\u_tracker.in_dy[9] , dut.u_part2.\u_tracker.in_dy[8] , dut.u_part2.\u_tracker.in_dy[7] , dut.u_part2.\u_tracker.in_dy[6] , dut.u_part2.\u_tracker.in_dy[5] , dut.u_part2.\u_tracker.in_dy[4] , dut.u_part2.\u_tracker.in_dy[3] , dut.u_part2.\u_tracker.in_dy[2] , dut.u_part2.\u_tracker.in_dy[1] , dut.u_part2.\u_tracker.in_dy[0] };
+                end
+                3: begin
+                    found = dut.u_part3.\u_tracker.in_valid  === 1'b1 && dut.u_part3.\u_tracker.in_end  === 1'b0;
+                    found_dx = {dut.u_part3.\u_tracker.in_dx[11] , dut.u_part3.\u_tracker.in_dx[10] , dut.u_part3.\u_tracker.in_dx[9] , dut.u_part3.\u_tracker.in_dx[8] , dut.u_part3.\u_tracker.in_dx[7] , dut.u_part3.\u_tracker.in_dx[6] , dut.u_part3.\u_tracker.in_dx[5] , dut.u_part3.\u_tracker.in_dx[4] , dut.u_part3.\u_tracker.in_dx[3] , dut.u_part3.\u_tracker.in_dx[2] , dut.u_part3.\u_tracker.in_dx[1] , dut.u_part3.\u_tracker.in_dx[0] };
+                    found_dy = {dut.u_part3.\u_tracker.in_dy[11] , dut.u_part3.\u_tracker.in_dy[10] , dut.u_part3.\u_tracker.in_dy[9] , dut.u_part3.\u_tracker.in_dy[8] , dut.u_part3.\u_tracker.in_dy[7] , dut.u_part3.\u_tracker.in_dy[6] , dut.u_part3.\u_tracker.in_dy[5] , dut.u_part3.\u_tracker.in_dy[4] , dut.u_part3.\u_tracker.in_dy[3] , dut.u_part3.\u_tracker.in_dy[2] , dut.u_part3.\u_tracker.in_dy[1] , dut.u_part3.\u_tracker.in_dy[0] };
+                end
+            endcase
+        end
+    endtask
+
+    // Force the output register's nets to follow the registers above; the
+    // register cells behind them no longer count.
+    task take_over;
+        begin
+            force dut.\u_front_end.u_window_hash.win0_valid  = win0_valid;
+            force dut.\u_front_end.u_window_hash.win1_valid  = win1_valid;
+            force dut.\u_front_end.u_window_hash.win1_insert  = win1_insert;
+            force dut.\u_front_end.u_window_hash.win_end  = win_end;
+            force dut.\u_front_end.u_window_hash.win0_hash[0]  = win0_hash[0];
+            force dut.\u_front_end.u_window_hash.win0_hash[1]  = win0_hash[1];
+            force dut.\u_front_end.u_window_hash.win0_hash[2]  = win0_hash[2];
+            force dut.\u_front_end.u_window_hash.win0_hash[3]  = win0_hash[3];
+            force dut.\u_front_end.u_window_hash.win0_hash[4]  = win0_hash[4];
+            force dut.\u_front_end.u_window_hash.win0_hash[5]  = win0_hash[5];
+            force dut.\u_front_end.u_window_hash.win0_hash[6]  = win0_hash[6];
+            force dut.\u_front_end.u_window_hash.win0_hash[7]  = win0_hash[7];
+            force dut.\u_front_end.u_window_hash.win0_hash[8]  = win0_hash[8];
+            force dut.\u_front_end.u_window_hash.win0_hash[9]  = win0_hash[9];
+            force dut.\u_front_end.u_window_hash.win0_hash[10]  = win0_hash[10];
+            force dut.\u_front_end.u_window_hash.win0_hash[11]  = win0_hash[11];
+            force dut.\u_front_end.u_window_hash.win0_hash[12]  = win0_hash[12];
+            force dut.\u_front_end.u_window_hash.win0_hash[13]  = win0_hash[13];
+            force dut.\u_front_end.u_window_hash.win0_hash[14]  = win0_hash[14];
+            force dut.\u_front_end.u_window_hash.win0_hash[15]  = win0_hash[15];
+            force dut.\u_front_end.u_window_hash.win0_hash[16]  = win0_hash[16];
+            force dut.\u_front_end.u_window_hash.win0_hash[17]  = win0_hash[17];
+            force dut.\u_front_end.u_window_hash.win0_hash[18]  = win0_hash[18];
+            force dut.\u_front_end.u_window_hash.win0_hash[19]  = win0_hash[19];
+            force dut.\u_front_end.u_window_hash.win0_hash[20]  = win0_hash[20];
+            force dut.\u_front_end.u_window_hash.win0_hash[21]  = win0_hash[21];
+            force dut.\u_front_end.u_window_hash.win0_hash[22]  = win0_hash[22];
+            force dut.\u_front_end.u_window_hash.win0_hash[23]  = win0_hash[23];
+            force dut.\u_front_end.u_window_hash.win0_hash[24]  = win0_hash[24];
+            force dut.\u_front_end.u_window_hash.win0_hash[25]  = win0_hash[25];
+            force dut.\u_front_end.u_window_hash.win0_hash[26]  = win0_hash[26];
+            force dut.\u_front_end.u_window_hash.win0_hash[27]  = win0_hash[27];
+            force dut.\u_front_end.u_window_hash.win1_hash[0]  = win1_hash[0];
+            force dut.\u_front_end.u_window_hash.win1_hash[1]  = win1_hash[1];
+            force dut.\u_front_end.u_window_hash.win1_hash[2]  = win1_hash[2];
+            force dut.\u_front_end.u_window_hash.win1_hash[3]  = win1_hash[3];
+            force dut.\u_front_end.u_window_hash.win1_hash[4]  = win1_hash[4];
+            force dut.\u_front_end.u_window_hash.win1_hash[5]  = win1_hash[5];
+            force dut.\u_front_end.u_window_hash.win1_hash[6]  = win1_hash[6];
+            force dut.\u_front_end.u_window_hash.win1_hash[7]  = win1_hash[7];
+            force dut.\u_front_end.u_window_hash.win1_hash[8]  = win1_hash[8];
+            force dut.\u_front_end.u_window_hash.win1_hash[9]  = win1_hash[9];
+            force dut.\u_front_end.u_window_hash.win1_hash[10]  = win1_hash[10];
+            force dut.\u_front_end.u_window_hash.win1_hash[11]  = win1_hash[11];
+            force dut.\u_front_end.u_window_hash.win1_hash[12]  = win1_hash[12];
+            force dut.\u_front_end.u_window_hash.win1_hash[13]  = win1_hash[13];
+            force dut.\u_front_end.u_window_hash.win1_hash[14]  = win1_hash[14];
+            force dut.\u_front_end.u_window_hash.win1_hash[15]  = win1_hash[15];
+            force dut.\u_front_end.u_window_hash.win1_hash[16]  = win1_hash[16];
+            force dut.\u_front_end.u_window_hash.win1_hash[17]  = win1_hash[17];
+            force dut.\u_front_end.u_window_hash.win1_hash[18]  = win1_hash[18];
+            force dut.\u_front_end.u_window_hash.win1_hash[19]  = win1_hash[19];
+            force dut.\u_front_end.u_window_hash.win1_hash[20]  = win1_hash[20];
+            force dut.\u_front_end.u_window_hash.win1_hash[21]  = win1_hash[21];
+            force dut.\u_front_end.u_window_hash.win1_hash[22]  = win1_hash[22];
+            force dut.\u_front_end.u_window_hash.win1_hash[23]  = win1_hash[23];
+            force dut.\u_front_end.u_window_hash.win1_hash[24]  = win1_hash[24];
+            force dut.\u_front_end.u_window_hash.win1_hash[25]  = win1_hash[25];
+            force dut.\u_front_end.u_window_hash.win1_hash[26]  = win1_hash[26];
+            force dut.\u_front_end.u_window_hash.win1_hash[27]  = win1_hash[27];
+            force dut.\u_front_end.u_window_hash.win_pair[0]  = win_pair[0];
+            force dut.\u_front_end.u_window_hash.win_pair[1]  = win_pair[1];
+            force dut.\u_front_end.u_window_hash.win_pair[2]  = win_pair[2];
+            force dut.\u_front_end.u_window_hash.win_pair[3]  = win_pair[3];
+            force dut.\u_front_end.u_window_hash.win_pair[4]  = win_pair[4];
+            force dut.\u_front_end.u_window_hash.win_pair[5]  = win_pair[5];
+            force dut.\u_front_end.u_window_hash.win_pair[6]  = win_pair[6];
+            force dut.\u_front_end.u_window_hash.win_pair[7]  = win_pair[7];
+            force dut.\u_front_end.u_window_hash.win_pair[8]  = win_pair[8];
+            force dut.\u_front_end.u_window_hash.win_pair[9]  = win_pair[9];
+            force dut.\u_front_end.u_window_hash.win_row[0]  = win_row[0];
+            force dut.\u_front_end.u_window_hash.win_row[1]  = win_row[1];
+            force dut.\u_front_end.u_window_hash.win_row[2]  = win_row[2];
+            force dut.\u_front_end.u_window_hash.win_row[3]  = win_row[3];
+            force dut.\u_front_end.u_window_hash.win_row[4]  = win_row[4];
+            force dut.\u_front_end.u_window_hash.win_row[5]  = win_row[5];
+            force dut.\u_front_end.u_window_hash.win_row[6]  = win_row[6];
+            force dut.\u_front_end.u_window_hash.win_row[7]  = win_row[7];
+            force dut.\u_front_end.u_window_hash.win_row[8]  = win_row[8];
+            force dut.\u_front_end.u_window_hash.win_row[9]  = win_row[9];
+            force dut.\u_front_end.u_window_hash.win_row[10]  = win_row[10];
+            force dut.\u_front_end.u_window_hash.win_gen[0]  = win_gen[0];
+            force dut.\u_front_end.u_window_hash.win_gen[1]  = win_gen[1];
+            force dut.\u_front_end.u_window_hash.close_rows[0]  = close_rows[0];
+            force dut.\u_front_end.u_window_hash.close_rows[1]  = close_rows[1];
+            force dut.\u_front_end.u_window_hash.close_rows[2]  = close_rows[2];
+            force dut.\u_front_end.u_window_hash.close_rows[3]  = close_rows[3];
+            force dut.\u_front_end.u_window_hash.close_rows[4]  = close_rows[4];
+            force dut.\u_front_end.u_window_hash.close_rows[5]  = close_rows[5];
+            force dut.\u_front_end.u_window_hash.close_rows[6]  = close_rows[6];
+            force dut.\u_front_end.u_window_hash.close_rows[7]  = close_rows[7];
+            force dut.\u_front_end.u_window_hash.join_gap[0]  = join_gap[0];
+            force dut.\u_front_end.u_window_hash.join_gap[1]  = join_gap[1];
+            force dut.\u_front_end.u_window_hash.join_gap[2]  = join_gap[2];
+            force dut.\u_front_end.u_window_hash.join_gap[3]  = join_gap[3];
+            force dut.\u_front_end.u_window_hash.join_gap[4]  = join_gap[4];
+            force dut.\u_front_end.u_window_hash.join_gap[5]  = join_gap[5];
+            force dut.\u_front_end.u_window_hash.join_gap[6]  = join_gap[6];
+            force dut.\u_front_end.u_window_hash.join_gap[7]  = join_gap[7];
+        end
+    endtask
+
+    task idle;
+        input integer count;
+        integer i;
+        begin
+            for (i = 0; i < count; i = i + 1) @(posedge clk);
+        end
+    endtask
+
+    // the request words' hash: tag, bucket, partition and bank
+    function [27:0] hash;
+        input [1:0] target;
+        input bank;
+        begin
+            hash = {TAG, BUCKET, target, bank};
+        end
+    endfunction
+
+    // One cycle in the output register, taken only while every partition is ready
+    task present;
+        begin
+            @(posedge clk);
+            #1;
+            while (ready !== 4'hF) begin
+                @(posedge clk);
+                #1;
+            end
+        end
+    endtask
+
+    task clear;
+        begin
+            win0_valid = 1'b0;
+            win1_valid = 1'b0;
+            win1_insert = 1'b0;
+            win_end = 1'b0;
+        end
+    endtask
+
+    // Tile (47, 63) of frame 0 into both banks of a partition, on lane 1
+    task insert_tile;
+        input [1:0] target;
+        input bank;
+        begin
+            present;
+            win1_valid = 1'b1;
+            win1_insert = 1'b1;
+            win1_hash = hash(target, bank);
+            win_pair = 10'd23;
+            win_row = 11'd63;
+            win_gen = 2'd0;
+            @(posedge clk);
+            #1;
+            clear;
+        end
+    endtask
+
+    // Count the edges from the output register to the candidate in the tracker input
+    task lookup_trip;
+        input lane;
+        input [1:0] target;
+        input bank;
+        input [10:0] x;
+        input [10:0] y;
+        input [11:0] dx;
+        input [11:0] dy;
+        integer edges;
+        begin
+            present;
+            part = target;
+            if (lane) begin
+                win1_valid = 1'b1;
+                win1_hash = hash(target, bank);
+            end else begin
+                win0_valid = 1'b1;
+                win0_hash = hash(target, bank);
+            end
+            win_pair = x[10:1];
+            win_row = y;
+            win_gen = 2'd1;
+            edges = 0;
+            found = 1'b0;
+            while (!found && edges < TIMEOUT) begin
+                @(posedge clk);
+                #1;
+                clear;
+                edges = edges + 1;
+                sample;
+                if (found && (found_dx !== dx || found_dy !== dy)) begin
+                    $display("ERROR partition %0d lane %0d candidate (%0d, %0d), expected (%0d, %0d)",
+                             target, lane, $signed(found_dx), $signed(found_dy), $signed(dx), $signed(dy));
+                    failures = failures + 1;
+                end
+            end
+            if (!found) begin
+                $display("ERROR partition %0d lane %0d no candidate within %0d cycles", target, lane, TIMEOUT);
+                failures = failures + 1;
+                edges = TIMEOUT;
+            end
+            $display("TRIP partition=%0d lane=%0d bank=%0d cycles=%0d", target, lane, bank, edges);
+            if (edges > worst) worst = edges;
+        end
+    endtask
+
+    initial begin
+        failures = 0;
+        worst = 0;
+        part = 0;
+        clear;
+        win0_hash = 28'd0;
+        win1_hash = 28'd0;
+        win_pair = 10'd0;
+        win_row = 11'd63;
+        win_gen = 2'd0;
+        close_rows = 8'd48;
+        join_gap = 8'd32;
+        take_over;
+
+        rst_n = 1'b0;
+        rst_ctl_n = 1'b0;
+        idle(16);
+        #1;
+        rst_n = 1'b1;
+        rst_ctl_n = 1'b1;
+        idle(8);
+
+        // frame 0: the tile in both banks of every partition, then the end marker
+        for (part = 0; part < 4; part = part + 1) begin
+            insert_tile(part, 1'b0);
+            insert_tile(part, 1'b1);
+        end
+        present;
+        win_end = 1'b1;
+        @(posedge clk);
+        #1;
+        clear;
+
+        // Let the next frame's scrub pass finish, so that nothing contends
+        idle(3000);
+
+        // frame 1: 16 pixels right on lane 1, then one right and 16 down on lane 0
+        for (part = 0; part < 4; part = part + 1) begin
+            lookup_trip(1'b1, part, 1'b0, 11'd63, 11'd63, 12'd16, 12'd0);
+            idle(16);
+            lookup_trip(1'b0, part, 1'b1, 11'd48, 11'd79, 12'd1, 12'd16);
+            idle(16);
+        end
+
+        $display("WORST cycles=%0d", worst);
+        if (worst > LIMIT) begin
+            $display("ERROR round trip of %0d cycles, more than %0d", worst, LIMIT);
+            failures = failures + 1;
+        end
+        if (failures != 0) begin
+            $display("RESULT FAIL");
+            $error("lookup round trip: %0d failures", failures);
+        end else begin
+            $display("RESULT DONE");
+        end
+        $finish;
+    end
+
+    initial begin
+        #2000000;
+        $display("ERROR time-out");
+        $display("RESULT FAIL");
+        $error("lookup round trip: time-out");
         $finish;
     end
 

@@ -1,0 +1,58 @@
+# mwd_partition, idle power run
+
+# Included files cannot override each other, so every section but [power]
+# repeats signoff/mwd_partition.toml and must be kept in step with it.
+include = "signoff/mwd_partition.limits.toml"
+design = "designs/mwd_partition.json"
+
+# build folder of the layout; CI builds into another
+[vars]
+build = "build"
+
+[files]
+synth = "$build/mwd_partition/synth/mwd_partition.v"
+def = "$build/mwd_partition/final/mwd_partition.def"
+gds = "$build/mwd_partition/final/mwd_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mwd_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mwd_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the lanes come from top registers on the spine and the records go to
+# top registers; the derivation is in the constraints document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan shift at 25 MHz: 40% of the period on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after a first placement"
+
+# power while the control port is polled with no pixels, for 20,000
+# cycles after the first frame
+[power]
+workload = "test=idle"
+from_ns = "idle_start_ns"
+to_ns = "idle_end_ns"
