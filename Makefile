@@ -134,6 +134,7 @@ include tools/eqcheck.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/measure.mk
+include scripts/grid.mk
 
 # top
 
@@ -221,7 +222,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # every level from a clean checkout to GDS, then a whole sign-off run of each
 # level and the project's own checks; every step runs, and any failure fails
 .PHONY: signoff
-PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x flat-timing measure
+PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x flat-timing measure \
+	check-grid-selftest grid-power check-grid check-grid-partition
 SIGNOFF_ARGS ?=
 
 signoff: top-final partition-abstract

@@ -609,8 +609,11 @@ Clock distribution
 builds its own tree below its root gates, and the top's tree allows for
 the insertion delay that the partition's timing view gives, so that the
 registers on both sides of a partition boundary see the clock at about the
-same time. The two top clocks are balanced against each other, because
-paths between them are timed as synchronous.
+same time. Paths between the two top clocks are timed as synchronous with
+both trees propagated. The tree builder does not balance the two trees
+against each other: ``clk_ctl`` reaches its registers about 1.7 ns before
+``clk`` reaches its own at the slow corner, and the paths between them
+still meet setup and hold, as the clock tree measurement and sign-off show.
 
 Known weaknesses
 ----------------

@@ -81,6 +81,53 @@ add_pdn_connect -grid line_buffer -layers {Metal5 TopMetal1}
 
 pdngen
 
+# channel stripes down to the ring
+# The grid's stripes in the channels between partitions stop at the rows, so
+# their current reached the south ring only along Metal1 rails, and one rail
+# carried 105% of its share of the LEF's limit. Each is carried down on
+# TopMetal1 to its net's south ring side and joined to it there.
+proc extend_channel_stripes {via_name limit_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set via [$block findVia $via_name]
+    if {$via eq "NULL"} {
+        utl::error FLW 32 "No via $via_name in the grid."
+    }
+    set count 0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set ring ""
+        set stripes {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                set shape [$box getWireShapeType]
+                if {$layer eq "TopMetal2" && $shape eq "RING" && [$box getDX] > [$box getDY]} {
+                    if {$ring eq "" || [$box yMin] < [$ring yMin]} {
+                        set ring $box
+                    }
+                } elseif {$layer eq "TopMetal1" && $shape eq "STRIPE" && [$box getDY] > [$box getDX]} {
+                    lappend stripes $swire $box
+                }
+            }
+        }
+        foreach {swire box} $stripes {
+            if {[$box yMin] <= [$ring yMax] || [$box yMin] > $limit_um * $dbu} {
+                continue
+            }
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$ring yMin] \
+                [$box xMax] [$box yMin] STRIPE
+            odb::dbSBox_create $swire $via [$box xCenter] [$ring yCenter] STRIPE
+            incr count
+        }
+    }
+    utl::info FLW 33 "Carried $count channel stripes down to the south ring."
+}
+extend_channel_stripes via6_7_2200_5000_2_1_1960_1960 60.0
+
 # taps
 # Five supply taps on the ring's TopMetal2 sides at each of the north and
 # south edges, alternating nets: north VDD VSS VDD VSS VDD, south VSS VDD VSS

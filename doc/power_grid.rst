@@ -1,0 +1,165 @@
+Ketch-MWD power grid
+====================
+
+Supply enters the chip at ten taps on the TopMetal2 ring, five on the north
+edge and five on the south edge, and reaches the cells over the top's
+TopMetal2 straps and TopMetal1 mesh, the partitions' TopMetal1 stripes and
+the Metal1 rails of both levels (*Ketch-MWD specification*, section
+"Routing and power"). Sign-off judges the static drop of each level on its
+own, with the other level's wires taken as ideal. The drops of the two levels
+add, so we also analyse the whole grid flat, fed only at the ten taps, and
+check the current density of every strap and via there as well.
+
+What is checked
+---------------
+
+The analysis runs at 1.25 times the power of the sustained run, at 1.2 V.
+Both supply nets are held to the same limits.
+
+=======================================  ============================================
+item                                     limit
+=======================================  ============================================
+static drop, VDD (fall) and VSS (rise)   24 mV, 2% of 1.2 V
+wire current                             70% of the layer's DC limit, in mA/um width
+via current                              70% of the cut layer's DC limit, in mA a cut
+=======================================  ============================================
+
+The DC limits come from the technology LEF (``DCCURRENTDENSITY AVERAGE``).
+We read the cut layers' value as a current per cut, since the LEF gives no
+unit for it. With 70% applied the limits are:
+
+===========  ===========  =============  ============  ===============
+layer        LEF limit    allowed        cut layer     allowed a cut
+===========  ===========  =============  ============  ===============
+Metal1       1 mA/um      0.70 mA/um     Via1 to Via4  0.28 mA
+Metal2 to 5  2 mA/um      1.40 mA/um     TopVia1       0.98 mA
+TopMetal1    15 mA/um     10.5 mA/um     TopVia2       7.0 mA
+TopMetal2    16 mA/um     11.2 mA/um
+===========  ===========  =============  ============  ===============
+
+How the grid is modelled
+------------------------
+
+``scripts/grid/flat_grid.py`` reads the routed DEF of the top and of the
+partition, places a copy of the partition's supply wiring at each of the
+four instances by its placement and orientation, and builds one resistor
+network a net in the top's coordinates. Every wire of the special nets
+becomes a chain of resistors along its centre line, cut at each point where
+something lands on it, with the layer's sheet resistance from the
+technology LEF. A via is one resistor from its bottom to its top layer,
+with the cut layer's resistance divided by the number of cuts. Vias stacked
+at one point share their nodes, and wires of one layer that touch are joined
+where they overlap. The two levels meet where the top's TopVia2 arrays land
+on the partitions' TopMetal1 stripes, exactly as drawn.
+
+Loads are the instance powers of the sign-off power runs on the final
+netlists. Each standard cell draws its current from the Metal1 rail of each
+net along its edge, at the cell's centre. An SRAM's supply pins are taken
+from its LEF as Metal4 wires, and its current is shared over them by pin
+area, so the via arrays down from the Metal5 straps share it along each
+pin. Via arrays longer than 10 um are split into pieces of about
+5 um, so that the current along a long pin is not all forced through one
+point. The ten tap pins hold their stretch of the ring at the supply.
+
+The power is that of the sustained window of the workload run (between the
+second frame's first and last accepted beats). The verifier's power in the
+tail of the run, from the end of that window to the end of the workload, is
+added on top, because in continuous traffic its compares overlap the next
+frame's pixels. The partition's power runs follow one instance at a time,
+so each of ``u_part0`` to ``u_part3`` carries its own activity. The top's
+power run gives the partitions zero power, since their Liberty views state
+none, and the analysis then uses each instance's own table as it is.
+
+The network is solved for the drop below the taps. Nodes with one or two
+neighbours, which are most of the Metal1 rail points and the stacked via
+levels, are folded into their neighbours first (exact Gaussian elimination),
+because the long chains of cell loads on the rails otherwise slow the
+iterative solve to a crawl. The rest is solved by conjugate gradient with a
+Jacobi preconditioner. A solve is accepted when the relative residual of
+the whole, unfolded system is small (``--tolerance``, 1e-10 on the reduced
+system) and the current from the taps equals the load within one part in a
+million.
+
+When it fails
+-------------
+
+The analysis ends with ``GRID PASS`` and exit code 0 only when every net
+meets every limit. It ends with ``GRID FAIL`` and exit code 1 on a missed
+limit and also on:
+
+* a file that is missing or cannot be read, or a statement of the supply
+  nets, supply pins or vias in the DEF that it does not understand (a
+  polygon, a diagonal wire, an unknown shape or keyword);
+* a power table that is not of the layout: an instance missing from it or
+  of another cell, or one with power that the layout does not hold;
+* a cell with power and no rail of each net along its edges, or an SRAM
+  supply pin that no via reaches;
+* a piece of a net with no path to a tap, or a net with no tap;
+* a solve that does not converge, or tap current that does not balance the
+  load.
+
+An estimate (``--uniform-mw-per-mm2`` or ``--macro-mw``) never passes: it
+ends with ``GRID ESTIMATE`` and exit code 2 if every limit is met.
+
+Running it
+----------
+
+=========================  ============================================================
+target                     what it does
+=========================  ============================================================
+``grid-power``             sign-off power runs for each partition instance, the top's
+                           sustained window and the top's tail, under ``build/grid/power``
+``check-grid``             the flat analysis of the routed chip, report ``build/grid/flat.rpt``
+``check-grid-partition``   the partition alone, fed over its own TopMetal1 pins, for its
+                           current density
+``check-grid-selftest``    known drops of one inverter on a rail, and broken inputs
+                           that must fail
+``grid-estimate``          the placed top with a stated cell power density
+=========================  ============================================================
+
+``grid-power`` takes about 15 minutes and ``check-grid`` under a minute in
+about 1 GB. The power runs' own verdicts are not used. Note that the layouts
+must not change between ``grid-power`` and ``check-grid``, or the check
+stops on the first instance whose name differs.
+
+Result
+------
+
+From the routed top and partition of 22 December, with their sustained and
+tail power runs (run record *Flat power grid of the routed chip*, build B):
+
+==========================  ==============  ==========================================
+figure                      value           where
+==========================  ==============  ==========================================
+power at 1x                 115.0 mW        top 80.9 mW with the verifier's tail,
+                                            partitions 7.6 to 9.5 mW each
+current a net at 1.25x      119.8 mA
+drop, VDD                   14.99 mV        Metal1, top, east of u_part3, (3031.0, 873.2) um
+rise, VSS                   16.48 mV        Metal1, top, channel head, (1490.6, 1504.4) um
+drop inside a partition     0.34-0.45 mV    below its TopMetal1 pins
+worst wire                  Metal1 105%     VSS rail at y = 45.36 um, 1499.6 to 1523.2 um
+worst via                   TopVia2 37%     VSS, south ring at (1487.2, 8.7) um
+==========================  ==============  ==========================================
+
+The drop meets its limit with about a third to spare, and almost all of it
+is in the top's grid. One Metal1 rail segment misses the current limit.
+The top's VSS stripe at x = 1499.6 um in the channel between ``u_part1`` and
+``u_part2`` stops at the lowest row instead of at the ring, so its current
+to the south taps runs through the Metal1 rail to the neighbouring stripes.
+Taking that stripe down to the ring, as its neighbours are, should remove
+the path. This was not tried.
+
+Limits of the method
+--------------------
+
+* Power is the average over the window. There is no dynamic drop, and
+  glitch power is not counted.
+* A cell's current enters the rail at its centre, and an SRAM's is spread
+  evenly over its pins. The inside of the SRAMs is not modelled.
+* The verifier's tail power is taken for the instances under ``u_verify``
+  and its clock gate. Buffers that the layout added in its fan-in or clock
+  tree under other names are not included.
+* A piece of a split via array reports the average current of its cuts.
+* Reading the LEF's cut limits as a current per cut is an interpretation.
+  Read as a density over the cut area, the limits would be many times lower,
+  and Via1 to TopVia1 would fail.
