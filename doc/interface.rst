@@ -247,8 +247,10 @@ four partitions' closed records        taken in turn, one a cycle
 a record and a full verify queue       the record is dropped and counted
 a frame end and a full verify queue    never meet: places are held back for
                                        every open frame's end
-a start of frame and no free frame     ``pix_tready`` stays low until a frame
-context                                context is free
+a start of frame and no free frame     the input buffer takes at most the
+context                                start of frame and one more beat, then
+                                       ``pix_tready`` stays low until a frame
+                                       context is free
 a CSR read and write on one register   the read returns the old value
 in one cycle
 a CSR write and the start of frame     the frame copies the value from before

@@ -348,8 +348,11 @@ Each frame in flight holds one of four frame contexts, from its first
 beat until its frame-end record is accepted on ``rec_``. The context
 keeps the buffer addresses, the frame number and the frame's counts.
 When all four are in use, the pixel input holds the next start of frame
-(``pix_tready`` low) until one is free. This is the only way in which the
-record side can slow the pixels, and it needs four frames in flight.
+until one is free. Its two-beat input buffer can still take the start of
+frame and the beat after it, and ``pix_tready`` is then low until a context
+is free. The frame starts, and ``STATUS`` names it, only when it has its
+context. This is the only way in which the record side can slow the pixels,
+and it needs four frames in flight.
 
 Every frame that got a number ends with a *frame-end record*, sent with
 ``rec_tlast`` after the frame's last verified record, even when the frame

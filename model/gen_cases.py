@@ -184,19 +184,36 @@ def anchored_page(source, lines, length, background):
 
 class Case:
     def __init__(self, name, frames, summary, fb_count=3, close_rows=0x30, join_gap=0x20,
-                 mode=None, unchecked=(), counter_notes=None, assumptions=()):
+                 mode=None, unchecked=(), counter_notes=None, assumptions=(), changes=()):
         self.name = name
         self.frames = [np.asarray(frame, dtype=np.uint32) & 0xFFFFFF for frame in frames]
         self.summary = summary
         self.fb_count = fb_count
         self.close_rows = close_rows
         self.join_gap = join_gap
+        self.changes = list(changes)
         self.mode = mode
         self.unchecked = set(unchecked)
         self.counter_notes = counter_notes or {}
         self.assumptions = list(assumptions)
         self.no_expect = False
         self.what_if = None
+
+    def settings(self):
+        """(close_rows, join_gap) of every frame, after the case's setting changes."""
+        current = (self.close_rows, self.join_gap)
+        changes = {frame: (close_rows, join_gap) for frame, _, _, close_rows, join_gap in self.changes}
+        schedule = []
+        for index, frame in enumerate(self.frames):
+            current = changes.get(index, current)
+            schedule.append(current)
+            if index in changes:
+                size = next((w, h) for f, w, h, _, _ in self.changes if f == index)
+                if (frame.shape[1], frame.shape[0]) != size:
+                    raise ValueError(f"{self.name}: frame {index} is not {size[0]} x {size[1]}")
+            elif index and frame.shape != self.frames[index - 1].shape:
+                raise ValueError(f"{self.name}: frame {index} changes size without a setting change")
+        return schedule
 
 
 DESKTOP = rgb(58, 110, 165)
@@ -283,24 +300,54 @@ def _panes_what_if(case):
             f"in frame 1: {line}")
 
 
+def zero_hash_tile(rng):
+    """A grey tile that is no flat window and whose hash is 0, as every uniform window's is.
+
+    The digests 0, 4, 8 and 12 rows above the bottom-right pixel enter the
+    hash rotated by 0, 8, 16 and 24 bits, so each can cancel one byte of it.
+    """
+    levels = {mwd.pixel_digest(rgb(level, level, level)): level for level in range(256)}
+
+    def greys(digest_values):
+        grey = np.array([levels[int(d)] for d in digest_values.reshape(-1)], dtype=np.uint32)
+        return ((grey << 16) | (grey << 8) | grey).reshape(digest_values.shape)
+
+    while True:
+        digest_values = rng.integers(0, 256, size=(16, 16))
+        value = int(mwd.FrameHashes(greys(digest_values)).windows[15, 15])
+        for lane, row in enumerate((15, 11, 7, 3)):
+            digest_values[row, 15] ^= (value >> (8 * lane)) & 0xFF
+        tile = greys(digest_values)
+        hashes = mwd.FrameHashes(tile)
+        if int(hashes.windows[15, 15]) == 0 and hashes.anchor[15, 15]:
+            return tile
+
+
 def case_drag(variant=0):
     width, height = 192, 128
     rng = np.random.default_rng(53 + 1000 * variant)
     window = _titled_window(rng, 112, 80, 59)
+    icon = zero_hash_tile(rng)
     frames = []
     for x, y in ((24, 16), (61, 37), (38, 48)):
         image = canvas(width, height, DESKTOP)
+        image[0:16, 0:16] = icon
         image[y:y + 80, x:x + 112] = window
         frames.append(image)
     case = Case("drag", frames,
                 "A 112 x 80 bordered window with a picture dragged over a flat desktop, by "
-                "(37, 21) and then (-23, 11).", fb_count=4, close_rows=0x40)
+                "(37, 21) and then (-23, 11). A static icon at the top left hashes to 0, as "
+                "every uniform window does, so a flat window that makes a request would hit "
+                "it.", fb_count=4, close_rows=0x40)
     case.what_if = _drag_what_if
     return case
 
 
 def _drag_what_if(case):
-    lines = []
+    model = mwd.Model(case.close_rows, case.join_gap, flat_odd_only=True)
+    results = model.run(case.frames)
+    lines = [f"with the flat rule at odd x only: {[len(r.sent) for r in results]} sent, "
+             f"{[len(r.rejected) for r in results]} rejected per frame"]
     for flat_rule in (True, False):
         hashes = mwd.FrameHashes(case.frames[1], flat_rule=flat_rule)
         requests = hashes.requests()
@@ -315,8 +362,8 @@ def _drag_what_if(case):
     return "; ".join(lines)
 
 
-def _colliding_tiles(rng, count=3, tries=20000):
-    """Random anchor tiles of which `count` share one bank and bucket."""
+def _colliding_tiles(rng, count=3, tries=20000, even_bank=False):
+    """Random anchor tiles of which `count` share one bank and bucket, an even one if asked."""
     seen = {}
     for _ in range(tries):
         tile = noise_tile(rng, 16, 16, [rgb(200, 200, 200), rgb(30, 30, 30), rgb(200, 40, 40),
@@ -325,6 +372,8 @@ def _colliding_tiles(rng, count=3, tries=20000):
         if not hashes.anchor[15, 15]:
             continue
         value = int(hashes.windows[15, 15])
+        if even_bank and value & 1:
+            continue
         group = seen.setdefault(value & 0xFFF, {})
         group.setdefault((value >> 12) & 0xFFFF, tile)
         if len(group) == count:
@@ -395,7 +444,7 @@ def _gradient_what_if(case):
     model = mwd.Model(case.close_rows, case.join_gap, suppression=False)
     results = model.run(case.frames)
     height, width = case.frames[0].shape
-    stalls = mwd.stall_estimate(results, width, height)
+    stalls = mwd.stall_estimate(results)
     return (f"without equal-hash suppression: {results[1].figures['lookups']} lookups in "
             f"frame 1, {results[1].figures['most_per_bank']} to one bank, about {stalls} "
             f"stall cycles for {len(results) * width * height // 2} beats")
@@ -423,14 +472,125 @@ def case_small(variant=0):
             tiles.append(tile)
     a, b, c, d, e, f, g, h, i, j, k, l, m, n, o = tiles
     sequence = [(a, b), (b, a), (c, d), (e, f), (g, h), (b, i), (i, b), (j, k), (l, m),
-                (n, o), (a, b), (b, a)]
+                (n, o), (a, b), (b, a), (k, j), (j, k)]
     frames = [np.hstack(pair) for pair in sequence]
+    source, destination, figures = crowd_frames(rng)
+    frames += [source, destination]
     case = Case("small", frames,
-                "Twelve 32 x 16 frames of two anchor tiles each; tiles swap places in frames 1, "
-                "6 and 11, and frames 5 and 10 repeat tiles of frames four and five frames "
-                "earlier, which only aliasing would find.", unchecked={"STALL_CYCLES"})
+                "Fourteen 32 x 16 frames of two anchor tiles each; tiles swap places in frames 1, "
+                "6, 11 and 13, and frames 5 and 10 repeat tiles of frames four and five frames "
+                "earlier, which only aliasing would find. Frames 14 and 15 are "
+                f"{CROWD_WIDTH} x {CROWD_HEIGHT} with CLOSE_ROWS {CROWD_CLOSE_ROWS} and JOIN_GAP "
+                f"{CROWD_JOIN_GAP}: {figures}.",
+                unchecked={"STALL_CYCLES"},
+                changes=[(14, CROWD_WIDTH, CROWD_HEIGHT, CROWD_CLOSE_ROWS, CROWD_JOIN_GAP)])
     case.what_if = _small_what_if
     return case
+
+
+# Crowd frames: single anchor tiles, each moved by a displacement of its own
+# unless it belongs to a group, and placed so that every tracker holds many
+# records at once. A tile's partition is W[2:1] of its hash, so it can be
+# chosen. Destinations are on the 16-pixel grid, so every source is a tile.
+CROWD_WIDTH = 192
+CROWD_HEIGHT = 1152
+CROWD_CLOSE_ROWS = 0x38
+CROWD_JOIN_GAP = 0x10
+CROWD_BACKGROUND = rgb(92, 96, 104)
+
+# (partition, x, y, group); a group moves as one, every other tile alone, and
+# a partition of None takes the next tile of a pair that shares one bucket.
+# The tiles of row 0 all go to bank 6, so that their requests follow each other
+# through one queue.
+QUEUED_ROW = 0
+QUEUED_BANK = 6
+CROWD_LAYOUT = (
+    # looked up while every bank still scrubs, so their requests wait in a queue
+    [(3, 16 * column, 0, None) for column in range(0, 12, 2)]
+    # seven partition 2 records and five partition 3 records open
+    + [(2, 16 * column, 64, None) for column in range(7)]
+    + [(3, 16 * column, 64, None) for column in range(7, 12)]
+    # partition 2 reaches 12 open records, and the 13th grows to the right and then
+    # down and to the left; partition 3 opens its 7th, and partition 0 its first two
+    + [(2, 16 * column, 80, None) for column in range(5)]
+    + [(2, 96, 80, "wide"), (2, 112, 80, "wide"), (3, 128, 80, None), (3, 144, 80, "reach"),
+       (0, 160, 80, None), (0, 176, 80, None)]
+    # a motion split over partitions 1 and 3, partition 3's 10th record growing to
+    # the right, and the third partition 0 record
+    + [(1, 0, 96, "split"), (3, 16, 96, "split"), (3, 32, 96, None), (3, 48, 96, "right"),
+       (3, 64, 96, "right"), (2, 80, 96, "wide"), (0, 176, 96, "tall")]
+    # two tiles JOIN_GAP apart, the first of a pair of tiles in one bucket,
+    # partition 2's 14th record growing to the right and its 15th, and the
+    # partition 0 record growing down
+    + [(1, 0, 112, "gap"), (1, 32, 112, "gap"), (None, 64, 112, None),
+       (2, 112, 112, "fourteenth"), (2, 128, 112, "fourteenth"), (2, 160, 112, None),
+       (0, 176, 112, "tall")]
+    # the bucket pair's second tile, partition 2's 14th record growing down and to
+    # the left, and a tile more than JOIN_GAP below the partition 3 group's first
+    + [(None, 0, 128, None), (2, 96, 128, "fourteenth"), (3, 144, 128, "reach")]
+    # another split motion, partition 1's part in its 7th record, which no tile
+    # above has used, followed by rows with no request at all
+    + [(1, 16 * column, 320, None) for column in range(6)]
+    + [(3, 96, 320, "late"), (1, 112, 320, "late")]
+    # partitions 0 and 1 fill all 15 records
+    + [(partition, 16 * column, 576 + 16 * row, None)
+       for row in range(3) for column, partition in enumerate([0] * 6 + [1] * 6)
+       if row < 2 or column % 6 < 3]
+    # five partition 0 records open just above y = 1024, then one below it
+    + [(0, 16 * column, 992, None) for column in range(5)]
+    + [(0, 0, 1024, None)]
+    # records in the lower cell, passed by the raster before the frame ends
+    + [(partition, 16 * column, 1040 + 16 * row, None)
+       for row in range(5) for partition, column in ((row % 4, 4), ((row + 2) % 4, 9))]
+)
+
+
+def crowd_tile(rng, partition, bank=None):
+    while True:
+        tile = noise_tile(rng, 16, 16)
+        hashes = mwd.FrameHashes(tile)
+        value = int(hashes.windows[15, 15])
+        if hashes.anchor[15, 15] and (value >> 1) & 3 == partition and bank in (None, value & 7):
+            return tile
+
+
+def crowd_frames(rng):
+    """The source and destination frames of the crowd, and a summary of its groups."""
+    destination = canvas(CROWD_WIDTH, CROWD_HEIGHT, CROWD_BACKGROUND)
+    moves = {}
+    shared = _colliding_tiles(rng, count=2, even_bank=True)
+    for partition, x, y, group in CROWD_LAYOUT:
+        if partition is None:
+            tile = shared.pop(0)
+        else:
+            tile = crowd_tile(rng, partition, QUEUED_BANK if y == QUEUED_ROW else None)
+        destination[y:y + 16, x:x + 16] = tile
+        key = group if group is not None else (x, y)
+        x0, y0, x1, y1 = moves.get(key, (x, y, x + 16, y + 16))
+        moves[key] = (min(x0, x), min(y0, y), max(x1, x + 16), max(y1, y + 16))
+
+    # every moving block comes from a place of its own in rows 256 to 895
+    source = canvas(CROWD_WIDTH, CROWD_HEIGHT, CROWD_BACKGROUND)
+    place_x, place_y, row_height = 0, 256, 0
+    displacements = {(0, 0)}
+    for x0, y0, x1, y1 in moves.values():
+        width, height = x1 - x0, y1 - y0
+        while True:
+            if place_x + width > CROWD_WIDTH:
+                place_x, place_y, row_height = 0, place_y + row_height + 16, 0
+            if place_y + height > 896:
+                raise RuntimeError("crowd sources do not fit")
+            if (x0 - place_x, y0 - place_y) not in displacements:
+                break
+            place_x += 16
+        source[place_y:place_y + height, place_x:place_x + width] = destination[y0:y1, x0:x1]
+        displacements.add((x0 - place_x, y0 - place_y))
+        place_x += width + 16
+        row_height = max(row_height, height)
+    groups = sum(1 for key in moves if isinstance(key, str))
+    return source, destination, (f"{len(CROWD_LAYOUT)} tiles in {len(moves)} motions, "
+                                 f"{groups} of them groups of tiles, in bands at rows 0, 64, 320, "
+                                 f"576, 992 and 1040")
 
 
 def _small_what_if(case):
@@ -438,6 +598,11 @@ def _small_what_if(case):
     results = model.run(case.frames)
     return (f"without the scrub: records sent per frame "
             f"{[len(r.sent) for r in results]}, rejected {[len(r.rejected) for r in results]}")
+
+
+# Frames that repeat the one before may overwrite a buffer still read, so four
+# of them can be in flight at once.
+STILL_FRAMES = 6
 
 
 def case_backpressure(variant=0):
@@ -454,8 +619,11 @@ def case_backpressure(variant=0):
             y = 48 * (index // 3) + int(moves[frame, index, 1]) + 4
             image[y:y + 28, x:x + 28] = sprite
         frames.append(image)
+    frames += [frames[-1]] * STILL_FRAMES
     return Case("backpressure", frames,
-                "Six textured 28 x 28 sprites on a flat background, each moved every frame.",
+                "Six textured 28 x 28 sprites on a flat background, each moved every frame, "
+                f"then {STILL_FRAMES} repeats of the last frame, which fill the four frame "
+                "contexts while the record sink is held.",
                 fb_count=4, mode=2, close_rows=0x40,
                 unchecked={"RECORD_DROPS", "RECORDS_SENT", "RECORDS_REJECTED", "STALL_CYCLES"},
                 assumptions=["rec_tready and the memory stall, so record drops, records sent "
@@ -467,15 +635,17 @@ def case_reset_core(variant=0):
     rng = np.random.default_rng(113 + 1000 * variant)
     window = _titled_window(rng, 56, 40, 117)
     frames = []
-    for x, y in ((20, 12), (33, 19)):
+    for x, y in ((20, 12), (33, 19), (20, 12)):
         image = canvas(width, height, DESKTOP)
         image[y:y + 40, x:x + 56] = window
         frames.append(image)
     return Case("reset_core", frames,
-                "A 56 x 40 window moved by (13, 7): the frame pair streamed after the last "
-                "rst_n.", mode=2, close_rows=0x40, unchecked={"DROPPED_BEATS", "STALL_CYCLES"},
-                assumptions=["The counters are those of the clean frame pair after the last "
-                             "rst_n, streamed as frames 0 and 1."])
+                "A 56 x 40 window moved by (13, 7) and back: the frames streamed after the "
+                "last rst_n. The third frame finds the second frame's entries, which the "
+                "table held before the reset too.", close_rows=0x40,
+                unchecked={"DROPPED_BEATS", "STALL_CYCLES"},
+                assumptions=["The counters are those of the clean frames after the last "
+                             "rst_n, streamed as frames 0 to 2."])
 
 
 def case_reset_ctl(variant=0):
@@ -617,13 +787,14 @@ STALL_FREE_WAITING = mwd.READY_FREE_PLACES - 2
 # Expected results
 
 def predict(case, analysis_enabled=True):
+    settings = case.settings()
     model = mwd.Model(case.close_rows, case.join_gap)
-    results = model.run(case.frames)
+    results = model.run(case.frames, settings)
     counters = dict(model.counters)
     report = {"results": results, "counters": counters}
     if analysis_enabled:
         analysis = mwd.analyse(case.frames, case.close_rows, case.join_gap,
-                               model_results=results)
+                               model_results=results, settings=settings)
         report["analysis"] = analysis
     else:
         analysis = None
@@ -676,10 +847,13 @@ def write_case(case, directory, command, report):
         for result in results:
             words += result.words()
     config = [width, height, len(case.frames), case.fb_count, case.close_rows, case.join_gap,
-              len(words), report["mode"], report["tolerance"], len(case.frames)] + [0] * 6
+              len(words), report["mode"], report["tolerance"], len(case.frames)]
+    config += mwd.change_words(case.changes)
     names = ["WIDTH", "HEIGHT", "frames", "FB_COUNT", "CLOSE_ROWS", "JOIN_GAP",
              "expect.hex lines", "compare mode", "coverage tolerance, percent",
-             "frames valid in memory"] + ["reserved"] * 6
+             "frames valid in memory"]
+    names += [f"change {index}: {part}" for index in range(mwd.SETTING_CHANGES)
+              for part in ("first frame and FRAME_SIZE", "TRACK")]
     lines = [header, f"// case {case.name}: {case.summary}"]
     for assumption in case.assumptions:
         lines.append(f"// {assumption}")

@@ -8,7 +8,8 @@ from pathlib import Path
 
 import numpy as np
 
-RECORDS = 16
+# RECORDS is the partition's sizing parameter, chosen in the runs
+RECORDS = 15
 MERGE_SLOTS = 8
 VERIFY_PLACES = 16
 FRAME_CONTEXTS = 4
@@ -135,7 +136,7 @@ def window_hashes(columns):
 class FrameHashes:
     """Hashes and request flags of every window of one frame."""
 
-    def __init__(self, pixels, flat_rule=True, suppression=True):
+    def __init__(self, pixels, flat_rule=True, suppression=True, flat_odd_only=False):
         self.pixels = np.asarray(pixels, dtype=np.uint32) & 0xFFFFFF
         height, width = self.pixels.shape
         if width % 16 or not 16 <= width <= 1920 or not 16 <= height <= 1200:
@@ -156,6 +157,8 @@ class FrameHashes:
         count = lively.copy()
         count[:, 16:] -= lively[:, :-16]
         self.flat = self.exists & (count == 0)
+        if flat_odd_only:
+            self.flat &= (xs % 2) == 1
 
         # anchors and equal-hash suppression
         top_clear = (self.windows >> 30) == 0
@@ -463,7 +466,7 @@ def compare(previous, current, box):
     """True when the source rectangle of the previous frame equals the destination."""
     sx0, sy0 = box.x0 - box.dx, box.y0 - box.dy
     sx1, sy1 = box.x1 - box.dx, box.y1 - box.dy
-    height, width = current.shape
+    height, width = previous.shape
     if min(sx0, sy0) < 0 or sx1 >= width or sy1 >= height:
         return False
     source = previous[sy0:sy1 + 1, sx0:sx1 + 1]
@@ -484,8 +487,12 @@ def read_beats(box):
 class FrameResult:
     """Everything the model found in one frame."""
 
-    def __init__(self, number):
+    def __init__(self, number, width, height, close_rows, join_gap):
         self.number = number
+        self.width = width
+        self.height = height
+        self.close_rows = close_rows
+        self.join_gap = join_gap
         self.requests = None
         self.candidates = []
         self.candidate_banks = []
@@ -507,7 +514,8 @@ class Model:
     """
 
     def __init__(self, close_rows=0x30, join_gap=0x20, records=RECORDS,
-                 merge_slots=MERGE_SLOTS, flat_rule=True, suppression=True, scrub=True):
+                 merge_slots=MERGE_SLOTS, flat_rule=True, suppression=True, scrub=True,
+                 flat_odd_only=False):
         self.close_rows = close_rows
         self.join_gap = join_gap
         self.records = records
@@ -515,18 +523,22 @@ class Model:
         self.flat_rule = flat_rule
         self.suppression = suppression
         self.scrub = scrub
+        self.flat_odd_only = flat_odd_only
         self.table = HashTable()
         self.frame_number = 0
         self.previous = None
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.results = []
 
-    def run_frame(self, pixels):
+    def run_frame(self, pixels, close_rows=None, join_gap=None):
+        """One frame; close_rows and join_gap default to the model's own."""
         number = self.frame_number
         generation = number % 4
-        result = FrameResult(number)
+        close_rows = self.close_rows if close_rows is None else close_rows
+        join_gap = self.join_gap if join_gap is None else join_gap
+        hashes = FrameHashes(pixels, self.flat_rule, self.suppression, self.flat_odd_only)
+        result = FrameResult(number, hashes.width, hashes.height, close_rows, join_gap)
         figures = result.figures
-        hashes = FrameHashes(pixels, self.flat_rule, self.suppression)
         requests = hashes.requests()
         result.requests = requests
 
@@ -582,7 +594,7 @@ class Model:
         figures["candidates"] = len(result.candidates)
 
         leaving, cluster_figures = cluster_raster(
-            result.candidates, hashes.height, self.close_rows, self.join_gap,
+            result.candidates, hashes.height, close_rows, join_gap,
             self.records, self.merge_slots)
         figures.update(cluster_figures)
         result.leaving = leaving
@@ -608,15 +620,27 @@ class Model:
         self.results.append(result)
         return result
 
-    def run(self, frames):
-        for pixels in frames:
-            self.run_frame(pixels)
+    def run(self, frames, settings=None):
+        """settings[i] is (close_rows, join_gap) of frame i, or None for the model's own."""
+        for index, pixels in enumerate(frames):
+            close_rows, join_gap = settings[index] if settings else (None, None)
+            self.run_frame(pixels, close_rows, join_gap)
         return self.results
 
 
 # Cycle estimate of banks, trackers, merge and verifier
 
-def bank_schedule(results, width, height):
+def frame_starts(results):
+    """Nominal first cycle of every frame: the frames before it at a beat a cycle."""
+    starts = []
+    cycle = 0
+    for result in results:
+        starts.append(cycle)
+        cycle += result.width * result.height // 2
+    return starts
+
+
+def bank_schedule(results):
     """Serves every bank's queue in order, with scrub steps in its idle cycles.
 
     Returns per frame the SRAM start cycle of every request and the cycle at
@@ -624,7 +648,7 @@ def bank_schedule(results, width, height):
     of requests waiting. The pixel input never stalls here, so in a case
     that stalls the waiting figures exceed the hardware's.
     """
-    beats = width * height // 2
+    first_cycles = frame_starts(results)
     starts = []
     markers = []
     waiting = np.zeros(8, dtype=np.int64)
@@ -633,9 +657,10 @@ def bank_schedule(results, width, height):
     steps_left = [SCRUB_WORDS] * 8
     events = [[] for _ in range(8)]
     for frame_index, result in enumerate(results):
-        frame_start = frame_index * beats
+        frame_start = first_cycles[frame_index]
+        beats = result.width * result.height // 2
         requests = result.requests
-        times = frame_start + requests["y"] * (width // 2) + requests["x"] // 2
+        times = frame_start + requests["y"] * (result.width // 2) + requests["x"] // 2
         arrival = times + SRAM_SAMPLE_CYCLE
         start = np.zeros_like(arrival)
         for bank in range(8):
@@ -689,7 +714,7 @@ def bank_schedule(results, width, height):
     return starts, markers, waiting, marker_waits
 
 
-def stall_estimate(results, width, height, room=READY_FREE_PLACES, frame_end_cycles=16):
+def stall_estimate(results, room=READY_FREE_PLACES, frame_end_cycles=16):
     """Rough STALL_CYCLES: queues of `room` waiting requests hold the input.
 
     The input waits while the request's bank already has `room` requests
@@ -697,8 +722,7 @@ def stall_estimate(results, width, height, room=READY_FREE_PLACES, frame_end_cyc
     start of frame while four frames are in flight. The figure is an
     estimate for the report and is never written as an expected counter.
     """
-    beats = width * height // 2
-    row_beats = width // 2
+    first_cycles = frame_starts(results)
     delay = 0
     stalls = 0
     free = [0] * 8
@@ -706,7 +730,9 @@ def stall_estimate(results, width, height, room=READY_FREE_PLACES, frame_end_cyc
     starts = [[] for _ in range(8)]
     frame_ends = []
     for frame_index, result in enumerate(results):
-        nominal = frame_index * beats
+        nominal = first_cycles[frame_index]
+        beats = result.width * result.height // 2
+        row_beats = result.width // 2
         if frame_index >= FRAME_CONTEXTS:
             wait = frame_ends[frame_index - FRAME_CONTEXTS] - (nominal + delay)
             if wait > 0:
@@ -941,18 +967,18 @@ def verify_queue_estimate(leaving_per_frame, frame_ends, latency=40):
 
 
 def analyse(frames, close_rows, join_gap, seeds=(1, 2, 3), extras=(4, 16, 48),
-            model_results=None):
+            model_results=None, settings=None):
     """Runs the raster-order model and a set of cycle estimates with other orders.
 
+    settings gives (close_rows, join_gap) per frame where a case changes them.
     Returns the figures used to choose a case's compare mode and counters.
     """
     frames = [np.asarray(frame, dtype=np.uint32) & 0xFFFFFF for frame in frames]
-    height, width = frames[0].shape
     if model_results is None:
         model = Model(close_rows, join_gap)
-        model_results = model.run(frames)
-    starts, markers, waiting, marker_waits = bank_schedule(model_results, width, height)
-    beats = width * height // 2
+        model_results = model.run(frames, settings)
+    starts, markers, waiting, marker_waits = bank_schedule(model_results)
+    first_cycles = frame_starts(model_results)
 
     reference = [sorted(box.record_word() for box in result.sent) for result in model_results]
     variants = []
@@ -968,8 +994,8 @@ def analyse(frames, close_rows, join_gap, seeds=(1, 2, 3), extras=(4, 16, 48),
         for index, result in enumerate(model_results):
             arrivals, marker_times = timed_arrivals(result, starts[index], markers[index],
                                                     rng, extra)
-            cluster = TimedCluster(width, height, index * beats, close_rows, join_gap,
-                                   merge_pointer=pointer)
+            cluster = TimedCluster(result.width, result.height, first_cycles[index],
+                                   result.close_rows, result.join_gap, merge_pointer=pointer)
             leaving, figures = cluster.run(arrivals, marker_times)
             drops += figures["candidate_drops"]
             bypasses += figures["merge_bypasses"]
@@ -1002,12 +1028,12 @@ def analyse(frames, close_rows, join_gap, seeds=(1, 2, 3), extras=(4, 16, 48),
     records_variants = {}
     for records in (8, 24):
         model = Model(close_rows, join_gap, records=records)
-        other = model.run(frames)
+        other = model.run(frames, settings)
         records_variants[records] = all(
             sorted(b.record_word() for b in o.sent) == r for o, r in zip(other, reference))
 
     return {
-        "stall_estimate": stall_estimate(model_results, width, height),
+        "stall_estimate": stall_estimate(model_results),
         "same_in_every_order": same,
         "coverage_error_percent": coverage_error,
         "variants": variants,
@@ -1057,12 +1083,57 @@ def read_hex(path):
     return values
 
 
+# A case may change its frame size and tracking settings between frames.
+# Words 10 to 15 of config.hex hold up to three changes, two words each. The
+# first word gives the frame from which the change applies in [31:27] and the
+# new size as FRAME_SIZE holds it, HEIGHT in [26:16] and WIDTH/16 in [6:0].
+# The second is the new TRACK value, JOIN_GAP in [15:8] and CLOSE_ROWS in
+# [7:0]. A pair of zeros is no change, and frames.hex holds every frame at
+# its own size.
+SETTING_CHANGES = 3
+
+
+def change_words(changes):
+    """Config words 10 to 15 for changes given as (frame, width, height, close_rows, join_gap)."""
+    if len(changes) > SETTING_CHANGES:
+        raise ValueError("too many setting changes")
+    words = []
+    for frame, width, height, close_rows, join_gap in sorted(changes):
+        if not 1 <= frame < 32 or width % 16 or not 0 <= close_rows < 256 or not 0 <= join_gap < 256:
+            raise ValueError(f"setting change {frame, width, height, close_rows, join_gap}")
+        words += [frame << 27 | height << 16 | width // 16, join_gap << 8 | close_rows]
+    return words + [0] * (2 * SETTING_CHANGES - len(words))
+
+
+def frame_schedule(config):
+    """(width, height, close_rows, join_gap) of every frame of a case."""
+    changes = {}
+    for index in range(SETTING_CHANGES):
+        first, track = config[10 + 2 * index], config[11 + 2 * index]
+        if first or track:
+            changes[first >> 27] = ((first & 0x7F) * 16, (first >> 16) & 0x7FF,
+                                    track & 0xFF, (track >> 8) & 0xFF)
+    current = (config[0], config[1], config[4], config[5])
+    schedule = []
+    for frame in range(config[2]):
+        current = changes.get(frame, current)
+        schedule.append(current)
+    return schedule
+
+
 def load_case(directory):
     directory = Path(directory)
     config = read_hex(directory / "config.hex")
-    width, height, count = config[0], config[1], config[2]
+    config += [0] * (16 - len(config))
+    schedule = frame_schedule(config)
     pixels = np.array(read_hex(directory / "frames.hex"), dtype=np.uint32)
-    frames = pixels.reshape(count, height, width)
+    frames = []
+    offset = 0
+    for width, height, _, _ in schedule:
+        frames.append(pixels[offset:offset + width * height].reshape(height, width))
+        offset += width * height
+    if offset != len(pixels):
+        raise ValueError(f"{directory}: frames.hex holds {len(pixels)} pixels, the schedule {offset}")
     expect = read_hex(directory / "expect.hex")
     counters = read_hex(directory / "counters.hex")
     return config, frames, expect, counters
@@ -1072,7 +1143,7 @@ def check_case(directory):
     """Recomputes a generated case from its frames and compares it with its files."""
     config, frames, expect, counters = load_case(directory)
     model = Model(config[4], config[5])
-    results = model.run(frames)
+    results = model.run(frames, [(close, gap) for _, _, close, gap in frame_schedule(config)])
     mode = config[7]
     problems = []
     if mode != 2:

@@ -314,6 +314,31 @@ def test_first_frame_has_only_its_end():
     assert result.words() == [mwd.frame_end_word(0, 0, 0, 0)]
 
 
+
+def test_setting_changes():
+    config = [32, 16, 4, 3, 0x30, 0x20, 0, 0, 0, 4] + mwd.change_words([(2, 64, 48, 0x38, 0x10)])
+    assert config[10] == 2 << 27 | 48 << 16 | 4 and config[11] == 0x1038
+    assert mwd.frame_schedule(config) == [(32, 16, 0x30, 0x20), (32, 16, 0x30, 0x20),
+                                          (64, 48, 0x38, 0x10), (64, 48, 0x38, 0x10)]
+
+
+def test_join_gap_per_frame():
+    # two tiles 16 pixels apart move together: JOIN_GAP 16 joins them, 0 does not
+    left, right = anchor_tile(11), anchor_tile(12)
+    before = block(grey(40), 96, 32)
+    before[16:32, 0:16] = left
+    before[16:32, 32:48] = right
+    after = block(grey(40), 96, 32)
+    after[16:32, 48:64] = left
+    after[16:32, 80:96] = right
+    records = []
+    for gap in (16, 0):
+        model = mwd.Model()
+        results = model.run([before, after], [(0x30, gap), (0x30, gap)])
+        records.append(len(results[1].sent))
+    assert records == [1, 2]
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
