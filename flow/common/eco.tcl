@@ -8,13 +8,14 @@ set db [ord::get_db]
 file mkdir $results/eco
 
 # repair on the global routes
-# Sign-off's slow corner reads long buffered nets, such as the reset tree,
-# up to 0.36 ns slower than this estimate, so setup repair keeps 0.3 ns.
+# Sign-off's slow corner reads long nets across the top, such as the reset
+# tree and partition outputs to the counters, up to 0.48 ns slower than this
+# estimate, so setup repair keeps 0.6 ns.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 20
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.6
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

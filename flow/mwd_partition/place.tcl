@@ -14,7 +14,10 @@ global_placement -density $density
 scan_stitch {clk {0 1 2 3}} {}
 
 # a buffer at every port that switches, placed with the rest
-buffer_ports -inputs -outputs
+# Outputs get a strong one, since the top carries some of them across the
+# die to its counters and merge.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
 tie_each_port
 
 # placement with the chains in
