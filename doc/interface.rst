@@ -175,47 +175,47 @@ All registers are 32 bits wide; bits not listed read 0 and ignore writes.
 The core copies the registers marked *per frame* at each start of frame,
 so a change applies from the next frame on.
 
-=======  ===============  ======  ==========  ==================================
-offset   name             access  reset       fields
-=======  ===============  ======  ==========  ==================================
-0x000    ``ID``           RO      0x4B4D5744  constant
-0x004    ``CTRL``         RW      0           [0] ``ENABLE`` (per frame)
-0x008    ``FRAME_SIZE``   RW      0x04B00078  [6:0] ``WIDTH``/16, 1 to 120;
-                                              [26:16] ``HEIGHT``, 16 to 1200
-                                              (per frame)
-0x00C    ``TRACK``        RW      0x00002030  [7:0] ``CLOSE_ROWS``;
-                                              [15:8] ``JOIN_GAP`` in pixels
-                                              (per frame)
-0x010    ``FB_STRIDE``    RW      0x00001E00  [15:4] line pitch in 16-byte
-                                              units (per frame)
-0x014    ``FB_COUNT``     RW      0           [0] 0: 3 buffers, 1: 4 buffers
-                                              (per frame)
-0x020    ``FB_BASE0``     RW      0           [31:12] buffer 0, 4 KiB aligned
-0x024    ``FB_BASE1``     RW      0           [31:12] buffer 1
-0x028    ``FB_BASE2``     RW      0           [31:12] buffer 2
-0x02C    ``FB_BASE3``     RW      0           [31:12] buffer 3
-0x040    ``STATUS``       RO      0           [10:0] number of the frame
-                                              last started; [16] request
-                                              lanes held (a bank queue
-                                              nearly full, or the table
-                                              being cleared); [17] a
-                                              frame is in flight
-0x044    ``FRAMES``       RO      0           frame-end records sent
-0x048    ``FRAMING_ERRORS``  RO   0           framing errors
-0x04C    ``DROPPED_BEATS``   RO   0           beats dropped outside a frame
-0x050    ``INSERT_DROPS``    RO   0           inserts dropped, bucket full
-0x054    ``CANDIDATE_DROPS`` RO   0           candidates dropped, tracker
-                                              full
-0x058    ``MERGE_BYPASSES``  RO   0           records queued unmerged
-0x05C    ``RECORD_DROPS``    RO   0           records dropped, verify queue
-                                              full
-0x060    ``RECORDS_SENT``    RO   0           verified records sent
-0x064    ``RECORDS_REJECTED`` RO  0           records that failed the
-                                              compare
-0x068    ``MEMORY_ERRORS``   RO   0           rectangles with a read error
-0x06C    ``STALL_CYCLES``    RO   0           cycles with ``pix_tvalid`` high
-                                              and ``pix_tready`` low
-=======  ===============  ======  ==========  ==================================
+=======  ====================  ======  ==========  ==================================
+offset   name                  access  reset       fields
+=======  ====================  ======  ==========  ==================================
+0x000    ``ID``                RO      0x4B4D5744  constant
+0x004    ``CTRL``              RW      0           [0] ``ENABLE`` (per frame)
+0x008    ``FRAME_SIZE``        RW      0x04B00078  [6:0] ``WIDTH``/16, 1 to 120;
+                                                   [26:16] ``HEIGHT``, 16 to 1200
+                                                   (per frame)
+0x00C    ``TRACK``             RW      0x00002030  [7:0] ``CLOSE_ROWS``;
+                                                   [15:8] ``JOIN_GAP`` in pixels
+                                                   (per frame)
+0x010    ``FB_STRIDE``         RW      0x00001E00  [15:4] line pitch in 16-byte
+                                                   units (per frame)
+0x014    ``FB_COUNT``          RW      0           [0] 0: 3 buffers, 1: 4 buffers
+                                                   (per frame)
+0x020    ``FB_BASE0``          RW      0           [31:12] buffer 0, 4 KiB aligned
+0x024    ``FB_BASE1``          RW      0           [31:12] buffer 1
+0x028    ``FB_BASE2``          RW      0           [31:12] buffer 2
+0x02C    ``FB_BASE3``          RW      0           [31:12] buffer 3
+0x040    ``STATUS``            RO      0           [10:0] number of the frame
+                                                   last started; [16] request
+                                                   lanes held (a bank queue
+                                                   nearly full, or the table
+                                                   being cleared); [17] a
+                                                   frame is in flight
+0x044    ``FRAMES``            RO      0           frame-end records sent
+0x048    ``FRAMING_ERRORS``    RO      0           framing errors
+0x04C    ``DROPPED_BEATS``     RO      0           beats dropped outside a frame
+0x050    ``INSERT_DROPS``      RO      0           inserts dropped, bucket full
+0x054    ``CANDIDATE_DROPS``   RO      0           candidates dropped, tracker
+                                                   full
+0x058    ``MERGE_BYPASSES``    RO      0           records queued unmerged
+0x05C    ``RECORD_DROPS``      RO      0           records dropped, verify queue
+                                                   full
+0x060    ``RECORDS_SENT``      RO      0           verified records sent
+0x064    ``RECORDS_REJECTED``  RO      0           records that failed the
+                                                   compare
+0x068    ``MEMORY_ERRORS``     RO      0           rectangles with a read error
+0x06C    ``STALL_CYCLES``      RO      0           cycles with ``pix_tvalid`` high
+                                                   and ``pix_tready`` low
+=======  ====================  ======  ==========  ==================================
 
 The counters are 32 bits, wrap, and are reset by ``rst_n`` only, since
 they live in the core. The per-frame registers are reset by ``rst_ctl_n``
@@ -234,7 +234,7 @@ a lookup and an insert on one bucket   in queue order; the lookup reads only
                                        the previous generation, which the
                                        insert never changes, so either order
                                        gives the same candidate
-two inserts of one tag and            the second marks the first ambiguous
+two inserts of one tag and             the second marks the first ambiguous
 generation in one frame
 an insert and a scrub step on one      in queue order; an insert's write also
 bucket                                 empties the bucket's old entries, so

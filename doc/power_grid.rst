@@ -125,29 +125,25 @@ stops on the first instance whose name differs.
 Result
 ------
 
-From the routed top and partition of 22 December, with their sustained and
-tail power runs (run record *Flat power grid of the routed chip*, build B):
+From the whole run of commit f089e94 (``make signoff`` in a clean clone,
+run record *Whole sign-off of both levels at f089e94*):
 
 ==========================  ==============  ==========================================
 figure                      value           where
 ==========================  ==============  ==========================================
-power at 1x                 115.0 mW        top 80.9 mW with the verifier's tail,
-                                            partitions 7.6 to 9.5 mW each
-current a net at 1.25x      119.8 mA
-drop, VDD                   14.99 mV        Metal1, top, east of u_part3, (3031.0, 873.2) um
-rise, VSS                   16.48 mV        Metal1, top, channel head, (1490.6, 1504.4) um
-drop inside a partition     0.34-0.45 mV    below its TopMetal1 pins
-worst wire                  Metal1 105%     VSS rail at y = 45.36 um, 1499.6 to 1523.2 um
-worst via                   TopVia2 37%     VSS, south ring at (1487.2, 8.7) um
+current a net at 1.25x      120.5 mA
+drop, VDD                   14.56 mV        Metal1, top, (1490.9, 1485.5) um
+rise, VSS                   17.40 mV        Metal1, top, (1530.0, 1640.5) um
+worst wire                  Metal1 69.2%    VSS rail at y = 45.36 um, 1499.6 to 1523.2 um
+worst via                   TopVia2 33.3%   VSS, south ring at (1499.6, 8.7) um
 ==========================  ==============  ==========================================
 
-The drop meets its limit with about a third to spare, and almost all of it
-is in the top's grid. One Metal1 rail segment misses the current limit.
-The top's VSS stripe at x = 1499.6 um in the channel between ``u_part1`` and
-``u_part2`` stops at the lowest row instead of at the ring, so its current
-to the south taps runs through the Metal1 rail to the neighbouring stripes.
-Taking that stripe down to the ring, as its neighbours are, should remove
-the path. This was not tried.
+The drop meets its limit with about a quarter to spare, and almost all of it
+is in the top's grid. The first analysis found one Metal1 rail segment at
+105% of its share. The top's stripes in the channels between partitions
+stopped at the lowest row rather than at the ring, so their current reached
+the south taps through the Metal1 rails. The floorplan now carries them down
+to their net's south ring side, and the same segment is at 69.2%.
 
 Limits of the method
 --------------------

@@ -143,3 +143,22 @@ Not checked
 * The drop was not compared with sign-off's own per-level figure.
 * Dynamic drop and the drop at the fast or slow corner's supply were not
   analysed.
+
+After the fix
+-------------
+
+``flow/ketch_mwd/pdn.tcl`` now carries every TopMetal1 stripe that stops
+in the south margin down to its net's south TopMetal2 ring side and joins
+it there with a TopVia2 array (three VSS stripes, one in each channel). On
+the whole run of f089e94, ``make check-grid`` passed::
+
+   VDD       14.563     1.214  Metal1 (1490.88, 1485.54) um in ketch_mwd
+   VSS       17.402     1.450  Metal1 (1530.00, 1640.52) um in ketch_mwd
+   Metal1       0.4842    0.700  69.2%  VSS, followpin 0.44 um wide, Metal1 (1499.60, 45.36) um in ketch_mwd, to (1523.16, 45.36)
+   TopVia2      2.3304    7.000  33.3%  VSS, via6_7_2200_5000_2_1_1960_1960 (2 cuts) at (1499.60, 8.68) um in ketch_mwd
+   GRID PASS
+
+The segment still carries the current of the rows around the channel's
+foot, now at 69.2% of its share, and sign-off's DRC and grid checks passed
+on the changed grid.
+

@@ -174,14 +174,16 @@ ports need a decision. Neither was changed here.
 Open
 ----
 
-* The check fails on the 38 unconstrained endpoints above until the
-  constraints or the netlist change.
-* The top's SPEF from the flow names the tie net of the constant outputs
-  ``mem_araddr[3:0]`` and ``mem_arlen[7:4]`` after the port ``scan_out[16]``,
-  which the netlist drives from another net. The timer warns (STA-1647,
-  STA-1654) and keeps the port's own parasitics, which follow later in the
-  file, and the tie net is left without parasitics. This does not change the
-  slack, and sign-off's own export has no such warning, but the name should
-  be fixed in the flow.
+* The 38 endpoints above are now accepted by name in the script, each kind
+  with its reason (the unread pixel-word and CSR offset bits, which
+  sign-off's structure check lists the same way, and the two synchronizer
+  first stages, which its crossings check covers). Any other unconstrained
+  endpoint still fails the check, and so does an accepted name that the
+  timer no longer lists. On the whole run of f089e94 the check passed on
+  sign-off's extraction: setup +0.254 ns and hold +0.046 ns at worst (run
+  record *Whole sign-off of both levels at f089e94*).
+* The tie net of the constant outputs is gone: each constant port now has a
+  tie cell and a net of its own name, so the SPEF's naming warning no
+  longer arises.
 * The flat runs report setup, hold, recovery and removal, but not pulse
   width or minimum period.

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every implementation run that we keep a figure of has a row here, and every
-run that decided something has a record of its own beside this file. The partition is routed; the top still stops at placement.
+run that decided something has a record of its own beside this file. Both
+levels are routed to GDS and have been through whole sign-off runs.
 
 Timing is that of the slow corner (1.08 V, 125 C) with 5% on-chip variation
 and 0.25 ns of setup uncertainty, under ideal clocks. WNS, TNS and hold are
@@ -170,6 +171,73 @@ RTL.
      - 0
      - 388,487
      - 17,467
+   * - 2026-12-22
+     - 2c1cb85, ``make signoff``
+     - mwd_partition
+     - final, whole sign-off
+     - +1.227 (sign-off)
+     - 0.000
+     - +0.048 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 388,140
+     - not kept
+   * - 2026-12-22
+     - 2c1cb85, ``make signoff``
+     - ketch_mwd
+     - final, whole sign-off
+     - +0.252 (sign-off)
+     - 0.000
+     - +0.015 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 722,520
+     - not kept
+   * - 2026-12-22
+     - 6662b9d, ``make signoff``
+     - ketch_mwd
+     - final, whole sign-off
+     - +0.258 (sign-off)
+     - 0.000
+     - +0.035 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 729,900
+     - not kept
+   * - 2026-12-22
+     - fd1c11d, ``make signoff``
+     - ketch_mwd
+     - final, whole sign-off ended by lack of memory in DRC
+     - -0.052 (sign-off)
+     - -0.065
+     - +0.044 (flow, fast)
+     - 0 (detailed route)
+     - 0
+     - 729,385
+     - 41,123
+   * - 2026-12-22
+     - f089e94, ``make signoff``
+     - mwd_partition
+     - final, SIGNOFF PASS
+     - +1.004 (sign-off)
+     - 0.000
+     - +0.065 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 390,216
+     - 17,597
+   * - 2026-12-22
+     - f089e94, ``make signoff``
+     - ketch_mwd
+     - final, SIGNOFF PASS
+     - +0.426 (sign-off)
+     - 0.000
+     - +0.053 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 731,169
+     - 41,434
+
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -177,6 +245,13 @@ before placement and leave out the buffering against crosstalk, and the top
 rows also hold the lane registers to the middle of the spine and the
 partition inputs to their budget. "57% rows" is a trial of the partition
 floorplan at 56.8% utilization in place of 52%.
+
+The rows from 2c1cb85 on are whole ``make signoff`` runs in a clean clone,
+with WNS and hold as sign-off gives them over every mode and corner, and
+area as its cell area. Their build folders were not kept, so the cell counts
+of the first three are missing. ``runs/signoff.csv`` holds the figures that
+``signoff run --record`` wrote in the run of f089e94. The DRC column counts the router's markers;
+sign-off's DRC passed in every run in which it ended.
 
 Records
 -------
@@ -189,6 +264,17 @@ Records
 * ``2026-12-22-partition-route.rst``, the partition's first route to GDS
   and sign-off;
 * ``2026-12-22-placement-buffers.rst``, where the top's buffers came from
-  and what the flow now does about them.
+  and what the flow now does about them;
+* ``2026-12-22-top-route.rst``, the top's first route to GDS and the whole
+  sign-off runs of both levels;
+* ``2026-12-22-mutants.rst``, the bench runs that brought the mutation
+  check to its bars;
+* ``2026-12-22-flat-timing.rst``, timing across the hierarchy;
+* ``2026-12-22-measurements.rst``, the idle ratio, clock trees,
+  utilization and channels;
+* ``2026-12-22-flat-grid.rst``, the flat supply grid analysis and the
+  channel stripes;
+* ``2026-12-22-release-signoff.rst``, the whole sign-off of both levels at
+  f089e94, with the reports' lines.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
