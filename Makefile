@@ -89,6 +89,10 @@ $(PARTITION)/place/stamp: $(PARTITION)/floorplan/stamp FORCE
 run_stage = RESULTS_DIR=$(1) DESIGN_NAME=$(2) $(if $(4),BLOCK_DIR=$(4)) \
 	$(if $(5),,CORNERS="slow fast") $(call layout,flow/common/$(3).tcl,$(1)/$(3)/$(3).log)
 
+# $(call shift_eco,LEVEL_DIR,DESIGN[,BLOCK_VIEWS]): the ECO's hold round in scan shift
+shift_eco = MODE=shift RESULTS_DIR=$(1) DESIGN_NAME=$(2) $(if $(3),BLOCK_DIR=$(3)) CORNERS="slow fast" \
+	$(call layout,flow/common/eco.tcl,$(1)/eco/eco_shift.log)
+
 # $(call final_reports,LEVEL_DIR,DESIGN[,BLOCK_VIEWS]): both modes at both corners, one session each
 final_reports = for mode in func shift; do for corner in slow fast; do \
 	  RESULTS_DIR=$(1) DESIGN_NAME=$(2) $(if $(3),BLOCK_DIR=$(3)) STAGE=final MODE=$$mode CORNER=$$corner \
@@ -113,7 +117,8 @@ $(PARTITION)/route/stamp: $(PARTITION)/clock/stamp FORCE
 
 $(PARTITION)/eco/stamp: $(PARTITION)/route/stamp FORCE
 	$(call stage,$@,$(PARTITION_ECO_IN) flow/common/eco.tcl,ECO of mwd_partition, \
-	  $(call run_stage,$(PARTITION),mwd_partition,eco))
+	  $(call run_stage,$(PARTITION),mwd_partition,eco) && \
+	  $(call shift_eco,$(PARTITION),mwd_partition))
 
 # final netlists, DEF, parasitics and GDS
 $(PARTITION)/final/stamp: $(PARTITION)/eco/stamp FORCE
@@ -132,9 +137,11 @@ $(PARTITION)/views/stamp: $(PARTITION)/final/stamp FORCE
 
 include tools/eqcheck.mk
 include scripts/checks.mk
+include scripts/rate.mk
 include scripts/flat.mk
 include scripts/measure.mk
 include scripts/grid.mk
+include scripts/correlation.mk
 
 # top
 
@@ -142,7 +149,7 @@ TOP_SYNTH_IN := $(TOP_RTL) $(VIEWS) constraints/ketch_mwd.func.sdc tools/synth.t
 TOP_FLOORPLAN_IN := $(TOP)/synth/ketch_mwd.v $(VIEWS) constraints/ketch_mwd.func.sdc $(COMMON) \
 	$(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl floorplan.tcl pdn.tcl)
 TOP_PLACE_IN := $(TOP)/floorplan/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
-	constraints/ketch_mwd.shift.sdc $(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl place.tcl)
+	constraints/ketch_mwd.shift.sdc $(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl place.tcl reset_tree.tcl)
 
 top-synth: $(TOP)/synth/stamp
 top-floorplan: $(TOP)/floorplan/stamp
@@ -166,7 +173,7 @@ $(TOP)/place/stamp: $(TOP)/floorplan/stamp FORCE
 	    $(call layout,flow/common/report_mode.tcl,$(@D)/shift.log))
 
 TOP_CLOCK_IN := $(TOP)/place/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
-	$(COMMON) $(LAYOUT_HOOKS) flow/ketch_mwd/setup.tcl
+	$(COMMON) $(LAYOUT_HOOKS) flow/ketch_mwd/setup.tcl flow/ketch_mwd/clock_balance.tcl
 TOP_ROUTE_IN := $(TOP)/clock/ketch_mwd.odb $(TOP_CLOCK_IN)
 TOP_ECO_IN := $(TOP)/route/ketch_mwd.odb $(TOP_CLOCK_IN)
 TOP_FINAL_IN := $(TOP)/eco/ketch_mwd.odb $(TOP_CLOCK_IN) flow/common/gds.py $(PARTITION)/final/mwd_partition.gds
@@ -186,7 +193,8 @@ $(TOP)/route/stamp: $(TOP)/clock/stamp FORCE
 
 $(TOP)/eco/stamp: $(TOP)/route/stamp FORCE
 	$(call stage,$@,$(TOP_ECO_IN) flow/common/eco.tcl,ECO of ketch_mwd, \
-	  $(call run_stage,$(TOP),ketch_mwd,eco,$(PARTITION)/views))
+	  $(call run_stage,$(TOP),ketch_mwd,eco,$(PARTITION)/views) && \
+	  $(call shift_eco,$(TOP),ketch_mwd,$(PARTITION)/views))
 
 $(TOP)/final/stamp: $(TOP)/eco/stamp FORCE
 	$(call stage,$@,$(TOP_FINAL_IN) flow/common/final.tcl,final views of ketch_mwd, \

@@ -132,11 +132,114 @@ if {$claimed != [llength $register_pins]} {
     lappend failures "[expr {[llength $register_pins] - $claimed}] register clock pins on no clock or on two"
 }
 
+# reset networks
+# Each reset pin is traced back through buffers and inverters to the cell
+# that drives the network, which gives its depth; the network with the most
+# pins is the core reset. Arrivals and slack are those of the rising edge,
+# the release that the recovery check times.
+set reset_lines {}
+set roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name ne "RESET_B" && !($name eq "rst_n" && [[$inst getMaster] getName] eq "mwd_partition")} {
+            continue
+        }
+        set depth 0
+        set net [$iterm getNet]
+        set root NULL
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set root [$net getName]
+                break
+            }
+            set cell [$driver getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+                set root [$cell getName]
+                break
+            }
+            incr depth
+            set net NULL
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal]} {
+                    set net [$input getNet]
+                }
+            }
+        }
+        dict lappend roots $root [list [sta::db_to_sta_pin $iterm] $depth]
+    }
+}
+if {[dict size $roots] == 0} {
+    lappend failures "no reset pin found"
+}
+set core_root ""
+set core_count 0
+dict for {root pins} $roots {
+    if {[llength $pins] > $core_count} {
+        set core_root $root
+        set core_count [llength $pins]
+    }
+}
+if {$core_root ne ""} {
+    set depths {}
+    set arrivals {}
+    set slacks {}
+    foreach entry [dict get $roots $core_root] {
+        lassign $entry pin depth
+        lappend depths $depth
+        set arrival [get_property $pin arrival_max_rise]
+        set slack [get_property $pin slack_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6
+            || ![string is double -strict $slack] || abs($slack) > 1e6} {
+            lappend failures "no timed release at [get_full_name $pin]"
+            continue
+        }
+        lappend arrivals $arrival
+        lappend slacks $slack
+    }
+    if {[llength $arrivals]} {
+        lappend reset_lines [format "core reset from %s: %d pins, depth %d to %d cells, arrival %.3f to %.3f ns (skew %.3f), worst recovery slack %.3f ns" \
+            $core_root [llength $depths] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+            [tcl::mathfunc::min {*}$slacks]]
+    }
+}
+
+# hold buffers between clocks
+# Repair names its hold buffers holdN; each is counted by the clocks at the
+# two ends of the shortest path through it.
+if {[llength [get_clocks *]] > 1} {
+    set crossing 0
+    set total 0
+    foreach cell [get_cells -quiet hold*] {
+        if {![regexp {^hold[0-9]+$} [get_full_name $cell]]} {
+            continue
+        }
+        incr total
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set path [lindex [find_timing_paths -through $output -path_delay min -group_path_count 1] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set from [get_property $path startpoint_clock]
+        set to [get_property $path endpoint_clock]
+        if {$from ne "" && $to ne "" && [get_full_name $from] ne [get_full_name $to]} {
+            incr crossing
+        }
+    }
+    lappend reset_lines "hold buffers: $total, of which $crossing on paths between two clocks"
+}
+
 # report
 set out [open $report w]
 puts $out "$design, $corner corner: clock arrival at the sink pins in ns, derates off"
 puts $out [format "%-8s %-7s %-10s %6s %9s %9s %9s %9s" clock corner sinks count min mean max skew]
 foreach line $lines {
+    puts $out $line
+}
+foreach line $reset_lines {
     puts $out $line
 }
 foreach failure $failures {

@@ -20,11 +20,11 @@ FLAT_INPUTS := TOP_NETLIST=$(FLAT_SIGNOFF_TOP)/layout/final.v \
 	PARTITION_NETLIST=$(FLAT_SIGNOFF_PARTITION)/layout/final.v \
 	PARTITION_SPEF=$(FLAT_SIGNOFF_PARTITION)/parasitics/$${extraction}.spef
 else ifeq ($(FLAT_TOP_STAGE),final)
-FLAT_INPUTS := TOP_NETLIST=$(TOP)/final/ketch_mwd.v TOP_SPEF=$(TOP)/final/ketch_mwd.spef \
-	PARTITION_NETLIST=$(PARTITION)/final/mwd_partition.v PARTITION_SPEF=$(PARTITION)/final/mwd_partition.spef
+FLAT_INPUTS := TOP_NETLIST=$(TOP)/final/ketch_mwd.v TOP_SPEF=$(TOP)/final/ketch_mwd_$${corner}.spef \
+	PARTITION_NETLIST=$(PARTITION)/final/mwd_partition.v PARTITION_SPEF=$(PARTITION)/final/mwd_partition_$${corner}.spef
 else
 FLAT_INPUTS := TOP_NETLIST=$(TOP)/$(FLAT_TOP_STAGE)/ketch_mwd.v TOP_SPEF=$(FLAT_DIR)/ketch_mwd_estimate.spef \
-	PARTITION_NETLIST=$(PARTITION)/final/mwd_partition.v PARTITION_SPEF=$(PARTITION)/final/mwd_partition.spef
+	PARTITION_NETLIST=$(PARTITION)/final/mwd_partition.v PARTITION_SPEF=$(PARTITION)/final/mwd_partition_$${corner}.spef
 endif
 
 FLAT_ENV := FLAT_STAGE=$(FLAT_TOP_STAGE) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_OUT=$(FLAT_DIR) $(FLAT_INPUTS)
@@ -46,7 +46,7 @@ endif
 	      || echo "flat timing: $$mode $$corner failed"; \
 	  done; \
 	done
-	extraction=CORNER; FLAT_STEP=summary $(FLAT_ENV) FLAT_REPORT=$(TOP)/checks/flat_timing.rpt \
+	corner=CORNER; extraction=CORNER; FLAT_STEP=summary $(FLAT_ENV) FLAT_REPORT=$(TOP)/checks/flat_timing.rpt \
 	  PARTITION_REPORTS=$(PARTITION)/final TOP_REPORTS=$(TOP)/$(FLAT_TOP_STAGE) \
 	  PARTITION_DEF=$(PARTITION)/final/mwd_partition.def TOP_DEF=$(TOP)/$(FLAT_TOP_STAGE)/ketch_mwd.def \
 	  SIGNOFF_REPORTS="$(FLAT_SIGNOFF)" tclsh scripts/flat_timing.tcl

@@ -54,7 +54,7 @@ define clock_tree
 	@mkdir -p $(1)/checks
 	rm -f $(1)/checks/clock_tree.rpt
 	for corner in slow fast; do \
-	  DESIGN_NAME=$(2) CORNER=$$corner DEF=$(1)/$(FINAL_STAGE)/$(2).def SPEF=$(1)/$(FINAL_STAGE)/$(2).spef \
+	  DESIGN_NAME=$(2) CORNER=$$corner DEF=$(1)/$(FINAL_STAGE)/$(2).def SPEF=$(1)/$(FINAL_STAGE)/$(2)_$$corner.spef \
 	    BLOCK_DIR=$(3) REPORT=$(1)/checks/clock_tree_$$corner.rpt \
 	    $(call layout,scripts/clock_tree.tcl,$(1)/checks/clock_tree_$$corner.log); \
 	done

@@ -15,6 +15,11 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# level's own work on the built tree
+if {[llength [info procs after_clock_tree]]} {
+    after_clock_tree
+}
+
 # The SRAMs' inputs need hold margin at the fast corner.
 estimate_parasitics -placement
 repair_design -case_ports

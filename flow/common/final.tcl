@@ -11,6 +11,4 @@ write_def $results/final/$design.def
 write_verilog $results/final/$design.v
 write_verilog -include_pwr_gnd $results/final/${design}_pg.v
 
-# one extraction from the kit's rule file serves every corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final/$design.spef
+extract_corners $results/final/$design

@@ -10,6 +10,6 @@ load_stage $results/$stage/$design.odb $::env(MODE)
 # The final stage is timed on its extracted wires, one corner a session,
 # because several corners in one session mix their clock latencies.
 if {$stage eq "final"} {
-    read_spef $results/final/$design.spef
+    read_spef $results/final/${design}_$corner.spef
 }
 report_stage $stage $::env(MODE)

@@ -21,3 +21,48 @@ proc load_stage {db mode} {
     block_settings
     read_sdc constraints/$::design.$mode.sdc
 }
+
+# Extraction as sign-off makes it: the technology LEF's cut resistances, which
+# setRC.tcl lowers tenfold for the placement estimates, and one SPEF a corner
+# that differs only in its capacitance unit (1.12 pF slow, 0.88 pF fast). The
+# nominal SPEF is kept too, as PREFIX.spef beside PREFIX_CORNER.spef.
+proc extract_corners {prefix} {
+    global platform
+    set tech [ord::get_db_tech]
+    set lef [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set saved {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer [$tech findLayer $name]
+        } elseif {[regexp {^\s*END\s} $line]} {
+            set layer ""
+        } elseif {$layer ne "" && [$layer getType] eq "CUT"
+                  && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            lappend saved $layer [$layer getResistance]
+            $layer setResistance $ohms
+        }
+    }
+    close $lef
+    if {[llength $saved] < 14} {
+        error "extraction: [expr {[llength $saved] / 2}] cut layer resistances in the technology LEF"
+    }
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $prefix.spef
+    foreach {layer ohms} $saved {
+        $layer setResistance $ohms
+    }
+
+    set in [open $prefix.spef]
+    set text [read $in]
+    close $in
+    foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "extraction: no *C_UNIT 1 PF line in $prefix.spef"
+        }
+        set out [open ${prefix}_$corner.spef w]
+        puts -nonewline $out $scaled
+        close $out
+    }
+}

@@ -34,6 +34,11 @@ set_max_delay $budget -to $partition_inputs
 # final places.
 global_placement -timing_driven -incremental -density $density \
     -keep_resize_below_overflow 0
+
+# the core reset as a designed tree, ahead of repair
+source flow/ketch_mwd/reset_tree.tcl
+build_reset_tree
+
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

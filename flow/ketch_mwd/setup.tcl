@@ -43,11 +43,27 @@ proc before_global_route {} {
             set cell [odb::dbInst_create $block $diode "partition_antenna_$count"]
             $cell setLocation [$box xCenter] [expr {[[$inst getBBox] yMax] + 12 * $dbu}]
             $cell setPlacementStatus PLACED
+            # the reset tree's nets are dont_touch, and a diode changes no timing
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             [$cell findITerm A] connect $net
+            $net setDoNotTouch $kept
             incr count
         }
     }
     global_connect
     detailed_placement
     utl::info FLW 30 "Placed $count antenna diodes beside partition inputs."
+}
+
+# clk_ctl, the SRAMs and the partitions against clk, once the tree is built
+# and again on the routed wires
+proc after_clock_tree {} {
+    source flow/ketch_mwd/clock_balance.tcl
+    balance_clocks 1
+}
+
+proc before_eco_repair {} {
+    source flow/ketch_mwd/clock_balance.tcl
+    balance_clocks 0
 }

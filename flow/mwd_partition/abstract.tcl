@@ -6,7 +6,7 @@ source flow/mwd_partition/setup.tcl
 set ::timing_view 1
 set ::clock_tree_built 1
 load_stage $results/final/$design.odb func
-read_spef $results/final/$design.spef
+read_spef $results/final/${design}_$corner.spef
 
 file mkdir $results/views
 write_timing_model -library_name mwd_partition_$corner -cell_name mwd_partition \
