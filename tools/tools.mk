@@ -16,7 +16,7 @@ layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash -exi
 	|| { tail -20 $(2); exit 1; }
 
 # $(call simulate,FILE_LIST,TOP)
-simulate = poppy sim -f $(1) --top $(2)
+simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
 
 # $(call prove,JOB)
 prove = eqcheck --config $(1)
