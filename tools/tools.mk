@@ -20,3 +20,12 @@ simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --t
 
 # $(call prove,JOB)
 prove = eqcheck --config $(1)
+
+# the tools above, looked for ahead of a build
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; missing=1; }; \
+	done; exit $$missing

@@ -3,9 +3,9 @@
 # Included by the top-level Makefile after the partition stages, whose
 # variables and stage macro it uses.
 
-PARTITION_EQCHECK := $(PARTITION)/eqcheck
+PARTITION_EQCHECK := $(PARTITION)/equivalence
 PARTITION_EQCHECK_IN := $(PARTITION_RTL) $(PARTITION)/place/mwd_partition.v \
-	tools/mwd_partition.eqcheck.yaml tools/eqcheck.mk tools/remove_ports.py
+	tools/mwd_partition.eqcheck.yaml tools/equivalence.mk tools/remove_ports.py
 
 EQCHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -30,9 +30,9 @@ eqcheck_run = sed -e 's|@platform@|$(PLATFORM_DIR)|g' -e 's|@threads@|$(THREADS)
 	{ ( cd "$$(readlink -f $(2))" && $(call prove,job.yaml) > eqcheck.out 2>&1 ) \
 	|| { tail -20 $(2)/eqcheck.out; exit 1; }; }
 
-.PHONY: partition-eqcheck
+.PHONY: partition-equivalence
 
-partition-eqcheck: $(PARTITION_EQCHECK)/stamp
+partition-equivalence: $(PARTITION_EQCHECK)/stamp
 
 $(PARTITION_EQCHECK)/stamp: $(PARTITION)/place/stamp FORCE
 	$(call stage,$@,$(PARTITION_EQCHECK_IN),equivalence of placed mwd_partition, \
