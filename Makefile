@@ -135,7 +135,7 @@ $(PARTITION)/views/stamp: $(PARTITION)/final/stamp FORCE
 	      $(call layout,flow/mwd_partition/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
 	  done)
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/rate.mk
 include scripts/flat.mk
@@ -247,7 +247,7 @@ signoff: top-final partition-abstract
 
 .PHONY: ci model-test function partition-early top-early check-partition
 
-ci: model-test function partition-place partition-eqcheck partition-early top-early check-partition
+ci: model-test function partition-place partition-equivalence partition-early top-early check-partition
 
 model-test:
 	python3 model/test_model.py
