@@ -14,12 +14,8 @@ measure: measure-utilization measure-clock-tree measure-idle
 # The power check's own items are judged by idle_ratio.py. The run's verdict
 # also counts the pending list, so its exit status is not used here.
 # $(call power_run,CONFIG,OUT)
-define power_run
-	@mkdir -p $(MEASURE_OUT)
-	signoff run signoff/$(1).toml --only power -j $(THREADS) -D build=$(BUILD) --out $(MEASURE_OUT)/$(2) \
-	  > $(MEASURE_OUT)/$(2).log 2>&1 || true
-	tail -3 $(MEASURE_OUT)/$(2).log
-endef
+power_run = signoff run $(1) --only power -j $(THREADS) -D build=$(BUILD) --out $(MEASURE_OUT)/$(2) \
+	> $(MEASURE_OUT)/$(2).log 2>&1; tail -3 $(MEASURE_OUT)/$(2).log
 
 # The idle configuration repeats its level's own, so any other difference
 # between the two stops the measurement.
@@ -30,21 +26,32 @@ define in_step
 	  || { echo "signoff/$(1).idle.toml differs from signoff/$(1).toml outside [power]"; exit 1; }
 endef
 
+# The partition's power run takes its activity from the one instance that
+# its design file names, so each instance is run from copies that name it.
+PARTITION_INSTANCES := u_part0 u_part1 u_part2 u_part3
+MEASURE_CONFIGS := $(MEASURE_OUT)/configs
+
 measure-power-partition:
 	$(call in_step,mwd_partition)
-	$(call power_run,mwd_partition,power_mwd_partition)
-	$(call power_run,mwd_partition.idle,idle_mwd_partition)
+	@mkdir -p $(MEASURE_CONFIGS)
+	for instance in $(PARTITION_INSTANCES); do \
+	  python3 scripts/idle_ratio.py configure signoff/mwd_partition.toml $$instance $(MEASURE_CONFIGS) || exit 1; \
+	  python3 scripts/idle_ratio.py configure signoff/mwd_partition.idle.toml $$instance $(MEASURE_CONFIGS) || exit 1; \
+	  $(call power_run,$(MEASURE_CONFIGS)/mwd_partition.$$instance.toml,power_mwd_partition_$$instance); \
+	  $(call power_run,$(MEASURE_CONFIGS)/mwd_partition.idle.$$instance.toml,idle_mwd_partition_$$instance); \
+	done
 
 measure-power-top:
 	$(call in_step,ketch_mwd)
-	$(call power_run,ketch_mwd,power_ketch_mwd)
-	$(call power_run,ketch_mwd.idle,idle_ketch_mwd)
+	@mkdir -p $(MEASURE_OUT)
+	$(call power_run,signoff/ketch_mwd.toml,power_ketch_mwd)
+	$(call power_run,signoff/ketch_mwd.idle.toml,idle_ketch_mwd)
 
 measure-idle: measure-power-partition measure-power-top
 	@mkdir -p $(TOP)/checks
-	python3 scripts/idle_ratio.py --limit-pct $(IDLE_LIMIT_PCT) \
+	python3 scripts/idle_ratio.py ratio --limit-pct $(IDLE_LIMIT_PCT) \
 	  --top ketch_mwd,$(MEASURE_OUT)/power_ketch_mwd,$(MEASURE_OUT)/idle_ketch_mwd \
-	  --block mwd_partition,$(MEASURE_OUT)/power_mwd_partition,$(MEASURE_OUT)/idle_mwd_partition \
+	  $(foreach instance,$(PARTITION_INSTANCES),--block mwd_partition:$(instance),$(MEASURE_OUT)/power_mwd_partition_$(instance),$(MEASURE_OUT)/idle_mwd_partition_$(instance)) \
 	  --report $(TOP)/checks/idle_ratio.rpt
 
 # clock tree, one session for each corner

@@ -97,9 +97,22 @@ module ketch_mwd (
     wire [31:0]  memory_errors;
     wire [31:0]  stall_cycles;
 
+    // control register write clock
+    wire         csr_write_busy;
+    wire         csr_write_clk;
+
+    mwd_clock_gate u_gate_csr_write (
+        .clk       (clk_ctl),
+        .enable    (~ctl_rst_n | csr_write_busy),
+        .scan_en   (scan_en),
+        .gated_clk (csr_write_clk)
+    );
+
     mwd_csr u_csr (
         .clk_ctl          (clk_ctl),
+        .write_clk        (csr_write_clk),
         .rst_ctl_n        (ctl_rst_n),
+        .write_busy       (csr_write_busy),
         .csr_awaddr       (csr_awaddr),
         .csr_awvalid      (csr_awvalid),
         .csr_awready      (csr_awready),
@@ -221,8 +234,19 @@ module ketch_mwd (
     wire [7:0]   close_rows;
     wire [7:0]   join_gap;
 
+    // lane clock
+    wire         crossbar_busy;
+    wire         crossbar_clk;
+
+    mwd_clock_gate u_gate_crossbar (
+        .clk       (clk),
+        .enable    (~core_rst_n | win0_valid | win1_valid | win_end | crossbar_busy),
+        .scan_en   (scan_en),
+        .gated_clk (crossbar_clk)
+    );
+
     mwd_crossbar u_crossbar (
-        .clk            (clk),
+        .clk            (crossbar_clk),
         .rst_n          (core_rst_n),
         .win0_valid     (win0_valid),
         .win0_lookup    (win0_lookup),
@@ -249,7 +273,8 @@ module ketch_mwd (
         .lane1_data     (lane1_data),
         .raster_y       (raster_y),
         .close_rows     (close_rows),
-        .join_gap       (join_gap)
+        .join_gap       (join_gap),
+        .busy           (crossbar_busy)
     );
 
     // partitions
@@ -479,9 +504,26 @@ module ketch_mwd (
         .busy              (record_busy)
     );
 
+    // counter clock
+    wire         counters_busy;
+    wire         counter_clock_enable;
+    wire         counter_clk;
+
+    assign counter_clock_enable = ~core_rst_n | frame_start | end_accepted | framing_error_event | dropped_beat_event |
+                                  (|insert_drop) | (|candidate_drop) | bypass_event | record_drop_event |
+                                  record_sent_event | rejected_event | memory_error_event | stall_event |
+                                  counters_busy;
+
+    mwd_clock_gate u_gate_counters (
+        .clk       (clk),
+        .enable    (counter_clock_enable),
+        .scan_en   (scan_en),
+        .gated_clk (counter_clk)
+    );
+
     // counters
     mwd_counters u_counters (
-        .clk                 (clk),
+        .clk                 (counter_clk),
         .rst_n               (core_rst_n),
         .frame_start         (frame_start),
         .frame_number        (frame_number),
@@ -507,7 +549,8 @@ module ketch_mwd (
         .records_sent        (records_sent),
         .records_rejected    (records_rejected),
         .memory_errors       (memory_errors),
-        .stall_cycles        (stall_cycles)
+        .stall_cycles        (stall_cycles),
+        .busy                (counters_busy)
     );
 
 endmodule

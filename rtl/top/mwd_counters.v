@@ -3,7 +3,8 @@
 // partitions are added up in that same cycle. Each 32-bit counter then steps
 // by up to 8 a cycle. The upper half steps on a carry formed from a flag
 // registered with the lower half, so no carry runs through all 32 bits in
-// one cycle.
+// one cycle. The top gates this block's clock at the root and opens it on
+// any event pulse, and while busy shows a pulse still to be counted.
 module mwd_counters (
     input  wire        clk,
     input  wire        rst_n,
@@ -36,7 +37,10 @@ module mwd_counters (
     output wire [31:0] records_sent,
     output wire [31:0] records_rejected,
     output wire [31:0] memory_errors,
-    output wire [31:0] stall_cycles
+    output wire [31:0] stall_cycles,
+
+    // a registered pulse is still to be counted
+    output wire        busy
 );
 
     localparam COUNTERS = 11;
@@ -114,6 +118,8 @@ module mwd_counters (
                     {3'd0, dropped_beat_seen},
                     {3'd0, framing_error_seen},
                     {3'd0, end_accepted_seen}};
+
+    assign busy = |steps;
 
     // next values
     // near_top means the lower half is within 15 of wrapping, so its carry

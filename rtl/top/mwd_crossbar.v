@@ -3,7 +3,9 @@
 // window, each registered once and shared by all partitions, with a valid
 // bit per partition decoded from the hash. The lanes take the window-hash
 // output only in a cycle in which every partition is ready, so a request is
-// neither presented twice nor lost.
+// neither presented twice nor lost. The top gates the lanes' clock at the
+// root and opens it while a window or end marker is offered, and while busy
+// shows a valid lane or a row or setting still to be copied.
 module mwd_crossbar (
     input  wire        clk,
     input  wire        rst_n,
@@ -36,7 +38,8 @@ module mwd_crossbar (
     output reg  [52:0] lane1_data,
     output reg  [10:0] raster_y,
     output reg  [7:0]  close_rows,
-    output reg  [7:0]  join_gap
+    output reg  [7:0]  join_gap,
+    output wire        busy
 );
 
     // Lane valids depend on advance, which arrives late from the partitions'
@@ -87,6 +90,11 @@ module mwd_crossbar (
             lane1_data <= win1_request;
         end
     end
+
+    // The row and settings are copied in every clocked cycle, so the clock
+    // must also run while they differ from the window-hash outputs.
+    assign busy = (|lane0_valid) | (|lane1_valid) | (raster_y != win_raster_y) | (close_rows != win_close_rows) |
+                  (join_gap != win_join_gap);
 
     // raster row and tracking settings
     always @(posedge clk or negedge rst_n) begin

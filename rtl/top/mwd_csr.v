@@ -3,10 +3,14 @@
 // captured at the port, the register is written in the cycle after both
 // halves are in, and a read returns the value sampled in the cycle after its
 // address was taken. The per-frame settings go to the core as plain registers,
-// and the counters and status are read straight from the core.
+// and the counters and status are read straight from the core. Everything
+// that only a write changes runs on write_clk, which the top gates at the
+// root of clk_ctl and opens while write_busy is high.
 module mwd_csr (
     input  wire        clk_ctl,
+    input  wire        write_clk,
     input  wire        rst_ctl_n,
+    output wire        write_busy,
 
     // AXI4-Lite slave
     input  wire [11:0] csr_awaddr,
@@ -134,6 +138,7 @@ module mwd_csr (
     assign aw_full_next = ~write_now & (aw_full | aw_take);
     assign w_full_next = ~write_now & (w_full | w_take);
     assign bvalid_next = write_now | (csr_bvalid & ~csr_bready);
+    assign write_busy = aw_take | w_take | write_now;
 
     always @(posedge clk_ctl or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
@@ -151,7 +156,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             aw_index <= 10'd0;
         end else if (aw_take) begin
@@ -159,7 +164,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             w_data <= 32'd0;
             w_strobe <= 4'd0;
@@ -180,7 +185,7 @@ module mwd_csr (
         endcase
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             csr_bresp <= OKAY;
         end else if (write_now) begin
@@ -212,7 +217,7 @@ module mwd_csr (
     assign fb_base3_new = (w_data & strobe_mask) | (fb_base3_word & ~strobe_mask);
 
     // read-write registers
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             cfg_enable <= 1'b0;
         end else if (write_now && aw_index == CTRL) begin
@@ -220,7 +225,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             cfg_width_tiles <= 7'd120;
             cfg_height <= 11'd1200;
@@ -230,7 +235,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             cfg_close_rows <= 8'h30;
             cfg_join_gap <= 8'h20;
@@ -240,7 +245,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             cfg_stride <= 12'h1E0;
         end else if (write_now && aw_index == FB_STRIDE) begin
@@ -248,7 +253,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             cfg_four_buffers <= 1'b0;
         end else if (write_now && aw_index == FB_COUNT) begin
@@ -256,7 +261,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             fb_base0 <= 20'd0;
         end else if (write_now && aw_index == FB_BASE0) begin
@@ -264,7 +269,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             fb_base1 <= 20'd0;
         end else if (write_now && aw_index == FB_BASE1) begin
@@ -272,7 +277,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             fb_base2 <= 20'd0;
         end else if (write_now && aw_index == FB_BASE2) begin
@@ -280,7 +285,7 @@ module mwd_csr (
         end
     end
 
-    always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    always @(posedge write_clk or negedge rst_ctl_n) begin
         if (!rst_ctl_n) begin
             fb_base3 <= 20'd0;
         end else if (write_now && aw_index == FB_BASE3) begin
