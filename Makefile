@@ -139,17 +139,19 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/rate.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 include scripts/measure.mk
 include scripts/grid.mk
 include scripts/correlation.mk
+include scripts/antenna.mk
 
 # top
 
 TOP_SYNTH_IN := $(TOP_RTL) $(VIEWS) constraints/ketch_mwd.func.sdc tools/synth.tcl tools/tools.mk
 TOP_FLOORPLAN_IN := $(TOP)/synth/ketch_mwd.v $(VIEWS) constraints/ketch_mwd.func.sdc $(COMMON) \
-	$(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl floorplan.tcl pdn.tcl)
+	$(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl antenna.tcl floorplan.tcl pdn.tcl)
 TOP_PLACE_IN := $(TOP)/floorplan/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
-	constraints/ketch_mwd.shift.sdc $(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl place.tcl reset_tree.tcl)
+	constraints/ketch_mwd.shift.sdc $(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl antenna.tcl place.tcl reset_tree.tcl)
 
 top-synth: $(TOP)/synth/stamp
 top-floorplan: $(TOP)/floorplan/stamp
@@ -173,7 +175,7 @@ $(TOP)/place/stamp: $(TOP)/floorplan/stamp FORCE
 	    $(call layout,flow/common/report_mode.tcl,$(@D)/shift.log))
 
 TOP_CLOCK_IN := $(TOP)/place/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
-	$(COMMON) $(LAYOUT_HOOKS) flow/ketch_mwd/setup.tcl flow/ketch_mwd/clock_balance.tcl
+	$(COMMON) $(LAYOUT_HOOKS) flow/ketch_mwd/setup.tcl flow/ketch_mwd/antenna.tcl flow/ketch_mwd/clock_balance.tcl
 TOP_ROUTE_IN := $(TOP)/clock/ketch_mwd.odb $(TOP_CLOCK_IN)
 TOP_ECO_IN := $(TOP)/route/ketch_mwd.odb $(TOP_CLOCK_IN)
 TOP_FINAL_IN := $(TOP)/eco/ketch_mwd.odb $(TOP_CLOCK_IN) flow/common/gds.py $(PARTITION)/final/mwd_partition.gds
@@ -230,8 +232,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # every level from a clean checkout to GDS, then a whole sign-off run of each
 # level and the project's own checks; every step runs, and any failure fails
 .PHONY: signoff
-PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x flat-timing measure \
-	check-grid-selftest grid-power check-grid check-grid-partition
+PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x check-rate flat-timing \
+	correlation measure check-grid-selftest grid-power check-grid check-grid-partition check-liberty
 SIGNOFF_ARGS ?=
 
 signoff: top-final partition-abstract

@@ -44,6 +44,9 @@ proc eco_round {name {repairs {design setup hold}}} {
         repair_timing -setup -setup_margin $setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin
+    if {[llength [info procs before_eco_placement]]} {
+        before_eco_placement
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer

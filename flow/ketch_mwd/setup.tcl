@@ -20,11 +20,14 @@ set signal_layers Metal2-TopMetal2
 set route_top_layer TopMetal2
 
 source flow/common/settings.tcl
+source flow/ketch_mwd/antenna.tcl
 
-# antenna diodes beside the partitions' inputs
-# The partition's abstract carries no gate areas, so the router's antenna
-# check can't see the gates behind these pins. Each input net gets a diode
-# just north of its pin, ahead of global routing.
+# antenna diodes beside the partitions' inputs, and beside the gates that
+# their outputs drive
+# The router's check reads the gate and diffusion areas that the partition's
+# abstract gives for its pins, and keeps these nets just under the limit.
+# The diodes give them margin under the stricter antenna check. Each input
+# net gets one just north of its pin, ahead of global routing.
 proc before_global_route {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -51,6 +54,7 @@ proc before_global_route {} {
             incr count
         }
     }
+    place_partition_output_diodes
     global_connect
     detailed_placement
     utl::info FLW 30 "Placed $count antenna diodes beside partition inputs."
@@ -66,4 +70,9 @@ proc after_clock_tree {} {
 proc before_eco_repair {} {
     source flow/ketch_mwd/clock_balance.tcl
     balance_clocks 0
+}
+
+# diodes for the gates that the ECO's repairs put on partition outputs
+proc before_eco_placement {} {
+    place_partition_output_diodes
 }
