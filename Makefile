@@ -233,7 +233,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # level and the project's own checks; every step runs, and any failure fails
 .PHONY: signoff
 PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x check-rate flat-timing \
-	correlation measure check-grid-selftest grid-power check-grid check-grid-partition check-liberty
+	correlation check-idle-gates measure check-grid-selftest grid-power check-grid check-grid-partition check-liberty
 SIGNOFF_ARGS ?=
 
 signoff: top-final partition-abstract
@@ -249,7 +249,7 @@ signoff: top-final partition-abstract
 
 .PHONY: ci model-test function partition-early top-early check-partition
 
-ci: model-test function partition-place partition-equivalence partition-early top-early check-partition
+ci: model-test function check-idle-gates partition-place partition-equivalence partition-early top-early check-partition
 
 model-test:
 	python3 model/test_model.py

@@ -95,6 +95,10 @@ contexts        while four frames are in flight, no beat of a new frame     *Ket
                 fewer in flight
 known values    no handshake output is unknown once a reset has acted,      *Ketch-MWD interface*, Top-level
                 nor data that goes with a valid                             ports
+records in      in the frames that the case names, each record of the       *Ketch-MWD specification*,
+time            model's received before the pixel input has taken row       Displacement and the tracker; Merge,
+                y1 + ``CLOSE_ROWS`` + 32 + the case's allowance, where y1   verify and output
+                is the record's bottom row
 ==============  ==========================================================  ========================================
 
 At the end of every run the bench reads the eleven counters and ``STATUS``.
@@ -174,12 +178,21 @@ buffers        frames back to back with three buffers, memory      records compa
 small          fourteen 32x16 frames back to back, then two        records against the model, so aliasing over more
                192x1152 frames of 100 tiles in 90 motions, with    than four frames would show; in the tall frames,
                ``CLOSE_ROWS`` 0x38 and ``JOIN_GAP`` 0x10 written   records and ``MERGE_BYPASSES`` against the model
-               after the 14th start of frame                       with up to 15 records open in one tracker, joins
-                                                                   into the 3rd, 10th, 13th and 14th records,
-                                                                   every record of partitions 0 to 2 open at once,
-                                                                   records just above and below y = 1024, a
-                                                                   ``JOIN_GAP`` change in a frame of generation 3,
-                                                                   and two tiles in one bucket
+               after the 14th start of frame; two 64x256 frames    with up to 15 records open in one tracker, joins
+               in which one pixel moves on a background of digest  into the 3rd, 10th, 13th and 14th records, every
+               0, with ``CLOSE_ROWS`` 4 and ``JOIN_GAP`` 0; two    record of partitions 0 to 2 open at once, records
+               1056x32 frames with eight moved tiles; a 512x176    just above and below y = 1024, a ``JOIN_GAP``
+               frame of tiles for one bank; then 27 frames of      change in a frame of generation 3, and two tiles
+               48x16                                               in one bucket; the lone pixel's record in time,
+                                                                   although its candidate is the frame's last and
+                                                                   finds no record open; a record right of x = 1024
+                                                                   open while a candidate left of it arrives; a
+                                                                   record cut at x = 1024 whose source starts in lane
+                                                                   3 of a memory beat; the records of three hits that
+                                                                   wait behind an end marker while the other bank of
+                                                                   their partition finishes a long scrub pass; the
+                                                                   records of a bank whose queue has taken a lane-1
+                                                                   lookup into each of its 16 places
 idle           one frame, then 20,000 cycles with no pixels and    ``STATUS`` idle at every poll; prints
                ``STATUS`` polled                                   ``FIGURE idle_start_ns`` and ``idle_end_ns``
 fullscreen     a 1920x1200 screen scrolled by one line, two        records and counters against the model
@@ -205,14 +218,15 @@ but only when the case compares no records and leaves ``MEMORY_ERRORS``
 unchecked.
 
 A case may change the frame size and the ``TRACK`` settings between frames
-(words 10 to 15 of ``config.hex``, described in ``model/README.rst``). The
+(words 10 to 19 of ``config.hex``, described in ``model/README.rst``), and word
+20 may name the frames whose records must arrive in time. The
 bench then writes ``FRAME_SIZE`` and ``TRACK`` once the previous frame's start
 of frame has been taken, and offers the changed frame only after both writes
 have been answered, so the write also falls inside a running frame and must
 not reach it. The memory pitch follows the widest frame of the case.
 
 Every run has a watchdog of about twice its length in cycles (40,000 for
-framing up to 600,000 for buffers), so that a design that hangs fails within a
+framing up to 650,000 for small), so that a design that hangs fails within a
 second or two of simulation.
 
 Three more plusargs help when a run is repeated by hand: ``+seed=N`` changes
@@ -261,6 +275,13 @@ clear: the bench allows the two beats, fails a third, and checks through
 the pixel input must hold ``pix_tready`` low while it waits for a start of
 frame with no context free.
 
+The specification bounds when a record closes and when its merge slot closes,
+but not how long the compare then takes. The small case's lone pixel has
+seven rejected records ahead of it in the verify queue. Its record arrived
+between 40 and 48 rows after its merge close in runs with four seeds, so the
+case allows 96 rows, which falls due at row 248 of the 256. A record that is
+held back until the frame ends arrives only after row 255.
+
 Reading memory outside the frame that a buffer holds (past its width or
 height, or outside all four buffers) fails the run, although the interface
 does not forbid it, because the verifier never needs such a pixel. A hold of
@@ -278,24 +299,25 @@ project's root::
 
 It builds the bench in Verilator and runs the twelve runs. Cycles are those of
 the ``SUMMARY`` line, and the wall time is the one Verilator reports for each
-run in that step, on this machine (15 cores shared with other jobs). The whole
-step took 17 s, and the twelve runs 7.8 s together.
+run in that step, on this machine (15 cores shared with other jobs), in the
+run of the record "Mutation check: tests for the survivors". The whole step
+took 22 s, and the twelve runs 8.9 s together.
 
 =============  ========  ============  ==========  =======
 run            cycles    stall cycles  boundaries  wall, s
 =============  ========  ============  ==========  =======
-workload         60,501  2 (2)                  3     0.64
-reset_core       24,311  523 (3)                4     0.36
+workload         60,501  2 (2)                  3     0.78
+reset_core       24,311  523 (3)                4     0.19
 reset_ctl        22,859  3 (3)                  5     0.17
-framing          15,289  10 (10)               15     0.12
-backpressure    166,243  2,024 (13)            13     1.18
-drag             42,607  6 (3)                  4     0.34
-repeat           47,343  2 (2)                  3     0.36
-gradient         34,465  2 (2)                  3     0.41
-panes            51,327  12 (2)                 3     0.40
-buffers         268,735  5 (5)                  6     2.01
-small           232,677  101 (16)              17     1.58
-idle             27,725  1 (1)                  2     0.18
+framing          15,289  10 (10)               15     0.21
+backpressure    166,243  2,024 (13)            13     1.72
+drag             42,607  6 (3)                  4     0.31
+repeat           47,343  2 (2)                  3     0.39
+gradient         34,465  2 (2)                  3     0.25
+panes            51,327  12 (2)                 3     0.42
+buffers         268,735  5 (5)                  6     1.56
+small           341,581  2,428 (48)            49     2.78
+idle             27,725  1 (1)                  2     0.17
 =============  ========  ============  ==========  =======
 
 Every run passes. The stall cycles are those the bench saw since the last
@@ -312,10 +334,28 @@ early start of frame or after an ignored frame. A frame that ends on its last
 beat cost no cycle. The stall cycles away from frame boundaries come from the
 table clear in reset_core (511 cycles), which offers beats during it, and from
 full bank queues in reset_core, drag (3) and panes (10), from the held start
-of frame in backpressure (about 2,000), and from the bank queues of the tall
-frames in small (85). The cases of those runs leave ``STALL_CYCLES``
-unchecked. The runs of the bench before these changes also passed in the
+of frame in backpressure (about 2,000), and in small (2,380) from the bank
+queues of the tall frames and from the scrub passes that the 48x16 frames
+wait for. The cases of those runs leave ``STALL_CYCLES`` unchecked. The runs of the bench before these changes also passed in the
 four-state simulator; the present bench has not been run there yet.
+
+Lookup round trip
+-----------------
+
+``tb/mwd_lookup_trip_tb.v`` times the lookup round trip of *Ketch-MWD
+specification*, section "Lookup latency", on one isolated request at a
+time. Its partition bench inserts a tile into both banks, lets the scrub pass
+finish, and then looks the tile up once from each bank with no other request
+anywhere near. It requires the candidate in the tracker's input register
+within 7 cycles of the lane pins (the bound of 8 less the top's lane
+register). It then moves ``raster_y`` past the candidate's row by
+``CLOSE_ROWS`` and requires the record on the output port within 4 cycles
+(the raster port register, the closing limit, the closing flag and the output
+register), so a candidate that waits in the input register for the next
+request fails. ``make check-lookup-trip`` runs it on the final netlists, and
+``make check-lookup-trip-rtl`` on the RTL of the partition, which needs no
+layout. On the RTL the trip takes 5 cycles and the record leaves 4 cycles
+after the raster passes it.
 
 What is not checked
 -------------------
@@ -331,8 +371,12 @@ What is not checked
   to the sign-off flow.
 * A control write on the same ``clk`` edge as the start of frame that copies
   the register is not produced, so that rule of the interface is untested.
-* No case has a frame wider than 1024 pixels in CI, so the x = 1024 cell
-  boundary is checked only by the full-screen case, by hand.
+* The x = 1024 cell boundary is reached in CI only by the two 1056x32 frames
+  of the small case, which hold eight tiles. Text across that line is
+  checked only by the full-screen case, by hand.
+* Whether records arrive in time is checked only for the lone pixel of the
+  small case. With many records the verifier's latency depends on the memory,
+  so no bound would hold in general.
 * Saturation of the frame-end counts at 1023 and the wrap of the counters
   are not reached by any case.
 * No case in CI leaves ``MEMORY_ERRORS`` unchecked, so no run sends error

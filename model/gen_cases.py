@@ -197,6 +197,7 @@ class Case:
         self.counter_notes = counter_notes or {}
         self.assumptions = list(assumptions)
         self.no_expect = False
+        self.prompt = None
         self.what_if = None
 
     def settings(self):
@@ -476,16 +477,169 @@ def case_small(variant=0):
     frames = [np.hstack(pair) for pair in sequence]
     source, destination, figures = crowd_frames(rng)
     frames += [source, destination]
+    frames += lone_mark_frames()
+    frames += wide_frames(np.random.default_rng(193 + 1000 * variant))
+    frames += scrub_lag_frames(np.random.default_rng(197 + 1000 * variant))
+    frames += queue_frames(np.random.default_rng(199 + 1000 * variant))
     case = Case("small", frames,
                 "Fourteen 32 x 16 frames of two anchor tiles each; tiles swap places in frames 1, "
                 "6, 11 and 13, and frames 5 and 10 repeat tiles of frames four and five frames "
                 "earlier, which only aliasing would find. Frames 14 and 15 are "
                 f"{CROWD_WIDTH} x {CROWD_HEIGHT} with CLOSE_ROWS {CROWD_CLOSE_ROWS} and JOIN_GAP "
-                f"{CROWD_JOIN_GAP}: {figures}.",
+                f"{CROWD_JOIN_GAP}: {figures}. Frames 16 and 17 are {LONE_WIDTH} x {LONE_HEIGHT} "
+                f"with CLOSE_ROWS {LONE_CLOSE_ROWS} and JOIN_GAP {LONE_JOIN_GAP}: one pixel on a "
+                "background of digest 0 moved by "
+                f"{LONE_DESTINATION[0] - LONE_SOURCE[0], LONE_DESTINATION[1] - LONE_SOURCE[1]}, "
+                "whose last lookup is the last request of its frame. Frames 18 and 19 are "
+                f"{WIDE_WIDTH} x {WIDE_HEIGHT}: six tiles of partition 0, the fifth right of "
+                "x = 1024 and the sixth a row below, and two tiles moved together across "
+                f"x = 1024 by (501, 16). Frame 20 is {LAG_WIDTH} x {LAG_HEIGHT} of tiles that all "
+                f"go to bank 0 of partition {LAG_PARTITION}, and frames 21 to 23 are "
+                f"{LAG_SMALL[0]} x {LAG_SMALL[1]}: a blank one, then three tiles of bank 1 of "
+                f"that partition that move in the last. Frames 24 to {23 + QUEUE_FRAMES} repeat "
+                "two grey pixels on the background of digest 0, which give bank 1 of partition 0 "
+                "two lookups on lane 1 in each frame, and the last two frames move three tiles "
+                "of that bank.",
                 unchecked={"STALL_CYCLES"},
-                changes=[(14, CROWD_WIDTH, CROWD_HEIGHT, CROWD_CLOSE_ROWS, CROWD_JOIN_GAP)])
+                changes=[(14, CROWD_WIDTH, CROWD_HEIGHT, CROWD_CLOSE_ROWS, CROWD_JOIN_GAP),
+                         (16, LONE_WIDTH, LONE_HEIGHT, LONE_CLOSE_ROWS, LONE_JOIN_GAP),
+                         (18, WIDE_WIDTH, WIDE_HEIGHT, WIDE_CLOSE_ROWS, WIDE_JOIN_GAP),
+                         (20, LAG_WIDTH, LAG_HEIGHT, CROWD_CLOSE_ROWS, CROWD_JOIN_GAP),
+                         (21, LAG_SMALL[0], LAG_SMALL[1], CROWD_CLOSE_ROWS, CROWD_JOIN_GAP)])
+    case.prompt = (17, PROMPT_ROWS)
     case.what_if = _small_what_if
     return case
+
+
+# A lone pixel on a background of digest 0. Every window without the pixel is
+# flat, and the window with the pixel in its top-left corner is the last one
+# that holds it, so its lookup is the frame's last request and its candidate
+# reaches a tracker with no record open. The other seven windows of its hash
+# class hit the same tile, and CLOSE_ROWS is small enough that their records
+# have left before it arrives.
+LONE_WIDTH = 64
+LONE_HEIGHT = 256
+LONE_CLOSE_ROWS = 4
+LONE_JOIN_GAP = 0
+LONE_BACKGROUND = rgb(0x52, 0, 0)
+LONE_MARK = rgb(250, 250, 250)
+LONE_SOURCE = (16, 64)
+LONE_DESTINATION = (37, 101)
+
+# Rows past a record's merge close (CLOSE_ROWS + 32 below its bottom row)
+# by which the record must have been sent, in the frames that the case names
+PROMPT_ROWS = 96
+
+
+def lone_mark_frames():
+    frames = []
+    for x, y in (LONE_SOURCE, LONE_DESTINATION):
+        image = canvas(LONE_WIDTH, LONE_HEIGHT, LONE_BACKGROUND)
+        image[y, x] = LONE_MARK
+        frames.append(image)
+    if mwd.pixel_digest(LONE_BACKGROUND) != 0:
+        raise RuntimeError("the lone mark's background has a digest")
+    requests = mwd.FrameHashes(frames[1]).requests()
+    last = (LONE_DESTINATION[1] + 15, LONE_DESTINATION[0] + 15)
+    order = list(zip(requests["y"].tolist(), requests["x"].tolist()))
+    if max(order) != last or (LONE_DESTINATION[0] + 15) % 16 == 15:
+        raise RuntimeError("the lone mark's lookup is not the frame's last request, or it inserts")
+    return frames
+
+
+# Six anchor tiles of partition 0 in a frame wider than 1024: five records
+# open, the fifth in the cell right of x = 1024, and a sixth candidate left of
+# it a row later, while all are still open. Two tiles of partition 1 move
+# together across x = 1024 by (501, 16). Their record is cut at x = 1024, so
+# its source starts in lane 3 of a beat and its destination in lane 0, and
+# its rows are longer than one compare group. Every record whose box the
+# grid does not cut has its source on the 16-pixel grid.
+WIDE_WIDTH = 1056
+WIDE_HEIGHT = 32
+WIDE_CLOSE_ROWS = 0x30
+WIDE_JOIN_GAP = 0x20
+WIDE_PLACES = [(0, (0, 0), (160, 16)), (0, (48, 0), (224, 16)), (0, (96, 0), (288, 16)),
+               (0, (144, 0), (352, 16)), (0, (1024, 0), (416, 16)), (0, (16, 16), (480, 0)),
+               (1, (1013, 16), (512, 0)), (1, (1029, 16), (528, 0))]
+
+
+# Bank 0 of one partition fills about half its buckets in one frame. Two
+# frames later its scrub pass must write each of those words back, so it
+# ends some 250 cycles after the pass of bank 1, which holds none. The frames
+# after the big one are small, so each end marker waits for its pass, and
+# bank 1 passes its marker long before bank 0. The next frame's three hits
+# in bank 1 then wait behind that marker, and its output buffer holds four
+# entries when both markers leave.
+LAG_PARTITION = 1
+LAG_WIDTH = 512
+LAG_HEIGHT = 176
+LAG_SMALL = (48, 16)
+
+
+def scrub_lag_frames(rng):
+    filled = canvas(LAG_WIDTH, LAG_HEIGHT, CROWD_BACKGROUND)
+    for y in range(0, LAG_HEIGHT, 16):
+        for x in range(0, LAG_WIDTH, 16):
+            filled[y:y + 16, x:x + 16] = crowd_tile(rng, LAG_PARTITION, 2 * LAG_PARTITION)
+    blank = canvas(LAG_SMALL[0], LAG_SMALL[1], CROWD_BACKGROUND)
+    tiles = [crowd_tile(rng, LAG_PARTITION, 2 * LAG_PARTITION + 1) for _ in range(3)]
+    return [filled, blank, np.hstack(tiles), np.hstack(tiles[1:] + tiles[:1])]
+
+
+# Small frames that each give bank 1 of partition 0 exactly two lookups, both
+# on lane 1, besides the end marker. A window that holds one pixel on the
+# background of digest 0 hashes to the pixel's digest rotated by 2r + i, and
+# for these greys only rotation 0 reaches that bank. The scrub pass is longer
+# than each frame, so every request waits in the queue, whose ring of 16
+# places moves on by three places a frame. Three and 16 share no factor, so
+# after the first 16 pushes every place in turn takes a lane-1 lookup where an
+# end marker stood 16 pushes before, whatever place the run starts from. A
+# place that misses that push sends the old marker again, and the bank's
+# markers stay one ahead, so the candidates of the last frame, three tiles
+# moved in that bank, never leave it.
+QUEUE_FRAMES = 22
+QUEUE_BANK = 1
+QUEUE_MARKS = [(13, 1), (29, 1)]
+
+
+def queue_greys(count):
+    greys = []
+    for level in range(256):
+        colour = rgb(level, level, level)
+        image = canvas(64, 64, LONE_BACKGROUND)
+        image[20, 21] = colour
+        requests = mwd.FrameHashes(image).requests()
+        chosen = requests["bank"] == QUEUE_BANK
+        xs = requests["x"][chosen]
+        ys = requests["y"][chosen]
+        if (len(xs) == 8 and all((2 * (y - 20) + x - 21) % 32 == 0 for x, y in zip(xs, ys))
+                and all(x % 2 == 1 for x in xs)):
+            greys.append(colour)
+            if len(greys) == count:
+                return greys
+    raise RuntimeError("no grey reaches the queue's bank alone")
+
+
+def queue_frames(rng):
+    image = canvas(LAG_SMALL[0], LAG_SMALL[1], LONE_BACKGROUND)
+    for (x, y), grey in zip(QUEUE_MARKS, queue_greys(len(QUEUE_MARKS))):
+        image[y, x] = grey
+    requests = mwd.FrameHashes(image).requests()
+    chosen = requests["bank"] == QUEUE_BANK
+    if chosen.sum() != 2 or any(x % 2 == 0 for x in requests["x"][chosen]):
+        raise RuntimeError("the queue's bank does not get two lane-1 lookups a frame")
+    tiles = [crowd_tile(rng, 0, QUEUE_BANK) for _ in range(3)]
+    return [image] * QUEUE_FRAMES + [np.hstack(tiles), np.hstack(tiles[1:] + tiles[:1])]
+
+
+def wide_frames(rng):
+    source = canvas(WIDE_WIDTH, WIDE_HEIGHT, CROWD_BACKGROUND)
+    destination = canvas(WIDE_WIDTH, WIDE_HEIGHT, CROWD_BACKGROUND)
+    for partition, (x, y), (source_x, source_y) in WIDE_PLACES:
+        tile = crowd_tile(rng, partition)
+        destination[y:y + 16, x:x + 16] = tile
+        source[source_y:source_y + 16, source_x:source_x + 16] = tile
+    return [source, destination]
 
 
 # Crowd frames: single anchor tiles, each moved by a displacement of its own
@@ -849,11 +1003,13 @@ def write_case(case, directory, command, report):
     config = [width, height, len(case.frames), case.fb_count, case.close_rows, case.join_gap,
               len(words), report["mode"], report["tolerance"], len(case.frames)]
     config += mwd.change_words(case.changes)
+    config.append(case.prompt[0] << 27 | case.prompt[1] if case.prompt else 0)
     names = ["WIDTH", "HEIGHT", "frames", "FB_COUNT", "CLOSE_ROWS", "JOIN_GAP",
              "expect.hex lines", "compare mode", "coverage tolerance, percent",
              "frames valid in memory"]
     names += [f"change {index}: {part}" for index in range(mwd.SETTING_CHANGES)
               for part in ("first frame and FRAME_SIZE", "TRACK")]
+    names.append("prompt records: first frame and rows")
     lines = [header, f"// case {case.name}: {case.summary}"]
     for assumption in case.assumptions:
         lines.append(f"// {assumption}")

@@ -1084,17 +1084,17 @@ def read_hex(path):
 
 
 # A case may change its frame size and tracking settings between frames.
-# Words 10 to 15 of config.hex hold up to three changes, two words each. The
+# Words 10 to 19 of config.hex hold up to five changes, two words each. The
 # first word gives the frame from which the change applies in [31:27] and the
 # new size as FRAME_SIZE holds it, HEIGHT in [26:16] and WIDTH/16 in [6:0].
 # The second is the new TRACK value, JOIN_GAP in [15:8] and CLOSE_ROWS in
 # [7:0]. A pair of zeros is no change, and frames.hex holds every frame at
 # its own size.
-SETTING_CHANGES = 3
+SETTING_CHANGES = 5
 
 
 def change_words(changes):
-    """Config words 10 to 15 for changes given as (frame, width, height, close_rows, join_gap)."""
+    """Config words 10 to 19 for changes given as (frame, width, height, close_rows, join_gap)."""
     if len(changes) > SETTING_CHANGES:
         raise ValueError("too many setting changes")
     words = []

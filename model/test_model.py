@@ -339,6 +339,36 @@ def test_join_gap_per_frame():
     assert records == [1, 2]
 
 
+def test_lone_pixel_classes():
+    # One pixel on a background of digest 0: a window holding it hashes to the
+    # pixel's digest rotated by 2r + i, so eight windows share each rotation,
+    # and the window with the pixel in its top-left corner comes last of them
+    mark = grey(250)
+    frame = block(0x520000, 64, 64)
+    frame[20, 21] = mark
+    hashes = mwd.FrameHashes(frame)
+    digest = mwd.pixel_digest(mark)
+    assert mwd.pixel_digest(0x520000) == 0
+    for y in range(15, 64):
+        for x in range(15, 64):
+            inside = x - 15 <= 21 <= x and y - 15 <= 20 <= y
+            rotation = 2 * (y - 20) + (x - 21)
+            expected = mwd.rotl32(digest, rotation % 32) if inside else 0
+            assert int(hashes.windows[y, x]) == expected, (x, y)
+    top_left = int(hashes.windows[35, 36])
+    same = [(x, y) for y in range(64) for x in range(64)
+            if hashes.exists[y, x] and int(hashes.windows[y, x]) == top_left]
+    assert len(same) == 8 and max(same, key=lambda place: (place[1], place[0])) == (36, 35)
+
+
+def test_box_cut_at_cell_keeps_source_off_grid():
+    # a window across x = 1024 gives a box cut at 1024, whose source is then
+    # off the 4-pixel beat grid although the tile was on the 16-pixel grid
+    box = mwd.Box.of_window(1028, 31, 501, 16)
+    assert (box.x0, box.x1) == (1024, 1028)
+    assert (box.x0 - box.dx) % 4 == 3
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

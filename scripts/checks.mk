@@ -47,7 +47,7 @@ define netlist_bench
 	tail -5 $(3)
 endef
 
-.PHONY: check-lookup-trip check-lookup-trip-partition check-lookup-trip-top check-reset-x
+.PHONY: check-lookup-trip check-lookup-trip-rtl check-lookup-trip-partition check-lookup-trip-top check-reset-x
 
 TOP_FINAL_NETLIST := $(TOP)/$(FINAL_STAGE)/ketch_mwd.v
 PARTITION_FINAL_NETLIST := $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v
@@ -57,6 +57,18 @@ PARTITION_FINAL_NETLIST := $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v
 check-lookup-trip: check-lookup-trip-partition $(if $(wildcard $(TOP_FINAL_NETLIST)),check-lookup-trip-top)
 	@test -s $(TOP_FINAL_NETLIST) || echo "check-lookup-trip: partition part only; \
 	the whole trip needs $(TOP_FINAL_NETLIST)"
+
+# The partition's part on the RTL, whose register names keep their hierarchy.
+# It needs no layout, so it also runs before a netlist exists.
+check-lookup-trip-rtl:
+	@mkdir -p $(PARTITION)/checks
+	printf '%s\n' -nospecify +define+RTL_NAMES $(PARTITION_RTL) $(KIT_MODELS) tb/mwd_lookup_trip_tb.v \
+	  > $(PARTITION)/checks/lookup_trip_rtl.f
+	$(call simulate,$(PARTITION)/checks/lookup_trip_rtl.f,mwd_lookup_trip_tb) \
+	  > $(PARTITION)/checks/lookup_trip_rtl.rpt 2>&1 || { tail -20 $(PARTITION)/checks/lookup_trip_rtl.rpt; exit 1; }
+	@grep -q '^RESULT DONE' $(PARTITION)/checks/lookup_trip_rtl.rpt || { tail -20 $(PARTITION)/checks/lookup_trip_rtl.rpt; \
+	  echo "$@: $(PARTITION)/checks/lookup_trip_rtl.rpt does not end in RESULT DONE"; exit 1; }
+	tail -5 $(PARTITION)/checks/lookup_trip_rtl.rpt
 
 check-lookup-trip-partition:
 	$(call netlist_bench,$(PARTITION)/checks/lookup_trip.f,mwd_lookup_trip_tb,$(PARTITION)/checks/lookup_trip.rpt, \
@@ -77,3 +89,20 @@ ifneq ($(wildcard $(TOP_FINAL_NETLIST)),)
 else
 	@echo "check-reset-x: synthesized top only; $(TOP_FINAL_NETLIST) does not exist yet"
 endif
+
+# Idle gates: the line buffer's clock gate and SRAM enables must be off once
+# no pixel has been offered for 256 cycles. The bench may watch only the
+# ports, so a bound probe reads them in the RTL, in the bench's idle run.
+.PHONY: check-idle-gates
+IDLE_GATES_DIR = $(TOP)/checks/idle_gates
+
+check-idle-gates:
+	@mkdir -p $(IDLE_GATES_DIR)
+	printf '%s\n' -nospecify $(TOP_RTL) $(KIT_MODELS) tb/mwd_idle_probe.sv tb/ketch_mwd_tb.sv > $(IDLE_GATES_DIR)/files.f
+	$(PYTHON_EXE) scripts/rate.py plusargs --design designs/ketch_mwd.json --run test=idle > $(IDLE_GATES_DIR)/plusargs
+	$(call simulate,$(IDLE_GATES_DIR)/files.f,ketch_mwd_tb) $$(cat $(IDLE_GATES_DIR)/plusargs) \
+	  > $(IDLE_GATES_DIR)/idle.log 2>&1 || { tail -20 $(IDLE_GATES_DIR)/idle.log; exit 1; }
+	@grep -q '^SUMMARY test=idle' $(IDLE_GATES_DIR)/idle.log && grep -q '^BENCH PASS' $(IDLE_GATES_DIR)/idle.log \
+	  || { tail -20 $(IDLE_GATES_DIR)/idle.log; echo "$@: the idle run did not pass"; exit 1; }
+	@! grep -q 'idle probe' $(IDLE_GATES_DIR)/idle.log || { grep 'idle probe' $(IDLE_GATES_DIR)/idle.log; exit 1; }
+	@echo "PASS line buffer gate and SRAM enables off with no pixel in flight (idle run)"

@@ -21,6 +21,9 @@ module mwd_lookup_trip_tb;
     localparam integer TIMEOUT = 64;
     // the bound of 8 cycles less the top's lane register
     localparam integer LIMIT = 7;
+    localparam integer CLOSE_ROWS = 48;
+    // raster port register, closing limit, closing flag and output register
+    localparam integer CLOSE_LIMIT = 4;
 
     reg clk;
     reg rst_n;
@@ -39,6 +42,7 @@ module mwd_lookup_trip_tb;
     integer cycle;
     integer trip;
     integer worst;
+    integer close_worst;
 
     mwd_partition dut (
         .clk            (clk),
@@ -53,7 +57,7 @@ module mwd_lookup_trip_tb;
         .lane1_data     (53'd0),
         .req_ready      (req_ready),
         .raster_y       (raster_y),
-        .close_rows     (8'd48),
+        .close_rows     (CLOSE_ROWS[7:0]),
         .join_gap       (8'd32),
         .out_valid      (out_valid),
         .out_end        (out_end),
@@ -146,10 +150,53 @@ module mwd_lookup_trip_tb;
         end
     endtask
 
+    // The candidate of an isolated lookup must open a record at once, with
+    // no other request behind it. Once raster_y passes the record by
+    // CLOSE_ROWS it closes and leaves on the output port, and nothing else
+    // reaches the partition meanwhile.
+    task record_close;
+        input bank;
+        input [10:0] x;
+        input [10:0] y;
+        input [11:0] dx;
+        input [11:0] dy;
+        integer edges;
+        reg found;
+        reg [67:0] want;
+        begin
+            want = {dy, dx, y, x, y - 11'd15, x - 11'd15};
+            @(posedge clk);
+            #1;
+            raster_y = y + CLOSE_ROWS + 1;
+            edges = 0;
+            found = 1'b0;
+            while (!found && edges < TIMEOUT) begin
+                @(posedge clk);
+                #1;
+                edges = edges + 1;
+                if (out_valid === 1'b1) begin
+                    found = 1'b1;
+                    if (out_end !== 1'b0 || out_data !== want) begin
+                        $display("ERROR bank %0d record %h end %b, expected %h", bank, out_data, out_end, want);
+                        failures = failures + 1;
+                    end
+                end
+            end
+            if (!found) begin
+                $display("ERROR bank %0d no record within %0d cycles of the raster passing it", bank, TIMEOUT);
+                failures = failures + 1;
+                edges = TIMEOUT;
+            end
+            $display("CLOSE bank=%0d partition_cycles=%0d", bank, edges);
+            if (edges > close_worst) close_worst = edges;
+        end
+    endtask
+
     initial begin
         failures = 0;
         cycle = 0;
         worst = 0;
+        close_worst = 0;
         rst_n = 1'b0;
         lane0_valid = 1'b0;
         lane0_data = 53'd0;
@@ -170,13 +217,22 @@ module mwd_lookup_trip_tb;
         lookup_trip(1'b0, 11'd63, 11'd63, 12'd16, 12'd0);
         if (trip > worst) worst = trip;
         idle(16);
+        record_close(1'b0, 11'd63, 11'd63, 12'd16, 12'd0);
+        idle(16);
         lookup_trip(1'b1, 11'd47, 11'd79, 12'd0, 12'd16);
         if (trip > worst) worst = trip;
         if (trip < 0) worst = trip;
+        idle(16);
+        record_close(1'b1, 11'd47, 11'd79, 12'd0, 12'd16);
 
         $display("WORST partition_cycles=%0d", worst);
         if (worst > LIMIT) begin
             $display("ERROR partition part of the trip is %0d cycles, more than %0d", worst, LIMIT);
+            failures = failures + 1;
+        end
+        $display("WORST close_cycles=%0d", close_worst);
+        if (close_worst > CLOSE_LIMIT) begin
+            $display("ERROR a passed record took %0d cycles to leave, more than %0d", close_worst, CLOSE_LIMIT);
             failures = failures + 1;
         end
         if (failures != 0) begin
