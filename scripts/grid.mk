@@ -54,7 +54,7 @@ check-grid-partition:
 	  --def $(PARTITION)/final/mwd_partition.def --power $(GRID_POWER)/u_part0/power/instances.tsv \
 	  --report $(GRID)/partition.rpt
 
-# known drops of one inverter on a rail, and three broken inputs that must fail
+# known drops and tap currents of one inverter on a rail, and three broken inputs that must fail
 check-grid-selftest:
 	$(PYTHON_EXE) scripts/grid/test_flat_grid.py
 

@@ -602,7 +602,27 @@ def solve_net(grid, net, edges, parent, args, log):
     log(f"{net}: drawn {drawn * 1e3:.4f} mA, supplied by the taps {fed_current * 1e3:.4f} mA")
     if abs(fed_current - drawn) > 1e-6 * max(drawn, 1e-12):
         raise GridError(f"{net}: tap current {fed_current:.6e} A differs from the load {drawn:.6e} A")
-    return nodes, drop, mine, current
+    return nodes, drop, mine, current, fixed
+
+
+def tap_name(design, pin):
+    net, layer, rect = design.pins[pin]
+    return f"{design.pin_names[pin]} ({net}, {layer} at {(rect[0] + rect[2]) / 2 / design.dbu:.2f}, " \
+           f"{(rect[1] + rect[3]) / 2 / design.dbu:.2f} um)"
+
+
+def tap_currents(grid, net, nodes, drop, edges, fixed):
+    """Current out of each supply pin of the net, in amps, from the resistors that leave its tap nodes."""
+    currents = {pin: 0.0 for pin, (pin_net, _, _) in enumerate(grid.pins) if pin_net == net}
+    for a, b, g, kind, ref in edges:
+        if fixed[a] == fixed[b]:
+            continue
+        tap, free = (a, b) if fixed[a] else (b, a)
+        pin = grid.tap_pins.get(int(nodes[tap]))
+        if pin is None:
+            raise GridError(f"{net}: tap node {where(grid, nodes[tap])} belongs to no supply pin")
+        currents[pin] += (drop[free] - drop[tap]) * g
+    return currents
 
 
 def main():
@@ -721,7 +741,8 @@ def run(args, log):
         f"{(level_watts + block_watts) * args.scale / volts * 1e3:.4f} mA a net at {volts} V")
 
     # taps: the level's own supply pins
-    for net, layer, rect in top.pins:
+    owners = {}
+    for pin, (net, layer, rect) in enumerate(top.pins):
         found = wires_at(grid, buckets, size, net, layer, *rect)
         if not found:
             raise GridError(f"supply pin of {net} on {layer} at {rect} touches no wire")
@@ -731,8 +752,11 @@ def run(args, log):
             cx, cy = (overlap[0] + overlap[2]) // 2, (overlap[1] + overlap[3]) // 2
             for x, y in ((overlap[0], cy), (cx, cy), (overlap[2], cy)) if grid.wires[number]["horizontal"] \
                     else ((cx, overlap[1]), (cx, cy), (cx, overlap[3])):
-                grid.taps.add(attach(grid, number, x, y, None))
+                node = attach(grid, number, x, y, None)
+                grid.taps.add(node)
+                owners.setdefault(node, pin)
             grid.wires[number]["tap"] = overlap
+            grid.wires[number]["tap_pin"] = pin
     edges = connect(grid, buckets, size, log)
 
     # nodes on a tapped stretch of wire are taps too
@@ -743,12 +767,27 @@ def run(args, log):
             for coordinate, node in wire["points"]:
                 if low <= coordinate <= high:
                     grid.taps.add(node)
+                    owners.setdefault(node, wire["tap_pin"])
     parent = list(range(len(grid.node_net)))
     for a, b in grid.merges:
         ra, rb = find(parent, a), find(parent, b)
         if ra != rb:
             parent[ra] = rb
     grid.taps = {find(parent, n) for n in grid.taps}
+
+    # Each tap node feeds the pin that reached it first. Two pins that share
+    # a node are one tap electrically, so their current is reported together.
+    grid.tap_pins = {}
+    shared = set()
+    for node, pin in owners.items():
+        root = find(parent, node)
+        if grid.tap_pins.setdefault(root, pin) != pin:
+            shared.add(tuple(sorted((grid.tap_pins[root], pin))))
+    for first, second in sorted(shared):
+        log(f"taps {tap_name(top, first)} and {tap_name(top, second)} share a node; "
+            f"their current is counted at {tap_name(top, min(first, second))}")
+    grid.pins = top.pins
+    grid.pin_names = top.pin_names
     log(f"taps: {len(top.pins)} pin shapes, {len(grid.taps)} tap nodes; built in {time.time() - started:.1f} s")
     log()
 
@@ -770,7 +809,7 @@ def report(grid, results, args, limit_mv, log):
         f"on the ground net it is the rise above the taps")
     log(f"{'net':6} {'worst mV':>9} {'% supply':>9}  where")
     volts = float(args.supply.split("=")[1])
-    for net, (nodes, drop, edges, current) in results.items():
+    for net, (nodes, drop, edges, current, fixed) in results.items():
         worst = int(np.argmax(drop))
         value = drop[worst] * 1000.0
         log(f"{net:6} {value:9.3f} {value / volts / 10:9.3f}  {where(grid, nodes[worst])}")
@@ -780,7 +819,7 @@ def report(grid, results, args, limit_mv, log):
     log("Worst drop in each region, anywhere and on the region's highest supply layer")
     log(f"{'region':10} {'net':5} {'worst mV':>9} {'highest layer mV':>16}")
     for region, name in enumerate(grid.regions):
-        for net, (nodes, drop, edges, current) in results.items():
+        for net, (nodes, drop, edges, current, fixed) in results.items():
             regions = np.array([grid.node_region[n] for n in nodes])
             layers = np.array([tech.routing(grid.node_layer[n]).index for n in nodes])
             mine = regions == region
@@ -796,7 +835,7 @@ def report(grid, results, args, limit_mv, log):
     worst_wires = {}
     worst_vias = {}
     over = {}
-    for net, (nodes, drop, edges, current) in results.items():
+    for net, (nodes, drop, edges, current, fixed) in results.items():
         for (a, b, g, kind, ref), amps in zip(edges, current):
             if kind == "wire":
                 wire = grid.wires[ref]
@@ -851,7 +890,40 @@ def report(grid, results, args, limit_mv, log):
             log.fail(f"{net}: {name} carries {per_cut:.4f} mA a cut, over {allowed:.3f}, "
                      f"in {over[name]} vias of the layer")
     log()
-    for net, (nodes, drop, edges, current) in results.items():
+    # The kit states its via limits as a current a via. Read as a density
+    # over the cut's area instead, the same LEF figure would allow far less.
+    log(f"Via current read as a density over the cut area (no verdict), {fraction:.0%} of the LEF figure in mA/um2")
+    log(f"{'cut layer':10} {'cut um2':>8} {'worst':>8} {'limit':>8} {'use':>8}")
+    for name in tech.order:
+        if name not in worst_vias or tech.layers[name].dc_limit is None:
+            continue
+        per_cut, net, item = worst_vias[name]
+        area = item["via"].cut_area
+        if not area:
+            log.fail(f"via {item['via'].name} on {name} has no cut area")
+            continue
+        allowed = fraction * tech.layers[name].dc_limit
+        log(f"{name:10} {area:8.4f} {per_cut / area:8.3f} {allowed:8.3f} {per_cut / area / allowed:8.1%}")
+    log()
+
+    log(f"Current at each tap, at {args.scale} times the power")
+    log(f"{'pin':8} {'net':5} {'layer':10} {'x um':>9} {'y um':>9} {'w um':>7} {'h um':>7} {'mA':>9} {'share':>7}")
+    for net, (nodes, drop, edges, current, fixed) in results.items():
+        currents = tap_currents(grid, net, nodes, drop, edges, fixed)
+        drawn = sum(amps for node, amps in grid.load.items() if grid.node_net[node] == net)
+        for pin, amps in currents.items():
+            _, layer, rect = grid.pins[pin]
+            log(f"{grid.pin_names[pin]:8} {net:5} {layer:10} {(rect[0] + rect[2]) / 2 / grid.dbu:9.2f} "
+                f"{(rect[1] + rect[3]) / 2 / grid.dbu:9.2f} {(rect[2] - rect[0]) / grid.dbu:7.2f} "
+                f"{(rect[3] - rect[1]) / grid.dbu:7.2f} {amps * 1e3:9.4f} {amps / drawn if drawn else 0:7.1%}")
+        total = sum(currents.values())
+        log(f"{net}: taps {total * 1e3:.4f} mA, load {drawn * 1e3:.4f} mA")
+        if abs(total - drawn) > 1e-6 * max(drawn, 1e-12):
+            log.fail(f"{net}: the taps' currents add up to {total * 1e3:.6f} mA, not the load {drawn * 1e3:.6f} mA")
+        if any(amps < -1e-9 * max(drawn, 1e-12) for amps in currents.values()):
+            log.fail(f"{net}: current flows into a tap, which a static load cannot cause")
+    log()
+    for net, (nodes, drop, edges, current, fixed) in results.items():
         order = np.argsort(-drop)[:args.worst]
         log(f"{net}: {args.worst} worst nodes")
         for n in order:

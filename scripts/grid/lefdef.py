@@ -116,9 +116,10 @@ class Tech:
 
 
 class Via:
-    """A via's layers, cut count and cut outline; a LEF via's outline is in microns."""
+    """A via's layers, cut count and cut outline; a LEF via's outline is in microns.
+    cut_area is the mean area of one cut in um2."""
 
-    def __init__(self, name, bottom, cut, top, cuts, box, microns=False):
+    def __init__(self, name, bottom, cut, top, cuts, box, microns=False, cut_area=None):
         self.name = name
         self.bottom = bottom
         self.cut = cut
@@ -126,6 +127,7 @@ class Via:
         self.cuts = cuts
         self.box = box
         self.microns = microns
+        self.cut_area = cut_area
 
 
 class Macro:
@@ -212,7 +214,8 @@ def _lef_via(text, index, name, tech, path):
         shapes = rects[cuts[0]]
         box = (min(r[0] for r in shapes), min(r[1] for r in shapes),
                max(r[2] for r in shapes), max(r[3] for r in shapes))
-        tech.vias[name] = Via(name, bottom, cuts[0], top, len(shapes), box, microns=True)
+        area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in shapes) / len(shapes)
+        tech.vias[name] = Via(name, bottom, cuts[0], top, len(shapes), box, microns=True, cut_area=area)
     return index
 
 
@@ -297,6 +300,7 @@ class Design:
         self.vias = {}
         self.components = []
         self.pins = []
+        self.pin_names = []
         self.wires = []
         self.via_places = []
         self.global_pins = {}
@@ -390,6 +394,8 @@ def _def_via(design, tech, tokens, path, number):
             fields[keyword] = values
         else:
             raise ParseError(f"{path}:{number}: via {name}: '{keyword}' is not read")
+    if design.dbu is None:
+        raise ParseError(f"{path}:{number}: via {name} comes before the UNITS statement")
     if "VIARULE" in fields:
         bottom, cut, top = fields["LAYERS"]
         rows, cols = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
@@ -401,6 +407,7 @@ def _def_via(design, tech, tokens, path, number):
         height = rows * cut_y + (rows - 1) * space_y
         box = (-width // 2, -height // 2, width - width // 2, height - height // 2)
         cuts = rows * cols
+        area = cut_x * cut_y / design.dbu ** 2
     else:
         layers = {layer for layer, _ in rects}
         cut_layers = [layer for layer in layers if tech.layers.get(layer) and tech.layers[layer].kind == "CUT"]
@@ -413,9 +420,10 @@ def _def_via(design, tech, tokens, path, number):
         box = (min(r[0] for r in shapes), min(r[1] for r in shapes),
                max(r[2] for r in shapes), max(r[3] for r in shapes))
         cuts = len(shapes)
+        area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in shapes) / cuts / design.dbu ** 2
     tech.routing(bottom)
     tech.routing(top)
-    design.vias[name] = Via(name, bottom, cut, top, cuts, box)
+    design.vias[name] = Via(name, bottom, cut, top, cuts, box, cut_area=area)
 
 
 def _point(tokens, position, previous, path, number):
@@ -508,6 +516,7 @@ def _def_pin(design, tokens, nets, path, number):
             corners = [(a * u + b * v + x, c * u + d * v + y) for u, v in ((x0, y0), (x1, y1))]
             design.pins.append((net, layer, (min(p[0] for p in corners), min(p[1] for p in corners),
                                              max(p[0] for p in corners), max(p[1] for p in corners))))
+            design.pin_names.append(tokens[1])
 
 
 SHAPES = {"RING", "PADRING", "BLOCKRING", "STRIPE", "FOLLOWPIN", "IOWIRE", "COREWIRE", "BLOCKWIRE",

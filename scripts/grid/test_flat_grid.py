@@ -75,6 +75,22 @@ def analyse(folder, layout, drop_pct):
     return result.returncode, result.stdout
 
 
+# a second VSS pin at the rail's east end: the tap stretches end at 1 um and
+# 109 um, so the inverter's current splits by the rail lengths to each
+EAST_PIN = """    - VSS_E + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER Metal1 ( -1000 -220 ) ( 0 220 )
+        + FIXED ( 110000 0 ) N ;
+END PINS"""
+EAST_MA = CURRENT_MA * (99.72 - 1.0) / (109.0 - 1.0)
+WEST_MA = CURRENT_MA - EAST_MA
+
+
+def tap_current(text, pin):
+    match = re.search(rf"^{pin}\s+\S+\s+\S+\s+[-0-9.]+\s+[-0-9.]+\s+[0-9.]+\s+[0-9.]+\s+([-0-9.]+)\s", text, re.M)
+    return float(match.group(1)) if match else None
+
+
 def drop_of(text, net):
     match = re.search(rf"^{net}\s+([0-9.]+)\s", text, re.M)
     return float(match.group(1)) if match else None
@@ -91,6 +107,22 @@ def main():
                 failures.append(f"{net} drop")
         if status != 0:
             failures.append(f"exit {status} where every limit is met")
+
+        for pin, expected in (("VDD", CURRENT_MA), ("VSS", CURRENT_MA)):
+            found = tap_current(text, pin)
+            print(f"tap {pin}: {found} mA, expected {expected:.4f} mA")
+            if found is None or abs(found - expected) > 1e-4:
+                failures.append(f"{pin} tap current")
+
+        layout = LAYOUT.format(vias=VIAS, stack=STACK).replace("PINS 2 ;", "PINS 3 ;").replace("END PINS", EAST_PIN)
+        status, text = analyse(folder, layout, 2)
+        for pin, expected in (("VSS", WEST_MA), ("VSS_E", EAST_MA)):
+            found = tap_current(text, pin)
+            print(f"tap {pin} of two: {found} mA, expected {expected:.4f} mA")
+            if found is None or abs(found - expected) > 1e-4:
+                failures.append(f"{pin} tap current of two")
+        if status != 0:
+            failures.append(f"exit {status} with two VSS taps")
 
         status, text = analyse(folder, LAYOUT.format(vias=VIAS, stack=STACK), 0.2)
         print(f"with a 0.2% limit: exit {status}")
