@@ -269,3 +269,18 @@ top-early: $(TOP)/synth/stamp
 check-partition: $(PARTITION)/place/stamp
 	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# generated documents: cells by unit and pin maps, from a build's netlists
+# and DEFs; BUILD_NAME says which build, in the first line of each
+BUILD_NAME ?= $(BUILD)
+.PHONY: documents
+documents:
+	$(PYTHON_EXE) scripts/unit_cells.py --build "$(BUILD_NAME)" \
+	  --level mwd_partition=$(PARTITION)/synth/mwd_partition.v,$(PARTITION)/final/mwd_partition.v \
+	  --level ketch_mwd=$(TOP)/synth/ketch_mwd.v,$(TOP)/final/ketch_mwd.v \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --liberty $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  --liberty $(PARTITION)/views/mwd_partition_typ.lib \
+	  --block mwd_partition --macro RM_IHPSG13_1P_512x64_c2_bm_bist --out doc/cell_counts.rst
+	cp $(BUILD)/handoff/ketch_mwd/ketch_mwd_pins.rst doc/pin_map_ketch_mwd.rst
+	cp $(BUILD)/handoff/mwd_partition/mwd_partition_pins.rst doc/pin_map_mwd_partition.rst

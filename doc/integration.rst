@@ -2,25 +2,160 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``ketch_mwd`` into the
-encoder. Ports and registers are in *Ketch-MWD interface*.
+encoder as a hardened block. The block is 3060 x 2449.44 um and holds four
+instances of the hardened partition ``mwd_partition`` (690 x 1440.18 um)
+along its south edge, with the top's own logic and eight line-buffer SRAMs
+around them. The chip sees only the top's pins. The partition's views are
+needed to time the chip flat or to check the top's GDS, and every partition
+instance is the same layout. Ports and registers are in *Ketch-MWD
+interface*, and the timing budgets of every port in *Ketch-MWD
+constraints*.
 
-Clocks and resets
------------------
+Unless a row says otherwise, figures come from the final layouts of commit
+3e474b8, the build that ``make signoff`` made in a clean clone (final DEF
+digests ``9fda318a`` for the top and ``0fdd7785`` for the partition, first
+eight digits of their SHA-256).
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of each level into
+``build/handoff/<level>/``, with a manifest of their SHA-256 digests and
+the stages that made them.
+
+=============================  ==========================================================
+file                           use
+=============================  ==========================================================
+``<level>.gds``                layout; the top's includes the partition
+``<level>.lef``                abstract with the pins, the supply taps and one obstruction
+                               over the whole block on every layer from Metal1 to
+                               TopMetal2
+``<level>_<corner>.lib``       timing view of functional mode at the slow (1.08 V,
+                               125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+                               corner
+``<level>.v``                  final netlist, for flat timing and simulation
+``<level>_pg.v``               final netlist with supply and physical cells, for LVS
+``<level>_<corner>.spef``      parasitics of each corner, for flat timing
+``<level>.<mode>.sdc``         the level's own constraints in functional (``func``) and
+                               scan shift (``shift``) mode
+``<level>_pins.rst``           pin map (below)
+=============================  ==========================================================
+
+The timing views and the constraints go together as follows.
+
+* The Liberty views model functional mode only (``scan_en`` and
+  ``test_mode`` low). They were written from ``ketch_mwd.func.sdc`` without
+  its ``set_driving_cell`` line, so the chip's own drivers apply. Shift mode
+  has no view, and it must be timed flat with ``ketch_mwd.shift.sdc`` or
+  left to the block's own sign-off.
+* The views assume propagated clocks. With ideal clocks the chip would
+  miss the block's internal insertion delay (the ``min_clock_tree_path``
+  and ``max_clock_tree_path`` of ``clk`` and ``clk_ctl``), so the chip must
+  propagate its clocks into the block or allow for that latency.
+* The setup and hold constraints in the view include the block's 5% timing
+  derates. Its clock-to-output delays do not, and take the chip's own
+  derates when the chip times them.
+* For flat timing, read ``ketch_mwd.v`` with the SPEF of the corner and
+  ``mwd_partition.v`` with its SPEF of the same corner once for each of
+  ``u_part0`` to ``u_part3``, under the top's SDC of the mode.
+* Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
+  ``at_mean_arrival``, which refers each port budget to a register that sees
+  the mean clock arrival. A chip flow without that helper must replace it,
+  for example by the plain ``-clock`` option with the clock latency of the
+  table below.
+
+The run record *Hand-off views of both levels* compares the top's view
+with flat timing of its port paths arc by arc. It found every arc within
+7 ps, on an older build with scaled parasitics, and must be taken again on
+this build.
+
+Clocks
+------
 
 ``clk`` (120 MHz) and ``clk_ctl`` (60 MHz) must come from one clock
 generator, with ``clk_ctl`` made by dividing ``clk`` by two, so that every
 rising edge of ``clk_ctl`` coincides with a rising edge of ``clk`` at the
 block's pins. The block times paths between the two domains as
-synchronous and has no synchronizer between them. A skew between the two
-clock pins beyond the uncertainty in *Ketch-MWD constraints* breaks those
-paths.
+synchronous and has no synchronizer between them, so the chip's tree must
+deliver the two pins edge-aligned, within the clock uncertainty in
+*Ketch-MWD constraints* (0.25 ns setup, 0.05 ns hold). Inside the block the
+two trees are balanced against each other already, so the chip should not
+skew one pin to make up for the small difference left in the table.
 
-``rst_n`` and ``rst_ctl_n`` may be asserted and released asynchronously;
-each is synchronized inside the block. ``rst_n`` must also reset the
-memory fabric's port that ``mem_`` connects to, the pixel source and the
-record sink, because AXI gives an interface and its partner one reset.
-After ``rst_n`` the block spends 512 cycles clearing its hash table with
-``pix_tready`` low, then waits for a start of frame.
+Clock insertion delay from the pin to the registers, in ns, with derates
+off. The flow's figures are the mean and the range over the registers,
+measured by ``scripts/clock_tree.tcl`` on the flow's extraction of each
+corner (``make measure-clock-tree`` for slow and fast, and the same script
+with ``CORNER=typ``). Sign-off's figure is the mean arrival that its clock
+check reports on its own extraction (``signoff run --only
+slack,clocks,electrical`` on the same layouts, and the same in the whole
+sign-off run of the build).
+
+======  ====================  ====================  ===========  ===========
+corner  ``clk`` registers     ``clk_ctl``           ``clk``,     ``clk_ctl``,
+        (6,201)               registers (230)       sign-off     sign-off
+======  ====================  ====================  ===========  ===========
+slow    2.740 (2.662-3.094)   2.727 (2.676-2.738)   2.722        2.699
+typ     1.757 (1.715-1.956)   1.693 (1.666-1.700)   1.746        1.678
+fast    1.196 (1.166-1.315)   1.135 (1.122-1.140)   1.191        1.127
+======  ====================  ====================  ===========  ===========
+
+The port budgets count from the mean arrival at the block's registers, so
+a chip register on the other side of a port should see its clock edge at
+about the block's pin arrival plus the figure in the table. Note that the
+``clk`` registers include the partitions' own. The top's tree reaches the
+four partition clock pins, and the partition's own tree adds its insertion
+delay from its ``clk`` pin to its 3,666 registers:
+
+======  ======================  ======================  ===========
+corner  top, partition pins     partition registers     partition,
+                                from its pin            sign-off
+======  ======================  ======================  ===========
+slow    0.916 (0.860-0.967)     1.768 (1.695-1.857)     1.756
+typ     0.600 (0.575-0.625)     1.127 (1.062-1.173)     1.120
+fast    0.420 (0.410-0.433)     0.758 (0.720-0.781)     0.754
+======  ======================  ======================  ===========
+
+The line-buffer SRAMs are clocked on purpose a little earlier (2.621 ns at
+the slow corner, 1.677 ns typical, 1.139 ns fast), which gives their read
+paths time back. In scan shift both clocks run at 25 MHz with coinciding
+rising edges.
+
+Resets and the hash table clear
+-------------------------------
+
+``rst_n`` resets the core and ``rst_ctl_n`` the control registers. Each
+may be asserted and released asynchronously, and each passes a two-stage
+synchronizer in its own clock domain on assertion and on release. The
+clocks must therefore run while a reset is asserted, and a reset must be
+held low across at least two rising edges of its clock so that the first
+stage is certain to take it. The constraints bound each reset pin's wire
+to its synchronizer to 2.0 ns and check no hold on it.
+
+``rst_n`` must also reset the memory fabric's port that ``mem_`` connects
+to, the pixel source and the record sink, because AXI gives an interface
+and its partner one reset. A power-on sequence is:
+
+#. Start ``clk`` and ``clk_ctl`` and hold ``rst_n`` and ``rst_ctl_n`` low.
+#. Release both. Every port works from the cycle after its synchronizer
+   releases.
+#. The core clears its hash table: every bank writes its 512 words with
+   two empty entries, which takes 512 cycles of ``clk``, and holds
+   ``pix_tready`` low meanwhile. The pixel source only has to wait for
+   ``pix_tready``, as AXI requires anyway.
+#. Software writes the configuration and sets ``ENABLE`` (below). The
+   first frame that starts with ``ENABLE`` set is frame 0.
+
+``rst_n`` alone ends every frame in flight without a frame-end record,
+abandons read bursts in flight and clears the hash table again, and
+leaves the control registers as they were. ``rst_ctl_n`` alone resets the
+control registers and ends any ``csr_`` transfer in progress without a
+response, so frames are ignored from the next start of frame until
+``ENABLE`` is written again. *Ketch-MWD specification*, sections "Resets"
+and "Clear and scrub", gives the details.
+
+In ``test_mode`` both synchronizers are bypassed, so the reset pins act
+directly on the registers.
 
 Software
 --------
@@ -30,13 +165,13 @@ buffer bases, then set ``ENABLE``. The settings take effect at the next
 start of frame. The capture path must write frame N (counted from 0 at
 the first enabled frame after ``rst_n``) into buffer N mod 3, or N mod 4
 with ``FB_COUNT`` set, and must not overwrite a buffer while either of the
-two frames that use it is still being verified: with three buffers that
+two frames that use it is still being verified. With three buffers that
 holds when capture of frame N+2 starts after the frame-end record of frame
 N has left. Buffer bases are 4 KiB aligned and the pitch is a multiple of
 16 bytes.
 
 The counters in the control registers wrap at 2^32 and are cleared only by
-``rst_n``; read them periodically and take differences.
+``rst_n``. Read them periodically and take differences.
 
 Memory port
 -----------
@@ -45,22 +180,121 @@ The read master issues INCR bursts of 16-byte beats, at most 16 beats,
 16-byte aligned and never across a 4 KiB boundary, with one ID and several
 bursts outstanding. It takes data every cycle (``mem_rready`` is high
 outside reset). A response other than OKAY fails the rectangle being
-verified and is counted; it does not stop the block.
+verified and is counted. It does not stop the block.
 
 Record stream
 -------------
 
 Every enabled frame ends with a frame-end record, marked by
 ``rec_tlast``, even when nothing moved. A consumer can count frames by
-``rec_tlast``. A stalled record sink fills the verify queue and records
-are then dropped and counted; the pixel input is held only when four
+``rec_tlast``. A stalled record sink fills the verify queue, and records
+are then dropped and counted. The pixel input is held only when four
 frames are in flight at once.
 
-Physical
---------
+Scan and test
+-------------
 
-The block is a rectangle of 3060 x 2449.44 um with the pixel input on
-the west edge, the record stream and control port on the east edge and
-the memory port on the north edge. Supply enters at ten TopMetal2 taps,
-five on each of the north and south edges, alternating VDD and VSS, where
-the chip grid drops in. The block routes signals up to TopMetal2.
+The block has full scan with mux-D flip-flops in 21 chains, each on one
+clock. The chains come out on ``scan_in`` and ``scan_out`` on the west
+edge, next to ``scan_en`` and ``test_mode``.
+
+=========  ==================================  ===========  ==============
+chains     registers                           clock        length (cells)
+=========  ==================================  ===========  ==============
+0 to 15    chain c of ``u_part<p>`` is 4p + c  ``clk``      916 or 917
+16 to 19   the top's own                       ``clk``      1,550 or 1,551
+20         the control registers               ``clk_ctl``  230
+=========  ==================================  ===========  ==============
+
+The lengths are those of the stitched chains of this build
+(``build/<level>/scan_chains.txt``), 21,095 scan cells in all. To shift:
+
+#. Drive ``test_mode`` and ``scan_en`` high. In ``test_mode`` the reset
+   synchronizers are bypassed and the SRAMs are disabled, and with
+   ``scan_en`` high every clock gate is open.
+#. Run ``clk`` and ``clk_ctl`` at 25 MHz (40 ns) with coinciding rising
+   edges. The tester drives and strobes every scan pin at 40% of the cycle
+   (16 ns), which is the budget that shift mode is timed to.
+#. Shift for the longest chain, 1,551 cycles (62.04 us at 25 MHz).
+#. Drop ``scan_en`` for capture with ``test_mode`` still high.
+
+``make check-scan-partition check-scan-top`` shifts a pattern through every
+chain of both levels in simulation and checks that every cell passes it in
+order, and passed for all 21 chains and 21,095 cells in this build.
+Capture is not constrained in either SDC and was not timed, and no
+test patterns were generated. The chip's test flow must time capture and
+make its own patterns. In functional mode ``scan_en`` and ``test_mode``
+must be held low, and ``scan_out`` carries no meaning.
+
+Physical and supply
+-------------------
+
+The pixel input, ``clk``, ``rst_n`` and the test pins are on the west edge
+(Metal3), the record stream, ``clk_ctl``, ``rst_ctl_n`` and the control
+port on the east edge (Metal3) and the memory port on the north edge
+(Metal4). The block routes signals up to TopMetal2. The position of every
+pin is in *ketch_mwd pin map*, and that of the partition's pins in
+*mwd_partition pin map*. ``scripts/pin_map.py`` writes both from the final
+DEF and checks every pin shape against the LEF abstract.
+
+Supply enters at ten TopMetal2 taps, five on the north edge and five on the
+south edge, each a shape of 20 x 5 um. The LEF's TopMetal2 obstruction
+covers the taps too, so the chip grid must land on the tap shapes
+themselves.
+
+=====  =====  ===========  ===========  ===============
+net    edge   x (um)       y (um)       current (mA)
+=====  =====  ===========  ===========  ===============
+VDD    north  306          2433.76      28.06
+VSS    north  918          2440.76      41.01
+VDD    north  1530         2433.76      32.80
+VSS    north  2142         2440.76      42.15
+VDD    north  2754         2433.76      30.46
+VSS    south  306          8.68         10.40
+VDD    south  918          15.68        15.30
+VSS    south  1530         8.68         13.91
+VDD    south  2142         15.68        14.24
+VSS    south  2754         8.68         13.37
+=====  =====  ===========  ===========  ===============
+
+Positions are the centres of the tap shapes. The currents are those of the
+flat analysis of the whole block (``make grid-power check-grid``, described
+in *Ketch-MWD power grid*) at 1.25 times the power of the sustained run,
+120.85 mA a net at 1.2 V, with the block fed only at these taps and the taps
+held at the supply. Most of the current leaves through the north taps,
+because the top's own logic and the line-buffer SRAMs are in the north
+half. The block's own drop at that power is 15.26 mV on VDD and 16.42 mV on
+VSS (1.27% and 1.37% of 1.2 V), against the specification's 24 mV (2%) for
+the block and its feed together. If the chip keeps to the same limit, its
+grid may drop 8.7 mV on VDD and 7.5 mV on VSS up to the taps at the block's
+current. These figures come from the power runs of the build named above,
+analysed with ``scripts/grid/flat_grid.py`` as ``check-grid`` runs it.
+
+Known weaknesses
+----------------
+
+These are the block's open points that matter at the chip. The full list
+is in *Ketch-MWD specification*, section "Known weaknesses", and in the
+project's README.
+
+* Hold margins are thin. The worst hold slack at the fast corner is
+  0.099 ns at the top and 0.099 ns in the partition (whole sign-off run of
+  the build named above, which passed at both levels). A chip clock that reaches the block's
+  pins with more skew between ``clk`` and ``clk_ctl`` than the 0.05 ns hold
+  uncertainty can cost that margin on the paths between the two.
+* The timing views cover functional mode only, and capture mode is not
+  constrained, as said above.
+* The constraints handed off depend on the sign-off helper for the mean
+  clock arrival.
+* The kit states its wire and via current limits for 105 C. The block's
+  supply analysis holds 70% of them at 1.25 times the sustained power, but
+  a chip that runs hotter for long must derate them itself.
+* Idle with clocks running, the block still draws part of its power in
+  its clock network. In the build named above the whole block drew 13.08%
+  of its sustained standard-cell power when idle (limit 15%) and the top's
+  own cells 15.30% of theirs (``make measure-idle``). Stopping ``clk`` and ``clk_ctl`` at the chip
+  removes that.
+* The SRAM Liberty's ``A_DOUT`` load limit reads as almost zero in some
+  timers (a value in farads under a unit of pF). The flow reads a run-time
+  copy with the value in pF, and a chip flow that reads the kit's file
+  unchanged will flag every SRAM data output of the flat netlist.

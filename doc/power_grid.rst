@@ -25,8 +25,13 @@ via current                              70% of the cut layer's DC limit, in mA 
 =======================================  ============================================
 
 The DC limits come from the technology LEF (``DCCURRENTDENSITY AVERAGE``).
-We read the cut layers' value as a current per cut, since the LEF gives no
-unit for it. With 70% applied the limits are:
+The LEF gives no unit for the cut layers' value, and the LEF format would
+read it as a density over the cut's area. The kit's *SG13G2 Process
+Specification* (Rev. 1.2), section 2.15 "Maximum Current Densities", gives
+the same figures as a current a via (0.4 mA for Via1 to Via4, 1.4 mA for
+TopVia1 and 10 mA for TopVia2), so we read them as a current per cut. Its
+metal figures are the LEF's too. They hold for failures below 0.01% in 11
+years at 105 C. With 70% applied the limits are:
 
 ===========  ===========  =============  ============  ===============
 layer        LEF limit    allowed        cut layer     allowed a cut
@@ -96,7 +101,9 @@ limit and also on:
   supply pin that no via reaches;
 * a piece of a net with no path to a tap, or a net with no tap;
 * a solve that does not converge, or tap current that does not balance the
-  load.
+  load, in all or as the sum of the taps' own currents;
+* a tap node that belongs to no supply pin, current flowing into a tap, or
+  a via without a cut area.
 
 An estimate (``--uniform-mw-per-mm2`` or ``--macro-mw``) never passes: it
 ends with ``GRID ESTIMATE`` and exit code 2 if every limit is met.
@@ -112,8 +119,8 @@ target                     what it does
 ``check-grid``             the flat analysis of the routed chip, report ``build/grid/flat.rpt``
 ``check-grid-partition``   the partition alone, fed over its own TopMetal1 pins, for its
                            current density
-``check-grid-selftest``    known drops of one inverter on a rail, and broken inputs
-                           that must fail
+``check-grid-selftest``    known drops and tap currents of one inverter on a rail, and
+                           broken inputs that must fail
 ``grid-estimate``          the placed top with a stated cell power density
 =========================  ============================================================
 
@@ -145,6 +152,33 @@ stopped at the lowest row rather than at the ring, so their current reached
 the south taps through the Metal1 rails. The floorplan now carries them down
 to their net's south ring side, and the same segment is at 69.2%.
 
+The report also gives the current that leaves each of the ten taps, which
+is what the chip grid must bring to the block. The whole run of commit
+3e474b8 (``make signoff`` in a clean clone, top DEF ``9fda318a``), analysed
+with the tap table added, gave a drop of 15.26 mV on VDD and a rise of
+16.42 mV on VSS at 120.85 mA a net, the worst wire at 69.5% (the same
+Metal1 rail) and the worst via at 33.4% (TopVia2). The north taps carry most
+of the current, because the top's own logic and the line-buffer SRAMs sit
+in the north half:
+
+=====  =====  ===========  ============  =======
+net    edge   x (um)       current (mA)  share
+=====  =====  ===========  ============  =======
+VDD    north  306          28.06         23.2%
+VDD    north  1530         32.80         27.1%
+VDD    north  2754         30.46         25.2%
+VDD    south  918          15.30         12.7%
+VDD    south  2142         14.24         11.8%
+VSS    north  918          41.01         33.9%
+VSS    north  2142         42.15         34.9%
+VSS    south  306          10.40         8.6%
+VSS    south  1530         13.91         11.5%
+VSS    south  2754         13.37         11.1%
+=====  =====  ===========  ============  =======
+
+Each tap is a TopMetal2 shape of 20 x 5 um on the block's edge. The
+currents of each net add up to its load.
+
 Limits of the method
 --------------------
 
@@ -156,6 +190,15 @@ Limits of the method
   and its clock gate. Buffers that the layout added in its fan-in or clock
   tree under other names are not included.
 * A piece of a split via array reports the average current of its cuts.
-* Reading the LEF's cut limits as a current per cut is an interpretation.
-  Read as a density over the cut area, the limits would be many times lower,
-  and Via1 to TopVia1 would fail.
+* The via limits are read as a current per cut, as the kit's process
+  specification states them. Read instead as a density over the cut's area,
+  as the LEF format would have it, the worst vias of the run of 3e474b8
+  would use 416% of the allowed 0.28 mA/um2 on Via1 to Via4 (0.0420 mA
+  through a cut of 0.19 x 0.19 um), 60.8% on TopVia1 and 41.3% on TopVia2. The report
+  prints this reading beside the verdict, without a verdict of its own.
+* The kit's limits are stated for 105 C. Sign-off's slow corner is 125 C,
+  and a chip whose junction runs hotter for long needs its own derating.
+* The kit also limits narrow wires to a current rather than a density
+  (0.36 mA on Metal1 up to 0.36 um wide, 0.6 mA on Metal2 to Metal5 up to
+  0.3 um), which the LEF does not carry. No supply wire of either level is
+  that narrow (the Metal1 rails are 0.44 um wide).

@@ -485,16 +485,32 @@ each partition's root         a request is in its port registers, or a
                               is busy
 top, hash pipeline (behind    a beat or an end marker is in the pipeline
 the pixel input register)     and the lanes are not held
+top, request lanes            a window or an end marker is offered, a
+                              lane is valid, or the row or a tracking
+                              setting differs from the pipeline's
 top, merge and verifier       a record, frame end, burst or compare is
                               in progress
 top, record output            a record is waiting or being sent
+top, event counters           an event pulse arrives or a registered
+                              pulse is still to be counted
+top, control register writes  an address or data half is taken or a
+(``clk_ctl``)                 register is being written
 ============================  ==========================================
 
-Every gate is also open while ``rst_n`` is asserted, so that every
-register behind it sees the reset at a clock edge. The SRAMs are disabled
-when idle. Synthesis adds leaf gates. Every gate is
-the wrapper ``mwd_clock_gate`` around ``sg13g2_slgcp_1``, whose test enable
-is driven by ``scan_en``.
+The request lane, event counter and control register gates are open in
+every cycle in which a register behind them would take a new value, so no
+port sees a difference. What still runs in idle is the clock tree down to
+the gates and the partitions' roots, the reset synchronizers, the pixel
+input register with its event flags, and the read side of the control
+port, which the polling uses. The pixel input register stays on the free
+clock because it must take a beat in the cycle in which ``pix_tvalid``
+rises, and gating it would put that late input on a clock gate's enable.
+
+Every gate is also open while its reset (``rst_n``, or ``rst_ctl_n`` for
+the control registers) is asserted, so that every register behind it sees
+the reset at a clock edge. The SRAMs are disabled when idle. Synthesis
+adds leaf gates. Every gate is the wrapper ``mwd_clock_gate`` around
+``sg13g2_slgcp_1``, whose test enable is driven by ``scan_en``.
 
 Scan and test
 ^^^^^^^^^^^^^
@@ -508,10 +524,57 @@ disabled; every clock gate is open while ``scan_en`` is high.
 Sizing
 ------
 
-``RECORDS`` is the one sizing parameter. It changes area and not the
-pixel rate, and is set after the first synthesis to bring the cell counts
-nearest to 15,000 a partition and 78,000 placed in all. The figures of
-that synthesis and the choice are in the runs.
+The plan estimated 15,000 cells a partition and 18,000 of the top's own,
+78,000 placed in all. ``RECORDS`` is the one sizing parameter. It changes
+area and not the pixel rate, so it was set after the first synthesis to
+bring the counts nearest to that estimate. Trials from 12 to 20 records
+(run record *Sizing RECORDS*) cost 405 placed cells a record in each
+partition, and ``RECORDS`` is 15, which placed 15,200 cells a partition,
+1.3% over its estimate. The top alone placed about 36,300 cells in those
+trials, so no value of ``RECORDS`` could reach the total. Even 8 records
+would have left the design near 85,000 placed cells.
+
+As built, the design is larger than the estimate. The counts below are
+standard cells without fill, from the build that ``make signoff`` made at
+commit 3e474b8 in a clean clone. The final counts include the clock and
+reset trees, port buffers, repair, tie cells and antenna diodes.
+
+===================  ========  ===========  ======  =======
+cells                estimate  synthesized  placed  final
+===================  ========  ===========  ======  =======
+partition            15,000    13,082       15,401  17,119
+top's own            18,000    31,150       35,585  39,356
+design, in all       78,000    83,478       97,189  107,832
+===================  ========  ===========  ======  =======
+
+A partition places within 3% of its estimate. The top's own cells are
+twice theirs, and *Ketch-MWD cells by unit* counts them unit by unit. Most
+of the excess is state that the top keeps in flip-flops, with the logic
+that selects, compares or hashes it. These blocks hold 4,736 of the top's
+6,431 registers and 20,500 of its final cells:
+
+===============  ===========================================  =========  =====
+unit             block                                        registers  cells
+===============  ===========================================  =========  =====
+``u_verify``     verify queue, 16 records of 66 bits          1,056      3,543
+``u_front_end``  window hash, two windows a cycle             869        3,686
+``u_front_end``  column-hash partials of the four SRAM pairs  840        3,631
+``u_merge``      eight merge slots                            544        3,238
+``u_verify``     compare ring, four beats of 96 colour bits   384        1,469
+``u_counters``   eleven 32-bit event counters                 390        1,402
+``u_csr``        control registers                            228        1,274
+``u_verify``     frame table and verify slots                 425        2,257
+===============  ===========================================  =========  =====
+
+The pixel rate of two pixels a cycle doubles the hash logic, because two
+windows are hashed and judged in every cycle and the line buffer's words
+are folded two columns at a time. The verifier's queue and slots hold whole
+records, because records leave the merge at any time while the verifier
+walks a rectangle for many cycles. The layout then adds 11,244 cells at the
+top (6,195 of timing repair, 1,508 hold buffers, 1,386 clock buffers, 893 in
+the reset tree, 599 antenna diodes, 399 port buffers and 264 tie cells),
+which is 29% of the routed top. No function was padded or cut to approach
+the estimate.
 
 Throughput
 ----------
@@ -559,7 +622,11 @@ on the north edge. The height follows from the starting utilization of 52%
 (standard-cell area after scan insertion over the row area left by the
 macros and their halos). With ``RECORDS`` = 15 the placed partition holds
 about 354,000 um2 of cells, so it needs about 681,000 um2 of rows and is
-about 1440 um tall.
+about 1440 um tall. As built, the macros and their halos leave 652,827 um2
+of rows, and the partition places 355,563 um2 of cells in them (54.5%) and
+ends at 386,928 um2 (59.3%) once routed, with its clock tree and repair.
+The top's own cells take 716,448 um2 once routed, 40.9% of its rows. These
+figures come from the build named in the Sizing section.
 
 Four partitions in a row with channels of 40 um take 4 x 690 + 3 x 40 =
 2880 um, and they sit 60 um from the south and west edges. Above them the
@@ -609,14 +676,63 @@ Clock distribution
 ^^^^^^^^^^^^^^^^^^
 
 ``clk`` enters on the west edge and ``clk_ctl`` on the east. Each level
-builds its own tree below its root gates, and the top's tree allows for
-the insertion delay that the partition's timing view gives, so that the
+builds its own tree below its root gates. At the top the tree builder
+balances each clock on its own, and then a balancing step adds buffers in
+three places, once on the placement estimates after the tree is built and
+again on the extracted wires at the start of the ECO:
+
+* a chain at the root of ``clk_ctl``, next to its port, until its
+  registers see the clock within half a buffer (about 0.05 ns) of the mean
+  arrival at the registers of ``clk``;
+* a chain ahead of any line-buffer SRAM's clock pin that is more than
+  0.2 ns ahead of that mean;
+* a buffer ahead of any partition's clock pin that is more than 50 ps
+  ahead of the latest of the four.
+
+The targets come from the timing between the clocks and from sign-off's
+clock check. The two clocks are timed as one synchronous system, so any
+difference between their insertion delays is skew on every path between
+them, which costs hold buffers on one side and setup on the other. Held
+within the spread of ``clk``'s own registers (about 0.35 ns at the slow
+corner), it costs no more than a path inside ``clk``. The clock check allows
+a macro's clock pin 500 ps from the mean arrival at the registers. An SRAM
+clocked a little early gives its read path, the longest one at the top,
+some time back, so up to 0.2 ns ahead is allowed, which leaves 0.3 ns of the
+window free. The top's tree gives each partition's clock pin the allowance
+that the partition's timing view states for its own tree (about 1.7 ns at
+the slow corner, the ``max_clock_tree_path`` of its ``clk`` pin), so that
 registers on both sides of a partition boundary see the clock at about the
-same time. Paths between the two top clocks are timed as synchronous with
-both trees propagated. The tree builder does not balance the two trees
-against each other: ``clk_ctl`` reaches its registers about 1.7 ns before
-``clk`` reaches its own at the slow corner, and the paths between them
-still meet setup and hold, as the clock tree measurement and sign-off show.
+same time. The tree builder placed the four pins up to 0.17 ns apart, and
+evening them to the latest keeps the partitions' output paths from needing
+hold buffers at the top.
+
+=======================  ==========================================
+sinks                    target at the slow corner
+=======================  ==========================================
+``clk`` registers        mean arrival M, as the tree builder leaves it
+``clk_ctl`` registers    mean within half a buffer of M
+SRAM clock pins          no earlier than M - 0.2 ns
+partition clock pins     no earlier than the latest pin - 0.05 ns
+=======================  ==========================================
+
+The tree builder also spends some skew on timing on its own account: the
+crossbar's lane registers, which feed the partitions, see the clock up to
+0.35 ns after the mean.
+
+Reset distribution
+^^^^^^^^^^^^^^^^^^
+
+The core reset leaves its synchronizer through the test-mode bypass and
+reaches some 6,200 registers and the four partitions' ``rst_n`` pins. At
+the top it is a designed tree rather than a net for repair to buffer. The
+synchronizer and its bypass are placed at the centre of their loads, and
+the loads are grouped by place into clusters of eight, level by level, with
+a buffer at each cluster's centre (``sg13g2_buf_2`` at the leaves, then
+``buf_4``, ``buf_8`` and ``buf_16``). Each partition's pin has a leaf buffer
+of its own, because it also carries an antenna diode. The tree has five
+levels, so every reset pin is five buffers from the bypass, and its cells
+and nets are kept out of repair. The control reset (230 registers) is left
+to repair.
 
 Known weaknesses
 ----------------
@@ -633,8 +749,8 @@ the reference model and the first layouts.
   anchor bits depend on few pixels. Below a uniform area a whole row of
   such windows can become anchors in one bank and fill its queue, which
   slows the pixel input for a few cycles.
-* The top's own logic places about 36,000 cells, twice the estimate of
-  18,000, and about 40,700 once routed, with the clock tree, port buffers
-  and repair. A routed partition holds about 17,300. The design therefore
-  has about 110,000 cells in all rather than 78,000. ``RECORDS`` cannot
-  close that gap (8 records would still give about 85,000 placed).
+* The design is larger than the plan's estimate. The top's own logic
+  places 35,585 cells and routes to 39,356, against 18,000 planned, a
+  partition routes to 17,119 against 15,000, and the design holds 107,832
+  cells in all rather than 78,000 (section "Sizing"). ``RECORDS`` cannot
+  close that gap, since 8 records would still leave about 85,000 placed.
