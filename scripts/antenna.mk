@@ -39,8 +39,9 @@ $(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc scripts/antenna.mk
 check-antenna-strict: $(ANTENNA_DECK)
 	@test -s $(ANTENNA_GDS) || { echo "$@: $(ANTENNA_GDS) is missing"; exit 1; }
 	rm -f $(ANTENNA_REPORT) $(ANTENNA_CHECKS)/antenna_strict.rpt
+	@# The deck writes its report relative to the layout's folder: both paths go in whole.
 	/usr/bin/time -v timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DECK) \
-	  -rd input=$(ANTENNA_GDS) -rd topcell=ketch_mwd -rd report=$(ANTENNA_REPORT) \
+	  -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=ketch_mwd -rd report=$(abspath $(ANTENNA_REPORT)) \
 	  -rd threads=$(THREADS) > $(ANTENNA_CHECKS)/antenna_strict.log 2>&1; \
 	  echo "exit status $$?" >> $(ANTENNA_CHECKS)/antenna_strict.log
 	$(antenna_judge)
