@@ -12,8 +12,8 @@ interface*, and the timing budgets of every port in *Ketch-MWD
 constraints*.
 
 Unless a row says otherwise, figures come from the final layouts of commit
-3e474b8, the build that ``make signoff`` made in a clean clone (final DEF
-digests ``9fda318a`` for the top and ``0fdd7785`` for the partition, first
+9d8a609, the release 1.0 build that ``make signoff`` made in a clean clone
+(final DEF digests ``01cebd73`` for the top and ``0fdd7785`` for the partition, first
 eight digits of their SHA-256).
 
 Hand-off views
@@ -65,9 +65,9 @@ The timing views and the constraints go together as follows.
   table below.
 
 The run record *Hand-off views of both levels* compares the top's view
-with flat timing of its port paths arc by arc. It found every arc within
-7 ps, on an older build with scaled parasitics, and must be taken again on
-this build.
+with flat timing of its port paths arc by arc. On the release 1.0 build
+(``make check-liberty``, part of ``make signoff``) every arc was within
+11.2 ps of it.
 
 Clocks
 ------
@@ -95,9 +95,9 @@ sign-off run of the build).
 corner  ``clk`` registers     ``clk_ctl``           ``clk``,     ``clk_ctl``,
         (6,201)               registers (230)       sign-off     sign-off
 ======  ====================  ====================  ===========  ===========
-slow    2.740 (2.662-3.094)   2.727 (2.676-2.738)   2.722        2.699
-typ     1.757 (1.715-1.956)   1.693 (1.666-1.700)   1.746        1.678
-fast    1.196 (1.166-1.315)   1.135 (1.122-1.140)   1.191        1.127
+slow    2.688 (2.570-3.150)   2.759 (2.711-2.778)   2.665        2.738
+typ     1.721 (1.651-2.000)   1.730 (1.692-1.750)   1.710        1.719
+fast    1.172 (1.128-1.350)   1.173 (1.148-1.187)   1.166        1.167
 ======  ====================  ====================  ===========  ===========
 
 The port budgets count from the mean arrival at the block's registers, so
@@ -111,13 +111,13 @@ delay from its ``clk`` pin to its 3,666 registers:
 corner  top, partition pins     partition registers     partition,
                                 from its pin            sign-off
 ======  ======================  ======================  ===========
-slow    0.916 (0.860-0.967)     1.768 (1.695-1.857)     1.756
-typ     0.600 (0.575-0.625)     1.127 (1.062-1.173)     1.120
-fast    0.420 (0.410-0.433)     0.758 (0.720-0.781)     0.754
+slow    0.834 (0.820-0.863)     1.768 (1.695-1.857)     1.756
+typ     0.547 (0.538-0.565)     1.127 (1.062-1.173)     1.120
+fast    0.385 (0.378-0.396)     0.758 (0.720-0.781)     0.754
 ======  ======================  ======================  ===========
 
-The line-buffer SRAMs are clocked on purpose a little earlier (2.621 ns at
-the slow corner, 1.677 ns typical, 1.139 ns fast), which gives their read
+The line-buffer SRAMs are clocked on purpose a little earlier (2.612 ns at
+the slow corner, 1.668 ns typical, 1.133 ns fast), which gives their read
 paths time back. In scan shift both clocks run at 25 MHz with coinciding
 rising edges.
 
@@ -245,28 +245,28 @@ themselves.
 =====  =====  ===========  ===========  ===============
 net    edge   x (um)       y (um)       current (mA)
 =====  =====  ===========  ===========  ===============
-VDD    north  306          2433.76      28.06
-VSS    north  918          2440.76      41.01
-VDD    north  1530         2433.76      32.80
-VSS    north  2142         2440.76      42.15
-VDD    north  2754         2433.76      30.46
-VSS    south  306          8.68         10.40
-VDD    south  918          15.68        15.30
-VSS    south  1530         8.68         13.91
-VDD    south  2142         15.68        14.24
-VSS    south  2754         8.68         13.37
+VDD    north  306          2433.76      27.44
+VSS    north  918          2440.76      40.08
+VDD    north  1530         2433.76      32.03
+VSS    north  2142         2440.76      40.95
+VDD    north  2754         2433.76      29.37
+VSS    south  306          8.68         9.96
+VDD    south  918          15.68        14.54
+VSS    south  1530         8.68         13.19
+VDD    south  2142         15.68        13.23
+VSS    south  2754         8.68         12.42
 =====  =====  ===========  ===========  ===============
 
 Positions are the centres of the tap shapes. The currents are those of the
 flat analysis of the whole block (``make grid-power check-grid``, described
 in *Ketch-MWD power grid*) at 1.25 times the power of the sustained run,
-120.85 mA a net at 1.2 V, with the block fed only at these taps and the taps
+116.61 mA a net at 1.2 V, with the block fed only at these taps and the taps
 held at the supply. Most of the current leaves through the north taps,
 because the top's own logic and the line-buffer SRAMs are in the north
-half. The block's own drop at that power is 15.26 mV on VDD and 16.42 mV on
-VSS (1.27% and 1.37% of 1.2 V), against the specification's 24 mV (2%) for
+half. The block's own drop at that power is 13.87 mV on VDD and 15.06 mV on
+VSS (1.16% and 1.26% of 1.2 V), against the specification's 24 mV (2%) for
 the block and its feed together. If the chip keeps to the same limit, its
-grid may drop 8.7 mV on VDD and 7.5 mV on VSS up to the taps at the block's
+grid may drop 10.1 mV on VDD and 8.9 mV on VSS up to the taps at the block's
 current. These figures come from the power runs of the build named above,
 analysed with ``scripts/grid/flat_grid.py`` as ``check-grid`` runs it.
 

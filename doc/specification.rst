@@ -535,23 +535,24 @@ trials, so no value of ``RECORDS`` could reach the total. Even 8 records
 would have left the design near 85,000 placed cells.
 
 As built, the design is larger than the estimate. The counts below are
-standard cells without fill, from the build that ``make signoff`` made at
-commit 3e474b8 in a clean clone. The final counts include the clock and
+standard cells without fill, from the release 1.0 build (``make signoff``
+at commit 9d8a609 in a clean clone). The final counts include the clock and
 reset trees, port buffers, repair, tie cells and antenna diodes.
 
 ===================  ========  ===========  ======  =======
 cells                estimate  synthesized  placed  final
 ===================  ========  ===========  ======  =======
 partition            15,000    13,082       15,401  17,119
-top's own            18,000    31,150       35,585  39,356
-design, in all       78,000    83,478       97,189  107,832
+top's own            18,000    30,965       35,474  39,405
+design, in all       78,000    83,293       97,078  107,881
 ===================  ========  ===========  ======  =======
 
 A partition places within 3% of its estimate. The top's own cells are
 twice theirs, and *Ketch-MWD cells by unit* counts them unit by unit. Most
 of the excess is state that the top keeps in flip-flops, with the logic
 that selects, compares or hashes it. These blocks hold 4,736 of the top's
-6,431 registers and 20,500 of its final cells:
+6,431 registers and 20,500 of its final cells (counted on the build of
+3e474b8, whose RTL lacks only the three root clock gates):
 
 ===============  ===========================================  =========  =====
 unit             block                                        registers  cells
@@ -570,10 +571,10 @@ The pixel rate of two pixels a cycle doubles the hash logic, because two
 windows are hashed and judged in every cycle and the line buffer's words
 are folded two columns at a time. The verifier's queue and slots hold whole
 records, because records leave the merge at any time while the verifier
-walks a rectangle for many cycles. The layout then adds 11,244 cells at the
-top (6,195 of timing repair, 1,508 hold buffers, 1,386 clock buffers, 893 in
-the reset tree, 599 antenna diodes, 399 port buffers and 264 tie cells),
-which is 29% of the routed top. No function was padded or cut to approach
+walks a rectangle for many cycles. The layout then adds 11,052 cells at the
+top (5,814 of timing repair, 1,348 hold buffers, 1,390 clock buffers, 894 in
+the reset tree, 942 antenna diodes, 400 port buffers and 264 tie cells),
+which is 28% of the routed top. No function was padded or cut to approach
 the estimate.
 
 Throughput
@@ -750,7 +751,7 @@ the reference model and the first layouts.
   such windows can become anchors in one bank and fill its queue, which
   slows the pixel input for a few cycles.
 * The design is larger than the plan's estimate. The top's own logic
-  places 35,585 cells and routes to 39,356, against 18,000 planned, a
-  partition routes to 17,119 against 15,000, and the design holds 107,832
+  places 35,474 cells and routes to 39,405, against 18,000 planned, a
+  partition routes to 17,119 against 15,000, and the design holds 107,881
   cells in all rather than 78,000 (section "Sizing"). ``RECORDS`` cannot
   close that gap, since 8 records would still leave about 85,000 placed.

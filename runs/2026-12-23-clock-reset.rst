@@ -98,6 +98,15 @@ Not done
 --------
 
 The control reset (230 registers on ``clk_ctl``) is still left to repair.
-The clock chains are tuned at the slow corner only; at the fast corner
-``clk_ctl`` ends 0.06 ns ahead of ``clk``. The figures above are of a
-development build; the release run's are in the README.
+The clock chains are tuned at the slow corner only. The figures above are
+of a development build. In the release 1.0 build (9d8a609), with the root
+clock gates of 869110d, ``scripts/clock_tree.tcl`` read at the slow corner:
+``clk`` registers 2.570 / 2.688 / 3.150 ns, ``clk_ctl`` 2.711 / 2.759 /
+2.778, SRAMs 2.495 / 2.612 / 2.695, partition pins 0.820 / 0.834 / 0.863;
+1,348 hold buffers, 20 between the clocks; the core reset 5 cells deep at
+every pin with 1.067 ns of skew and 2.358 ns of recovery slack. At the
+fast corner ``clk_ctl`` ends 1 ps after ``clk`` on average. The latest
+``clk`` registers are now the crossbar's lane registers behind their new
+root gate, which the tree builder also delays on purpose, so ``clk``'s
+spread grew to 0.58 ns and sign-off's port skew to 0.467 ns, inside the
+clock check's 500 ps window for designs with macros.

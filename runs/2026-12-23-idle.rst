@@ -190,14 +190,35 @@ whole design, sustained        70.8187 mW       68.6465 mW      64.01 to 65.23 m
 whole design, ratio            13.38%           13.81%          7.4% to 7.5%
 =============================  ===============  ==============  ==========================
 
+Measured after
+--------------
+
+The release 1.0 run (``make signoff`` at 9d8a609 in a clean clone, with the
+layout rebuilt on the new RTL) measured, with each partition's own
+activity (``make measure-idle``)::
+
+    level                     sustained_mw   idle_mw  idle_pct
+    ketch_mwd (own)                36.2395    1.4931      4.12
+    mwd_partition u_part0           7.7084    0.7840     10.17
+    mwd_partition u_part1           6.5417    0.7841     11.99
+    mwd_partition u_part2           7.4651    0.7841     10.50
+    mwd_partition u_part3           6.9319    0.7840     11.31
+    total                          64.8866    4.6294      7.13
+    idle_ratio: PASS, idle standard-cell power 7.13% of the sustained run's (limit 15%)
+
+The whole design went from 13.81% to 7.13% and the top's own cells from
+15.86% to 4.12%, a little below the estimate, because the new gates also
+took their share of the free trees' buffers. The gates' enables were timed
+in that layout and met (top setup +0.650 ns). The control register writes
+stay in the ``clk_ctl`` scan chain (``check-scan-top``: 21 chains shift).
+
 What failed or was not checked
 ------------------------------
 
-* No layout was built with the new RTL here, so the after figures are an
-  estimate from the release's instance powers, and the enables of the new
-  gates are not yet timed. The counter gate's enable takes the partitions'
-  drop outputs, and a root gate sees its clock earlier than the registers
-  behind it.
+* The estimate above was made before a layout of the new RTL existed; the
+  release 1.0 figures are under "Measured after". The counter gate's
+  enable takes the partitions' drop outputs, and a root gate sees its
+  clock earlier than the registers behind it.
 * The scan chains are stitched by clock in the layout. The write side of
   the control registers is now behind a gate of ``clk_ctl`` and must stay
   in that clock's chain, which ``check-scan-top`` will show.

@@ -238,6 +238,50 @@ RTL.
      - 731,169
      - 41,434
 
+   * - 2026-12-23
+     - 3e474b8, ``make signoff``
+     - mwd_partition
+     - final, SIGNOFF PASS
+     - +1.388 (sign-off)
+     - 0.000
+     - +0.099 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 386,928
+     - 17,119
+   * - 2026-12-23
+     - 3e474b8, ``make signoff``
+     - ketch_mwd
+     - final, SIGNOFF PASS
+     - +0.751 (sign-off)
+     - 0.000
+     - +0.099 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 716,448
+     - 39,356
+   * - 2026-12-23
+     - 9d8a609, release 1.0
+     - mwd_partition
+     - final, SIGNOFF PASS
+     - +1.388 (sign-off)
+     - 0.000
+     - +0.099 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 386,928
+     - 17,119
+   * - 2026-12-23
+     - 9d8a609, release 1.0
+     - ketch_mwd
+     - final, SIGNOFF PASS
+     - +0.650 (sign-off)
+     - 0.000
+     - +0.078 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 721,494
+     - 39,405
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -246,11 +290,13 @@ rows also hold the lane registers to the middle of the spine and the
 partition inputs to their budget. "57% rows" is a trial of the partition
 floorplan at 56.8% utilization in place of 52%.
 
-The rows from 2c1cb85 on are whole ``make signoff`` runs in a clean clone,
+The rows from 2c1cb85 on are whole ``make signoff`` runs in a clean clone
+(3e474b8 with the RTL of f089e94 and the flow that is timed as sign-off
+times it),
 with WNS and hold as sign-off gives them over every mode and corner, and
 area as its cell area. Their build folders were not kept, so the cell counts
 of the first three are missing. ``runs/signoff.csv`` holds the figures that
-``signoff run --record`` wrote in the run of f089e94. The DRC column counts the router's markers;
+``signoff run --record`` wrote in the release 1.0 run of 9d8a609. The DRC column counts the router's markers;
 sign-off's DRC passed in every run in which it ended.
 
 Records
@@ -276,5 +322,19 @@ Records
   channel stripes;
 * ``2026-12-22-release-signoff.rst``, the whole sign-off of both levels at
   f089e94, with the reports' lines.
+* ``2026-12-23-correlation.rst``, the flow's final timing against
+  sign-off's, endpoint by endpoint, and the margins that follow;
+* ``2026-12-23-sram-load.rst``, the SRAM output load limit;
+* ``2026-12-23-clock-reset.rst``, the top's clock balancing and reset tree;
+* ``2026-12-23-flat-hierarchy.rst``, flat against hierarchical timing;
+* ``2026-12-23-idle.rst``, idle power per partition instance and the root
+  clock gates;
+* ``2026-12-23-antenna.rst``, the strict antenna check across the
+  partition boundary;
+* ``2026-12-23-mutants.rst``, tests and proofs for the mutation survivors;
+* ``2026-12-23-gate-rate.rst``, the pixel rate on the final netlists;
+* ``2026-12-23-handoff.rst`` and ``2026-12-23-handoff-docs.rst``, the
+  hand-off views and notes;
+* ``2026-12-23-release-1.0.rst``, the release run of both levels.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
