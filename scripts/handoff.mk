@@ -21,7 +21,14 @@ $(TOP)/views/stamp: $(TOP)/final/stamp $(PARTITION)/views/stamp FORCE
 	      $(call layout,flow/ketch_mwd/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
 	  done)
 
-# copies, pin map and manifest of one level
+# the project's reports that go with each level's views; make signoff
+# writes them, and a missing one stops the hand-off
+HANDOFF_REPORTS_mwd_partition = $(PARTITION)/checks/clock_tree.rpt $(PARTITION)/checks/utilization.rpt \
+	$(PARTITION)/checks/scan_shift.rpt $(PARTITION)/scan_chains.txt $(BUILD)/grid/partition.rpt
+HANDOFF_REPORTS_ketch_mwd = $(TOP)/checks/clock_tree.rpt $(TOP)/checks/utilization.rpt \
+	$(TOP)/checks/scan_shift.rpt $(TOP)/scan_chains.txt $(BUILD)/grid/flat.rpt $(TOP)/checks/idle_ratio.rpt
+
+# copies, pin map, reports and manifest of one level
 
 # $(call handoff_level,LEVEL_DIR,DESIGN)
 define handoff_level
@@ -38,7 +45,8 @@ define handoff_level
 	  --file final=$(1)/final/$(2)_pg.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),--file final=$(1)/final/$(2)_$(corner).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),--file constraints=constraints/$(2).$(mode).sdc) \
-	  --file handoff=$(HANDOFF)/$(2)/$(2)_pins.rst
+	  --file handoff=$(HANDOFF)/$(2)/$(2)_pins.rst \
+	  $(foreach report,$(HANDOFF_REPORTS_$(2)),--file reports=$(report))
 endef
 
 handoff: $(PARTITION)/views/stamp $(TOP)/views/stamp

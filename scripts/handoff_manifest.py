@@ -13,6 +13,7 @@ import sys
 # stages whose files have no stamp of their own
 COMMITTED = "constraints"
 MADE_HERE = "handoff"
+REPORTS = "reports"
 
 
 class ManifestError(Exception):
@@ -89,7 +90,7 @@ def main():
             stage, _, source = entry.partition("=")
             if not source:
                 raise ManifestError(f"unreadable --file '{entry}'")
-            if stage not in stages and stage not in (COMMITTED, MADE_HERE):
+            if stage not in stages and stage not in (COMMITTED, MADE_HERE, REPORTS):
                 raise ManifestError(f"{source}: stage {stage} has no --stage stamp")
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 raise ManifestError(f"{source} is missing or empty")
@@ -107,6 +108,8 @@ def main():
             origin = os.path.abspath(source)
             if stage == COMMITTED:
                 origin = source + (" (changed in the tree)" if source in changed else " (as committed)")
+            elif stage == REPORTS:
+                origin += f" (written {utc(os.path.getmtime(source))})"
             rows.append((digest, os.path.getsize(target), stage, name, origin))
 
         header = [
@@ -122,6 +125,8 @@ def main():
             header.append(stage_record(name, stamp))
         header.append(f"stage {COMMITTED:<12} files of the commit above, copied as they stand in the tree")
         header.append(f"stage {MADE_HERE:<12} written by this hand-off run")
+        if any(row[2] == REPORTS for row in rows):
+            header.append(f"stage {REPORTS:<12} reports of the project's checks on the final databases, as make signoff left them")
     except (ManifestError, OSError) as error:
         print(f"manifest: {error}", file=sys.stderr)
         return 1
