@@ -136,7 +136,11 @@ Each project check in ``make signoff`` passed; the last line of each:
    check-antenna-strict   antenna_strict: PASS, 0 of 0 gates over the limit
 
 ``make handoff`` then wrote 13 files for the top and 13 for the partition
-under ``build/handoff/<level>/``, each with its manifest.
+under ``build/handoff/<level>/``, each with its manifest. With commit
+3b761cd copied into the clone it ran again and added the reports of the
+project's checks on each level (clock trees, utilization and channels,
+scan chains and shift, flat grid, and for the top the idle ratio): 19 files
+for the top and 18 for the partition.
 
 Before and after
 ----------------

@@ -27,8 +27,10 @@ written (`runs/2026-12-23-release-1.0.rst`, which has the report excerpts;
 clone the `lock` check had no locked limits beside it and gave N/A; in the
 project's checkout it passes. `signoff/pending` is empty. The strict
 antenna check on the top's GDS ran in the same clone with the path fix of
-commit 839dcf2 and passed with no marker. The commits after 9d8a609 change
-only documents, records and that check's paths. Every figure below comes
+commit 839dcf2 and passed with no marker, and `make handoff` was run
+again there with commit 3b761cd, which adds the project's reports to the
+hand-off folder. The commits after 9d8a609 change only documents, records,
+that check's paths and the hand-off's copies. Every figure below comes
 from the release run unless its row says otherwise.
 
 What was not run: capture-mode timing and test patterns (scan shift is
