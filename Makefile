@@ -293,3 +293,6 @@ documents:
 	  --block mwd_partition --macro RM_IHPSG13_1P_512x64_c2_bm_bist --out doc/cell_counts.rst
 	cp $(BUILD)/handoff/ketch_mwd/ketch_mwd_pins.rst doc/pin_map_ketch_mwd.rst
 	cp $(BUILD)/handoff/mwd_partition/mwd_partition_pins.rst doc/pin_map_mwd_partition.rst
+
+# release 1.2, the metal-only change of the top
+include scripts/eco.mk

@@ -1,0 +1,1 @@
+# Bench runs of the changed RTL and netlist

@@ -1,0 +1,1 @@
+# Project checks of the changed top
