@@ -48,7 +48,7 @@
       "+test=backpressure",
       "+test=drag",
       "+test=repeat",
-      "+test=gradient",
+      "+test=full_rate",
       "+test=panes",
       "+test=buffers",
       "+test=small",

@@ -31,15 +31,15 @@ def main():
     bench["inc"] = [moved(path) for path in bench["inc"]]
     bench["data"] = [moved(path) for path in bench["data"]]
 
-    # each run reads its case from the copy
+    # each run reads its cases from the copy; a run may play several
     runs = []
     for run in bench["plusargs"]:
         words = run.split()
         tests = [word[len("+test="):] for word in words if word.startswith("+test=")]
         if len(tests) != 1:
             sys.exit(f"eco_design: run '{run}' names {len(tests)} tests")
-        if not any(word.startswith("+case_dir=") for word in words):
-            words.append(f"+case_dir={root}/tests/cases/{tests[0]}")
+        if not any(word.startswith(("+case_dir=", "+case_root=")) for word in words):
+            words.append(f"+case_root={root}/tests/cases")
         runs.append(" ".join(words))
     bench["plusargs"] = runs
 
