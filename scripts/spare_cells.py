@@ -37,6 +37,25 @@ def read_mix(path):
     return mix, match.group(1)
 
 
+def read_taken(path):
+    """Spare cells from the list that a metal-only change writes: a name and its role a line."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+    names = set()
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2 or not SPARE.match(words[0]):
+            raise CheckError(f"{path}:{number}: not a spare cell and its role: '{line.strip()}'")
+        names.add(words[0])
+    if not names:
+        raise CheckError(f"{path}: no spare cells listed")
+    return names
+
+
 def read_lef(paths):
     """Size and pin directions of every macro in the LEF files."""
     sizes = {}
@@ -149,6 +168,8 @@ def check(args):
         raise CheckError(f"clusters {sorted(clusters)[:8]}... found, 0 to {args.clusters - 1} expected"
                          if clusters else "no spare cells")
     taken = set(args.taken)
+    if args.taken_list:
+        taken |= read_taken(args.taken_list)
     unknown = taken - {name for members in clusters.values() for name, _, _ in members}
     if unknown:
         raise CheckError(f"taken spares not in the layout: {', '.join(sorted(unknown))}")
@@ -243,6 +264,10 @@ def check(args):
              f"limit {args.max_distance:.1f} um",
              "",
              "cluster  x (um)     y (um)     spread (um)  registers  farthest (um)"]
+    if taken:
+        left = Counter(kind for members in clusters.values() for name, kind, _ in members
+                       if kind != "tie" and name not in taken)
+        lines[3:3] = ["left after the changes: " + ", ".join(f"{left[kind]} {kind}" for kind, _ in sorted(mix))]
     for number in sorted(clusters):
         cx, cy = centres[number]
         lines.append(f"{number:<7}  {cx:<9.1f}  {cy:<9.1f}  {spreads[number]:<11.1f}  {served[number]:<9}  "
@@ -262,6 +287,8 @@ def main():
                         help="Manhattan distance in um from a cluster's centre to any of its cells")
     parser.add_argument("--taken", action="append", default=[], metavar="NAME",
                         help="a spare cell that a metal-only change has wired into the design")
+    parser.add_argument("--taken-list", metavar="FILE",
+                        help="the list of spare cells that a metal-only change took, one name and role a line")
     parser.add_argument("--report")
     args = parser.parse_args()
     try:
