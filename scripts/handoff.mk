@@ -97,15 +97,16 @@ HANDOFF_REPORTS_ketch_mwd = $(TOP)/checks/clock_tree.rpt $(TOP)/checks/utilizati
 
 # copies, pin map, reports and manifest of one level
 
-# $(call handoff_level,LEVEL_DIR,DESIGN)
+# $(call handoff_level,LEVEL_DIR,DESIGN[,FOLDER,REPORTS,RELEASE]): FOLDER defaults to
+# the design's name and REPORTS to its list above; RELEASE goes into the manifest
 define handoff_level
-	rm -rf $(HANDOFF)/$(2)
-	@mkdir -p $(HANDOFF)/$(2)
+	rm -rf $(HANDOFF)/$(or $(3),$(2))
+	@mkdir -p $(HANDOFF)/$(or $(3),$(2))
 	$(PYTHON_EXE) scripts/pin_map.py --design $(2) --def $(1)/final/$(2).def --lef $(1)/views/$(2).lef \
-	  --out $(HANDOFF)/$(2)/$(2)_pins.rst
-	$(PYTHON_EXE) scripts/handoff_manifest.py --design $(2) --out $(HANDOFF)/$(2) --build $(BUILD) \
+	  --out $(HANDOFF)/$(or $(3),$(2))/$(2)_pins.rst
+	$(PYTHON_EXE) scripts/handoff_manifest.py --design $(2) --out $(HANDOFF)/$(or $(3),$(2)) --build $(BUILD) \
 	  --stage final=$(1)/final/stamp --stage views=$(1)/views/stamp \
-	  --stage shift_views=$(1)/shift_views/stamp --stage sdc=$(1)/handoff_sdc/stamp \
+	  --stage shift_views=$(1)/shift_views/stamp --stage sdc=$(1)/handoff_sdc/stamp$(if $(5), --release "$(5)") \
 	  --file final=$(1)/final/$(2).gds \
 	  --file views=$(1)/views/$(2).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),--file views=$(1)/views/$(2)_$(corner).lib) \
@@ -115,14 +116,21 @@ define handoff_level
 	  $(foreach corner,$(HANDOFF_CORNERS),--file final=$(1)/final/$(2)_$(corner).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    --file sdc=$(1)/handoff_sdc/$(2).$(mode).$(corner).sdc)) \
-	  --file handoff=$(HANDOFF)/$(2)/$(2)_pins.rst \
-	  $(foreach report,$(HANDOFF_REPORTS_$(2)),--file reports=$(report))
+	  --file handoff=$(HANDOFF)/$(or $(3),$(2))/$(2)_pins.rst \
+	  $(foreach report,$(or $(4),$(HANDOFF_REPORTS_$(2))),--file reports=$(report))
 endef
 
+# The top handed off is release 1.2's, the changed top, in the top's own
+# folder. Release 1.1's top stays beside it in ketch_mwd_1.1, and the
+# partition is release 1.1's in both.
+HANDOFF_RELEASE_ECO := 1.2 (the hand-off top): release 1.1's top with the metal-only change of the window hash's anchor and bank fields
+HANDOFF_RELEASE_1_1 := 1.1 (for reference only): release 1.1's top as taped out, kept beside the hand-off top of release 1.2
+
 handoff: $(PARTITION)/views/stamp $(TOP)/views/stamp $(PARTITION)/shift_views/stamp $(TOP)/shift_views/stamp \
-	$(PARTITION)/handoff_sdc/stamp $(TOP)/handoff_sdc/stamp
+	$(PARTITION)/handoff_sdc/stamp $(TOP)/handoff_sdc/stamp eco-handoff-views
 	$(call handoff_level,$(PARTITION),mwd_partition)
-	$(call handoff_level,$(TOP),ketch_mwd)
+	$(call handoff_level,$(TOP),ketch_mwd,ketch_mwd_1.1,,$(HANDOFF_RELEASE_1_1))
+	$(call handoff_level,$(ECO_TOP),ketch_mwd,,$(HANDOFF_REPORTS_ECO),$(HANDOFF_RELEASE_ECO))
 
 # each level's Liberty against timing of its port paths: the top flat with
 # the partitions' netlists, the partition alone; functional and shift views

@@ -7,6 +7,10 @@ RATE_RUN ?= test=workload
 RATE_LIMITS ?= signoff/ketch_mwd.limits.toml
 RATE_TIMEOUT_S ?= 1200
 
+# design description and bench; a patched copy of the sources gives its own
+RATE_DESIGN ?= designs/ketch_mwd.json
+RATE_BENCH ?= tb/ketch_mwd_tb.sv
+
 # for runs by hand: a bound instead of the limits file's, and more plusargs
 RATE_MAX_CYCLES ?=
 RATE_PLUSARGS ?=
@@ -17,7 +21,7 @@ RATE_PLUSARGS ?=
 # Both runs start in the project's root, where the bench finds tests/cases.
 # $(call rate_run,NAME,SOURCES)
 define rate_run
-	printf '%s\n' -nospecify $(2) $(KIT_MODELS) tb/ketch_mwd_tb.sv > $(RATE_DIR)/$(1).f
+	printf '%s\n' -nospecify $(2) $(KIT_MODELS) $(RATE_BENCH) > $(RATE_DIR)/$(1).f
 	status=0; timeout $(RATE_TIMEOUT_S) $(call simulate,$(RATE_DIR)/$(1).f,ketch_mwd_tb) \
 	  $$(cat $(RATE_DIR)/plusargs) > $(RATE_DIR)/$(1).log 2>&1 || status=$$?; \
 	  echo $$status > $(RATE_DIR)/$(1).status
@@ -27,7 +31,7 @@ check-rate:
 	$(call need_files,$(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST) $(KIT_MODELS))
 	@mkdir -p $(RATE_DIR)
 	rm -f $(RATE_DIR)/* $(TOP)/checks/rate.rpt
-	$(PYTHON_EXE) scripts/rate.py plusargs --design designs/ketch_mwd.json --run $(RATE_RUN) \
+	$(PYTHON_EXE) scripts/rate.py plusargs --design $(RATE_DESIGN) --run $(RATE_RUN) \
 	  $(RATE_PLUSARGS) > $(RATE_DIR)/plusargs
 
 	$(call rate_run,netlist,$(TOP_FINAL_NETLIST) $(PARTITION_FINAL_NETLIST))

@@ -87,7 +87,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # power of the sustained run between the second frame's first and last
 # accepted beats, so that the pixel path is at its full rate throughout
 [power]
-workload = "test=workload"
+workload = "test=workload,case_root=cases"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
 
