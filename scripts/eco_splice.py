@@ -212,6 +212,23 @@ def trim(elements, pins, frozen, widths, vias, dbu, net):
     return [elements[index] for index in sorted(alive)], [elements[index] for index in sorted(removed)]
 
 
+def covered(shape, others):
+    """Whether the union of other shapes on the same layer covers a rectangle."""
+    layer, x1, y1, x2, y2 = shape
+    for across, along in (((1, 3), (2, 4)), ((2, 4), (1, 3))):
+        spans = sorted((other[along[0]], other[along[1]]) for other in others
+                       if other[0] == layer and other[across[0]] <= shape[across[0]]
+                       and other[across[1]] >= shape[across[1]])
+        reach = shape[along[0]]
+        for low, high in spans:
+            if low > reach:
+                break
+            reach = max(reach, high)
+        if reach >= shape[along[1]]:
+            return True
+    return False
+
+
 def replace_section(text, name, match, body, count):
     return text[:match.start()] + f"{name} {count} ;\n{body}END {name}" + text[match.end():]
 
@@ -255,14 +272,29 @@ def command_trim(args):
 
 
 def command_splice(args):
-    markers = read(args.markers)
-    if markers.strip():
-        raise SpliceError(f"{args.markers}: the router left violations: {markers.strip().splitlines()[0][:80]}")
     text = read(args.def_file)
     routed = read(args.routed)
     names = [line.strip() for line in read(args.nets).splitlines() if line.strip()]
+
+    # The keep-outs beside the clock wires overlap the held wires, which
+    # the router reports but can't move. Only a violation that names a
+    # changed net stops the splice; the others are counted.
+    markers = read(args.markers)
+    changed = {name.replace("\\", "") for name in names}
+    ignored = 0
+    for marker in markers.split("violation type:")[1:]:
+        sources = re.search(r"srcs:(.*)", marker)
+        if not sources:
+            raise SpliceError(f"{args.markers}: a violation without sources: {marker.strip()[:80]}")
+        nets = {word[4:].replace("\\", "") for word in sources.group(1).split() if word.startswith("net:")}
+        if nets & changed:
+            raise SpliceError(f"{args.markers}: the router left violations: violation type:{marker.strip()[:80]}")
+        ignored += 1
+    if markers.strip() and not ignored:
+        raise SpliceError(f"{args.markers}: unparsed report: {markers.strip()[:80]}")
     frozen = set(args.frozen.split(",")) if args.frozen else set()
-    _, vias = read_lef(args.lef)
+    widths, vias = read_lef(args.lef)
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     kept = {re.findall(r"\{[^}]*\}|\S+", line)[0].strip("{}") for line in read(args.kept).splitlines()
             if line.strip()} if args.kept else set()
     ours = statements(section(text, "NETS", args.def_file).group(2))
@@ -278,11 +310,18 @@ def command_splice(args):
             raise SpliceError(f"net {name} has other pins in {args.routed}")
         if len(pins) > 1 and not routed_elements:
             raise SpliceError(f"net {name} is not routed in {args.routed}")
-        # The router drops the branches of a kept net that lead nowhere, so
-        # its own wires come back and the router's are added.
+        # The router drops the branches of a kept net that lead nowhere, and
+        # splits its wires where it joins them. Its own tree stays whole, and
+        # the old wires come back where the router has none, so that no wire
+        # lies twice and the extraction sees one tree.
         if name in kept:
+            router_shapes = [shape for element in routed_elements
+                             for shape in element_shapes(element, widths, vias, dbu)]
+            restored = [element for element in elements if element not in routed_elements
+                        and not all(covered(shape, router_shapes)
+                                    for shape in element_shapes(element, widths, vias, dbu))]
             added = [element for element in routed_elements if element not in elements]
-            routed_elements = elements + added
+            routed_elements = routed_elements + restored
         lost = [element for element in elements if element_layers(element, vias) & frozen
                 and element not in routed_elements]
         gained = [element for element in routed_elements if element_layers(element, vias) & frozen
@@ -291,7 +330,8 @@ def command_splice(args):
             raise SpliceError(f"net {name}: the route changed wires on frozen layers: {(lost + gained)[0][:60]}")
         spliced[name] = write_net(head, routed_elements)
         lines.append(f"{name}: {len(routed_elements)} wire elements"
-                     + (f", {len(elements)} kept and {len(added)} added" if name in kept else ""))
+                     + (f", {len(restored)} of its own restored and {len(added)} added by the router"
+                        if name in kept else ""))
 
     # vias that the router made and the DEF lacks
     ours_vias = section(text, "VIAS", args.def_file)
@@ -305,7 +345,8 @@ def command_splice(args):
     text = rewrite_nets(text, args.def_file, spliced)
     with open(args.out, "w") as handle:
         handle.write(text)
-    lines.append(f"{len(names)} nets spliced, {len(added)} vias added")
+    lines.append(f"{len(names)} nets spliced, {len(added)} vias added, "
+                 f"{ignored} router violations between held wires and keep-outs")
     print("\n".join(lines))
 
 

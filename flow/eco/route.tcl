@@ -57,6 +57,52 @@ foreach net [$block getNets] {
 }
 utl::info FLW 332 "ECO route: $held nets held with $boxes special shapes, [dict size $changed] nets to route."
 
+# Coupling onto the clock tree moves its arrivals, so the changed nets keep
+# off the track beside every clock wire on Metal2 to Metal5. The keep-outs
+# leave room round the changed nets' own pins, so that each stays reachable.
+set pin_boxes {}
+foreach net [dict keys $changed] {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set keepouts 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                continue
+            }
+            set layer [$sbox getTechLayer]
+            if {[$layer getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+                continue
+            }
+            set pitch [$layer getPitch]
+            set x1 [expr {[$sbox xMin] - $pitch}]
+            set y1 [expr {[$sbox yMin] - $pitch}]
+            set x2 [expr {[$sbox xMax] + $pitch}]
+            set y2 [expr {[$sbox yMax] + $pitch}]
+            set near_pin 0
+            foreach box $pin_boxes {
+                lassign $box px1 py1 px2 py2
+                if {$x1 < $px2 + $pitch && $px1 - $pitch < $x2 && $y1 < $py2 + $pitch && $py1 - $pitch < $y2} {
+                    set near_pin 1
+                    break
+                }
+            }
+            if {!$near_pin} {
+                odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+                incr keepouts
+            }
+        }
+    }
+}
+utl::info FLW 333 "ECO route: $keepouts keep-outs beside clock wires."
+
 # A net that keeps wires on the top metals would be routed anew under a
 # lower top layer, so the detailed route may reach TopMetal2. Its guides
 # end at Metal5, and the splice fails on any new wire above.
