@@ -141,3 +141,85 @@ Second review
      - serious
      - Suppression applies to inserts too.
      - model self-test; run ``panes``
+
+Release 1.2 review
+------------------
+
+The change of the anchor and bank fields (*Ketch-MWD specification*,
+section "Column and window hashes") was reviewed before it was made, by two
+readers who had the requirements, the plan of the change and the project
+as built. Findings that both reached are merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The case generator picks content by the old fields. Under the folds
+       the lone mark of case ``small`` (digest 0xDC at rotation 45, W =
+       0x001B8000) is no longer an anchor, so its record never forms, and
+       no grey reaches the queue's bank alone. The committed pixels would
+       lose the queue wrap, the scrub lag, 15 open records and the x = 1024
+       split corners, while the bench passes on regenerated expectations.
+     - serious
+     - Every choice by anchor, bank or partition in the generator goes
+       through one model function. The sub-cases of ``small`` are rebuilt
+       for the new fields, and the generator asserts each corner that a
+       case must reach. Coverage and mutant scores of the changed RTL are
+       no lower than release 1.1's.
+     - the generator's corner assertions, seen to fail with release 1.1's
+       fields (``gen_cases.py --check-fields 1.1``); coverage and mutants in
+       the changed top's sign-off
+   * - The top routes signals on Metal2 to TopMetal2. Destroying the changed
+       nets and running the router on the routed database lets it use
+       TopMetal1 and move neighbours and clock trunks, which FIXED wires
+       and ``dont_touch`` do not prevent, so the layer freeze fails.
+     - serious
+     - Only the changed nets are routed, on Metal1 to Metal5, in a scratch
+       session that holds every other net as special wiring, and their
+       wiring is spliced into the database. TopMetal1, TopMetal2, their
+       vias and every lower layer left untouched are frozen. ``frozen`` is
+       run alone on the first changed database.
+     - ``frozen`` alone on the first changed database, then the changed
+       top's whole sign-off run (``nets_rerouted``, layer items)
+   * - A free choice of XOR or XNOR for each bank bit lets lane 1 insert a
+       tile into one bank while lane 0 later looks the same window up in
+       another (content moved by one pixel changes the lane), so the hit is
+       lost.
+     - moderate
+     - The RTL fixes the function and its polarity, the same on both lanes,
+       and the ECO maps it exactly.
+     - equivalence of the changed netlist with the changed RTL in
+       sign-off; run ``small`` (a grey moved by 21, 37: insert on lane 1,
+       lookup on lane 0), runs ``drag``, ``panes`` and ``reset_core``
+   * - "No stall cycles" cannot be read from the stall counter, which also
+       counts the table clear after reset (about 512 cycles) with no queue
+       full.
+     - moderate
+     - The target counts cycles against beats over the window of the
+       ``frame_cycles`` figure.
+     - ``wide_*_stall_cycles`` figures of run ``full_rate`` on the RTL;
+       ``make eco-wide-netlist`` on the final netlist
+   * - The spare check fails on a spare that drives logic ("not tied in its
+       cluster") unless the taken spares are named.
+     - moderate
+     - The ECO writes the list of the spares that it took, the check reads
+       it, and the record gives what remains of each kind.
+     - ``make eco-check-spares`` in the release run
+   * - Folds of bits an even distance apart fail on periodic content.
+       Vertical stripes of period 2 with a rule every 8 rows give a W of
+       period 2 bits (0x55555555, 0xAAAAAAAA), which release 1.1 never makes
+       an anchor, but an even-distance fold would make every such window an
+       anchor in bank 0 (64,522 stall cycles on a 1920x48 frame pair with
+       folds of W[13:12] and W[10:8]). An 8-pixel dot grid gives W[10:8]
+       equal to W[2:0].
+     - serious
+     - Both folds join bits 11 apart. The model's study of 320 periodic
+       patterns before and after is recorded, with every pattern that
+       stalls more than in release 1.1; the specification keeps periodic
+       content as a weakness.
+     - ``wide_stripes`` and ``wide_dots`` in run ``full_rate`` and in
+       ``make eco-wide-netlist``; the model study of periodic content

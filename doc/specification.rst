@@ -76,16 +76,35 @@ with each digest zero-extended to 32 bits. The window hash is::
 
     W(x, y) = XOR over i = 0..15 of rotl32(C(x-i, y), i)
 
-Bit fields of W pick the bank and entry:
+Bit fields of W pick the bank and entry. Release 1.2 folds two of them
+with bits 11 places lower:
 
-============  ============================================
-bits          use
-============  ============================================
-W[2:0]        bank (W[2:1] the partition, W[0] its bank)
-W[11:3]       bucket, 0 to 511
-W[27:12]      tag
-W[31:30]      anchor test: the window is an anchor when 0
-============  ============================================
+===========  ================  ================================  =============================================
+field        release 1.1       release 1.2                       use
+===========  ================  ================================  =============================================
+bank         W[2:0]            W[2:0] XOR W[13:11]               bits 2:1 the partition, bit 0 its bank
+bucket       W[11:3]           W[11:3]                           0 to 511
+tag          W[27:12]          W[27:12]                          stored with the entry
+anchor       W[31:30]          W[31:30] XOR W[20:19]             the window is an anchor when the field is 0
+===========  ================  ================================  =============================================
+
+Both lanes, lookups and inserts use the same fields. A digest of row r and
+column i of the window lands on bits 2r + i to 2r + i + 7 of W, so a
+window whose texture lies only in its four bottom rows reaches no higher
+than W[28], and in release 1.1 its anchor test is decided by the rows
+above it alone. Folding in W[20:19] and W[13:11] lets those rows decide
+both fields. W[13:11] lies inside the bucket and tag, so bank, bucket and
+tag still give W[27:0] back, and no two hashes share an entry that did not
+before. The folds join bits an odd distance apart, because an even
+distance fails on periodic content: vertical stripes of period 2 under a
+rule every 8 rows give W of period 2 bits (0x55555555), which an even fold
+would make an anchor in bank 0 at every position.
+
+The partition receives bucket, tag and bank bit 0 and is the same in both
+releases. In release 1.2 the top's window hash folds the anchor field
+ahead of its output register and the crossbar folds the bank field ahead
+of its lane registers: ten two-input XOR functions, built from the top's
+spare cells in metal (section "Release 1.2").
 
 In the RTL the digests of a row are stored in slot ``y mod 16`` of the
 line buffer. Rotating each row by its offset in the window would need a
@@ -109,8 +128,8 @@ equal, and also the border of a window dragged over a plain desktop,
 which would otherwise send thousands of windows to bank 0, bucket 0,
 tag 0.
 
-*Anchors.* A window is an anchor when it is not flat and W[31:30] = 0,
-so about one window in four.
+*Anchors.* A window is an anchor when it is not flat and its anchor
+field is 0, so about one window in four.
 
 *Equal-hash suppression.* A window whose hash equals that of the window
 one pixel to its left, W(x, y) = W(x-1, y) with x > 15, makes no request.
@@ -837,6 +856,50 @@ in four levels, five cells from the port.
 The clock tree report of each level gives every tree's depth and skew and
 its worst recovery and removal slack at the slow and fast corners.
 
+Release 1.2
+-----------
+
+Release 1.1 is the base layout, and its base layers stay as they are.
+Release 1.2 changes only the top's function, with the top's spare cells
+and with wiring on Metal1 to Metal5. The partition and its views are
+release 1.1's.
+
+The ten XOR functions of section "Column and window hashes" are built from
+spare clusters. A cluster gives three true XORs: the XNOR2 followed by an
+inverter, the A21OI whose third input is the NOR2 of its two inputs, and
+the MUX2 selected by one input, with the other input and its inverse on
+its data pins. The anchor gate of each lane takes the folded bits in place
+of W[31] and W[30], and the crossbar's partition decode and request bank
+bit take the folded bank bits. The change uses 20 spare cells in four
+clusters and routes 51 nets. No cell is added, removed, moved or resized,
+and the scan chains are release 1.1's.
+
+==========================  =============================================
+item                        release 1.2
+==========================  =============================================
+base layers, placement      release 1.1's, unchanged
+ports, pins, outline        release 1.1's, unchanged
+clock tree                  release 1.1's cells and wires, unchanged
+TopMetal1, TopMetal2, vias  unchanged
+Metal1 to Metal5            the changed nets only
+spare cells                 20 taken, listed with the layout
+==========================  =============================================
+
+The changed nets are routed in a session of their own, in which every
+other net is held as fixed wiring and the tracks beside clock wires are
+kept free, and their wiring is then put into the layout. One changed net
+(``win1_hash[2]``) reached its old loads over TopMetal1 and TopMetal2. It
+keeps that wiring, which now ends without a load.
+
+The bench of release 1.2 adds three full-width cases, run together with
+the gradient in run ``full_rate``: text below a uniform area
+(``wide_text``), vertical stripes of period 2 under a rule every 8 rows
+(``wide_stripes``) and a black 8-pixel dot grid on white (``wide_dots``).
+Each must run at two pixels a cycle, that is with no cycle in its frame
+window beyond the beats and the one start-of-frame cycle of section
+"Throughput", and in ``wide_text`` no bank may take more than 1.5 times
+the mean of the lookups.
+
 Known weaknesses
 ----------------
 
@@ -848,10 +911,25 @@ the reference model and the first layouts.
   plain background keeps its hash when it moves by two columns and one row
   inside the window, so text gives false candidates, which the pixel
   compare rejects at the cost of read bandwidth.
-* For a window whose texture lies only in its bottom rows, the bank and
-  anchor bits depend on few pixels. Below a uniform area a whole row of
-  such windows can become anchors in one bank and fill its queue, which
-  slows the pixel input for a few cycles.
+* Fixed in release 1.2. For a window whose texture lies only in its
+  bottom rows, release 1.1's bank and anchor bits depend on few pixels.
+  Below a uniform area a whole row of such windows can become anchors in
+  one bank and fill its queue, which slows the pixel input. On a 1920x96
+  frame pair of three text lines below a uniform area, scrolled by 4 rows,
+  the model gives 32,980 lookups in the first frame with 33.0% of them in
+  one bank and a stall estimate of 969 cycles for 184,320 beats; with
+  release 1.2's folds 22,507 lookups, at most 13.4% in one bank and no
+  stall. The bench case ``wide_text`` runs it on both releases.
+* Periodic content has few distinct window hashes, so its lookups can meet
+  in one bank whatever the fields. The model, run on 320 periodic frame
+  pairs at 1920x48 (stripes of period 2 to 16 under a rule every 4 to 32
+  rows, and dot grids of pitch 4 to 16, each in eight colour sets), finds
+  126 patterns that stall with release 1.1's fields (1,602,154 cycles in
+  all) and 27 with release 1.2's (220,665 cycles). Seven stall more than
+  in release 1.1, the worst being stripes of period 10 under a rule every
+  8 rows, up to 26,151 cycles for 92,160 beats (about 28% slower), where
+  release 1.1 did not stall. The patterns and figures are in the run
+  record "Window fields of release 1.2 in the model".
 * The design is larger than the plan's estimate. The top's own logic
   routes to 39,487 cells, against 18,000 planned, a partition routes to
   17,227 against 15,000, and the design holds 108,395 cells in all rather
