@@ -14,14 +14,23 @@ constraints*.
 Unless a row says otherwise, figures come from the final layouts of commit
 730de0a, the release 1.1 build that ``make signoff`` made in a clean clone
 (final DEF digests ``043e8658`` for the top and ``ef7f4b5d`` for the
-partition, first eight digits of their SHA-256).
+partition, first eight digits of their SHA-256). Release 1.2 changes only
+the wiring of 51 nets at the top (final DEF digest ``240920a3``, release
+run of commit 87fe6a7), and sign-off reads its mean clock arrivals equal to
+release 1.1's to the picosecond.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of each level into
 ``build/handoff/<level>/``, with a manifest of their SHA-256 digests and
-the stages that made them.
+the stages that made them. The top in ``build/handoff/ketch_mwd/`` is
+release 1.2's, the metal-only change of release 1.1's top, and its
+manifest says so. Release 1.1's top stays beside it in
+``build/handoff/ketch_mwd_1.1/`` for reference. The partition is the same
+in both releases. Release 1.2 keeps release 1.1's outline, pins, pin order,
+placement and clock tree, so a chip floorplan made for release 1.1 takes
+release 1.2 as it is.
 
 =================================  ==========================================================
 file                               use
@@ -374,47 +383,32 @@ writes from the final DEF.
 A metal-only change
 ^^^^^^^^^^^^^^^^^^^
 
-No tool computes the patch. We synthesize the corrected RTL, compare it
-with the released netlist to find the cone that changed, and map that cone
-by hand onto spares of the nearest cluster. The change is then made on the
-level's final database in a layout session. Note that a pin must leave its
-tie net before it can join a signal net, and that the ``dont_touch`` of the
-tie net and of the spare must be cleared first.
+Release 1.2 was made this way, and ``flow/eco/`` is the worked example. No
+tool computes the patch. We synthesize the corrected RTL, find in the
+released netlist the pins whose function changes, and map the new logic
+onto free spares near those pins and their sources. A pin must leave its
+tie net before it can join a signal net, and the ``dont_touch`` of the tie
+net and of the spare must be cleared first.
 
-::
+A router run on the routed database moves the wires of neighbouring nets
+and of the clock trunks, and it may use the top metals, whatever the
+status of their wires. The changed nets are therefore routed in a session
+of their own (``flow/eco/route.tcl``), read from the DEF, in which every
+other net is made special with its shapes as special wires and the tracks
+beside clock wires are kept free. Only the changed nets' wiring is then
+spliced into the patched DEF (``scripts/eco_splice.py``), which fails on
+any change to a frozen layer. The changed nets are every net whose pins
+changed, the tie nets included, because the old wire of a tie net still
+reaches the pin that left it. A net with wires on the top metals keeps
+them, less the branches that led only to its lost pins.
 
-    source flow/mwd_partition/setup.tcl
-    set ::clock_tree_built 1
-    load_stage $results/final/$design.odb func
-    set block [ord::get_db_block]
-
-    global_route -start_incremental
-    set spare [$block findInst spare_7_nand_0]
-    set tie_net [[$spare findITerm A] getNet]
-    $tie_net setDoNotTouch 0
-    $spare setDoNotTouch 0
-    [$spare findITerm A] disconnect
-    [$spare findITerm A] connect [$block findNet NET_A]
-    # ... the other pins, new nets for the outputs, then the old loads
-    $tie_net setDoNotTouch 1
-    foreach net $touched_nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer
-
-``touched_nets`` holds every net whose pins changed, the tie nets
-included, because the old wire of a tie net still reaches the pin that
-left it. Nothing is placed, moved or removed, and the fill stays where it
-is, so the base layers are unchanged. The database is written in place of
-``build/<level>/eco/<level>.odb`` (after a copy of the old one is kept), and
-``make partition-final`` or ``make top-final`` then writes the netlists,
-parasitics and GDS from it. The sign-off configuration gets a ``[frozen]``
-entry with the old final DEF as its start and ``keep = ["base_layers",
-"ports", "pins", "outline"]``, and ``files.synth`` names the resynthesized
-netlist, so that ``equiv`` compares the patched layout with the new RTL. A
-spare that a change takes is no longer a spare, and ``scripts/spare_cells.py``
-then reports its cluster as short of that cell.
+Nothing is placed, moved or removed, and the fill stays where it is, so
+the base layers are unchanged. The sign-off configuration of the changed
+level gets a ``[frozen]`` table with the old final DEF as its start, and
+``files.synth`` names the resynthesized netlist, so that ``equiv`` compares
+the changed layout with the new RTL. The change writes the list of the
+spares it took, and ``scripts/spare_cells.py --taken-list`` counts them as
+used rather than as untied spares.
 
 Known weaknesses
 ----------------

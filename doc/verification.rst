@@ -429,6 +429,55 @@ partitions in ``STATUS`` bit 16, through ``advance``, on ``clk_ctl`` and
 outside the core reset, so part 24 is not equal at the top's pins and the
 masked proof does not cover that path.
 
+Release 1.2
+-----------
+
+Release 1.2 folds the anchor and bank fields (*Ketch-MWD specification*,
+section "Column and window hashes"). Its bench is this one with the files
+of ``eco/`` laid over it in a copy in the build folder (``make
+eco-source``): the patched model and case generator, every case
+regenerated for the new fields, and a bench that can play several cases in
+one run. Each run reads the copy's cases through ``+case_root=``. Release
+1.1's bench and cases stay as they are and still sign off release 1.1's
+top.
+
+The bench still has twelve runs. The gradient run became ``full_rate``,
+which plays the gradient, then three full-width cases and
+``queue_pairs``, each after both resets:
+
+================  ============================================================
+case              what it drives and checks
+================  ============================================================
+``wide_text``     1920x96, a uniform area with three lines of text from row
+                  48, scrolled up by 4 rows; stall cycles, bank load and
+                  counters (its records drop at the verify queue and are not
+                  compared)
+``wide_stripes``  1920x48, vertical stripes of period 2 under a rule every 8
+                  rows; stall cycles
+``wide_dots``     1920x48, a black 8-pixel dot grid on white; stall cycles
+``queue_pairs``   256x48, both lanes into bank 6 at an odd write place of its
+                  queue, three times; records and counters
+================  ============================================================
+
+Each full-width case prints ``FIGURE <case>_stall_cycles``, the cycles of
+the second frame's window less its beats and its start cycle, which must
+be 0 (two pixels a cycle), and ``FIGURE <case>_frame_cycles``. The bank
+load is read by a probe at the partitions' lane pins
+(``eco/tb/mwd_bank_probe.sv``), which sign-off's bench may not use, in
+``make eco-wide-rtl``, ``eco-wide-netlist`` (the changed top's final
+netlist) and ``eco-wide-before`` (release 1.1's RTL, the expected miss).
+``scripts/eco_wide.py`` holds the busiest bank of ``wide_text`` to 1.5
+times the mean and the probe's counts to the model's, bank by bank.
+
+The generator rebuilt the sub-cases of ``small`` for the new fields and
+asserts every corner that a case must reach (the lone mark's record in
+frame 17, greys that reach the queue's bank alone and wrap it, the scrub
+lag, 15 open records, the x = 1024 split corners, colliding tiles in one
+bucket, a grey moved by 21, 37 that is inserted on lane 1 and looked up on
+lane 0). It writes no case when one is missed, and with ``--check-fields
+1.1`` it shows each of them missed. Figures are in the run records "Bench
+cases of release 1.2" and "Bench of release 1.2 on the changed RTL".
+
 What is not checked
 -------------------
 
@@ -455,5 +504,9 @@ What is not checked
   bench, so at a release it still counts as a survivor.
 * No run reads ``STATUS`` in the cycle after the core reset asserts, where
   part 24 of the partition's draw was seen to differ.
+* In release 1.2 ``wide_stripes`` and ``wide_dots`` make no lookups under
+  either release's fields, so they guard against a fold of an even
+  distance but cannot tell the releases apart, and ``wide_text`` compares
+  no records.
 * No case in CI leaves ``MEMORY_ERRORS`` unchecked, so no run sends error
   responses and the memory error flag is only checked to stay clear.

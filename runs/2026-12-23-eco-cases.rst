@@ -181,7 +181,7 @@ release 1.1 left it unchecked.
 Full-width cases
 ----------------
 
-``wide_text`` is the frame pair of ``runs/2026-12-23-eco-model.rst``:
+``wide_text`` is the frame pair of the run record "Window fields of release 1.2 in the model":
 1920 x 96, three lines of text from row 48 under a uniform area, scrolled up
 by 4 rows. ``wide_stripes`` is 1920 x 48 of white and black stripes of
 period 2 with a blue rule every 8 rows, and ``wide_dots`` 1920 x 48 of black
@@ -246,7 +246,7 @@ Failed tries
 * The first stripes (paper and ink under the blue rule) hashed to 0xFFFFFFFF,
   which the new fields make an anchor; equal-hash suppression left 33 lookups
   a frame. The white and black stripes give the 0x55555555 and 0xAAAAAAAA of
-  the plan's description.
+  the specification's description (section "Column and window hashes").
 * The first drag check asked only for one hit across the lanes. It still
   passed with lane 0 on the old bank, because 2 of the 9 moved windows have
   W[13:11] = 0. It now asks for all nine.

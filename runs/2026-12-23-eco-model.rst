@@ -31,7 +31,7 @@ is bank 4), arrays against integers on 2,000 random hashes, the requests of
 a random frame against the fold written out, the rotations that share a bank,
 and a tile moved by 17 columns that hits across the lanes. With
 ``FIELDS = "1.1"`` forced before the tests, five of them fail; the lane test
-fails when lane 0 is given release 1.1's bank (``runs/2026-12-23-eco-cases.rst``
+fails when lane 0 is given release 1.1's bank (run record "Bench cases of release 1.2"
 has the commands). The whole study takes 8 s on three processes.
 
 Text below a uniform area
@@ -56,7 +56,7 @@ stall estimate, 184,320 beats           969 cycles           0
 The figures in parentheses are means. The bench, built with Verilator from
 release 1.1's RTL and run on this case, counted 1,093 stall cycles, 2 of them
 at frame boundaries, against the model's estimate of 969. The patched RTL
-counted 2, both at frame boundaries (``runs/2026-12-23-eco-cases.rst``).
+counted 2, both at frame boundaries (run record "Bench cases of release 1.2").
 
 With the new fields the edge rows still make about twice the anchors of the
 rows below them. The test of those rows now depends on W[20:19], which only
@@ -131,15 +131,15 @@ in release 1.1 and is one under the new fields, but such rows hash alike
 from window to window and equal-hash suppression leaves one lookup a run.
 An 8-pixel dot grid gives W of period 8 bits, so W[13:11] equals W[5:3].
 
-Against the plan's figures
---------------------------
+Against the figures the change was decided on
+---------------------------------------------
 
-The plan of release 1.2 gives its figures from a frame pair, text and
-pattern set that are described but not given, so ours were made from content
-of our own and differ:
+The change was decided on figures from a frame pair, text and pattern set
+that were described but not kept, so ours were made from content of our own
+and differ:
 
 ===========================================  =====================  ======================
-figure                                       plan                   this run
+figure                                       decided on             this run
 ===========================================  =====================  ======================
 frame pair, anchors a row in edge rows, 1.1  1,577 to 1,894         1,497 to 1,882
 frame pair, anchors in other rows, 1.1       about 476              436 to 1,654, mean 633
@@ -154,7 +154,7 @@ periodic, patterns worse in 1.2              10, by at most 1,860   7, by up to 
 
 The sustained figures agree exactly, because they come from the committed
 frames. The periodic figures do not: with our pattern set a pattern can stall
-fourteen times more than the plan's worst increase. Stripes of period 10
+fourteen times more than the worst increase the change was decided on. Stripes of period 10
 under a rule every 8 rows slow the pixel input by up to 28% (26,151 cycles
 for 92,160 beats) where release 1.1 did not stall at all.
 
