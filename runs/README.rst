@@ -304,6 +304,39 @@ RTL.
      - 0
      - 721,970
      - 39,916
+   * - 2026-12-23
+     - 87fe6a7, release 1.2
+     - mwd_partition
+     - final, SIGNOFF PASS
+     - +1.299 (sign-off)
+     - 0.000
+     - +0.109 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 391,384
+     - 17,396
+   * - 2026-12-23
+     - 87fe6a7, release 1.2
+     - ketch_mwd
+     - final, SIGNOFF PASS
+     - +0.400 (sign-off)
+     - 0.000
+     - +0.081 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 721,972
+     - 39,916
+   * - 2026-12-23
+     - 87fe6a7, release 1.2
+     - ketch_mwd, changed top
+     - metal-only change, SIGNOFF PASS
+     - +0.400 (sign-off)
+     - 0.000
+     - +0.081 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 721,972
+     - 39,916
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -318,7 +351,10 @@ times it),
 with WNS and hold as sign-off gives them over every mode and corner, and
 area as its cell area. Their build folders were not kept, so the cell counts
 of the first three are missing. ``runs/signoff.csv`` holds the figures that
-``signoff run --record`` wrote in the release 1.1 run of 730de0a. The
+``signoff run --record`` wrote in the release 1.2 run of 87fe6a7, for the
+partition, release 1.1's top and the changed top. The release 1.2 rows of
+the partition and of release 1.1's top are the same layouts as release
+1.1's, rebuilt. The
 cells of the release 1.1 rows include the spare cells (169 and 429). The DRC column counts the router's markers;
 sign-off's DRC passed in every run in which it ended.
 
@@ -370,5 +406,19 @@ Records
 * ``2026-12-23-mutant-proofs.rst``, repeatable mutant proofs and the
   tracker's join order;
 * ``2026-12-23-release-1.1.rst``, the release run of release 1.1.
+* ``2026-12-23-eco-model.rst``, the model with release 1.2's fields, before
+  and after, on the frame pair, the sustained workload and 320 periodic
+  patterns;
+* ``2026-12-23-eco-cases.rst``, the case generator rebuilt for the new
+  fields, its corner assertions and the full-width cases;
+* ``2026-12-23-eco-bench.rst``, the bench, coverage and mutants of the
+  changed RTL, and the full-width cases before and after;
+* ``2026-12-23-eco-first-try.rst``, the spare-cell change of the top and
+  ``frozen`` on the first changed database;
+* ``2026-12-23-eco-routing.rst``, routing the changed nets around held
+  wiring, and the failed tries;
+* ``2026-12-23-eco-timing-antenna.rst``, timing, clock arrivals,
+  parasitics and antennas of the changed top;
+* ``2026-12-23-release-1.2.rst``, the release run of release 1.2.
 
 The tools' own log lines behind these records are in ``tools/logs/``.

@@ -17,6 +17,30 @@ ketch_mwd,setup_slack_ns,0.399765
 ketch_mwd,synth_cells,31234
 ketch_mwd,timed_endpoints,67223
 ketch_mwd,wire_length_um,3.53221e+06
+ketch_mwd_eco,bench_frame_cycles,20481
+ketch_mwd_eco,bench_idle_end_ns,227995
+ketch_mwd_eco,bench_idle_start_ns,61281
+ketch_mwd_eco,bench_sustained_end_ns,345815
+ketch_mwd_eco,bench_sustained_start_ns,175155
+ketch_mwd_eco,bench_wide_dots_frame_cycles,46081
+ketch_mwd_eco,bench_wide_dots_stall_cycles,0
+ketch_mwd_eco,bench_wide_stripes_frame_cycles,46081
+ketch_mwd_eco,bench_wide_stripes_stall_cycles,0
+ketch_mwd_eco,bench_wide_text_frame_cycles,92161
+ketch_mwd_eco,bench_wide_text_stall_cycles,0
+ketch_mwd_eco,cell_area_um2,721972
+ketch_mwd_eco,core_area_um2,7.25955e+06
+ketch_mwd_eco,die_area_um2,7.49529e+06
+ketch_mwd_eco,excepted_endpoints,10
+ketch_mwd_eco,exceptions,7
+ketch_mwd_eco,hold_slack_ns,0.081426
+ketch_mwd_eco,max_delays_ns,2
+ketch_mwd_eco,period_ns,8.333
+ketch_mwd_eco,power_mw,105.189
+ketch_mwd_eco,setup_slack_ns,0.399743
+ketch_mwd_eco,synth_cells,30914
+ketch_mwd_eco,timed_endpoints,67223
+ketch_mwd_eco,wire_length_um,3.53691e+06
 mwd_partition,bench_frame_cycles,20481
 mwd_partition,bench_idle_end_ns,227995
 mwd_partition,bench_idle_start_ns,61281

@@ -8,12 +8,131 @@ rectangle against both frames in memory, and sends the verified moves out as
 64-bit records. It is built in IHP SG13G2 at 120 MHz as one top,
 `ketch_mwd`, with four identical hardened partitions, `mwd_partition`.
 
-![routed top](doc/images/ketch_mwd_final.png)
+![routed top](doc/images/ketch_mwd_eco_final.png)
 
-The routed top, 3060 x 2449.44 um: the four partitions along the south
-edge, the eight line-buffer SRAMs under the north edge and the top's own
-logic between and east of them (cell density). The routed partition is in
-`doc/images/mwd_partition_final.png`.
+The routed top of release 1.2, 3060 x 2449.44 um, with the 51 nets of its
+metal-only change drawn in green: the four partitions along the south edge,
+the eight line-buffer SRAMs under the north edge, and the changed nets in
+the band of the top's logic between them. The long green line over the
+second partition is the TopMetal wiring that `win1_hash[2]` keeps from
+release 1.1. A close-up is in `doc/images/ketch_mwd_eco_change.png`,
+release 1.1's top in `doc/images/ketch_mwd_final.png` and the routed
+partition in `doc/images/mwd_partition_final.png`.
+
+## Release 1.2
+
+Release 1.2 is commit 87fe6a7. It changes the top's function in metal
+only, on release 1.1's layout. The window hash's anchor and bank fields
+are folded with bits 11 places lower (*Ketch-MWD specification*, section
+"Column and window hashes"), so that windows whose texture lies only in
+their bottom rows, below a uniform area, no longer pass or fail the anchor
+test all together and no longer crowd one bank. **The changed top is the
+hand-off top.** Its ten XORs are built from 20 of the top's spare cells
+(`build/ketch_mwd_eco/final/spares_taken.txt`), and its 51 changed nets
+are routed on Metal1 to Metal5 in a session that holds every other net as
+fixed wiring. No cell was added, removed, moved or resized, TopMetal1,
+TopMetal2 and their vias are unchanged, and the partition is release
+1.1's.
+
+| anchor and bank | release 1.1 | release 1.2 |
+| --- | --- | --- |
+| anchor test | W[31:30] == 0 | (W[31:30] XOR W[20:19]) == 0 |
+| bank | W[2:0] | W[2:0] XOR W[13:11] |
+
+Release 1.1's inputs are unchanged, and `make` rebuilds its databases
+identically: in the release run the final DEFs and netlists of both levels
+equalled those of release 1.1's run byte for byte, and their GDS files
+differed only in their date fields. The change is a patch in `eco/` (the
+window hash and crossbar RTL, the model, the case generator, the bench and
+the regenerated cases), which `make eco-source` lays over a copy of
+release 1.1's sources in the build folder; every stage of the change reads
+that copy. `make eco-top` makes the changed top from release 1.1's final
+database (`flow/eco/`), and `signoff/ketch_mwd.eco.toml` signs it off
+with the top's locked limits, a `[frozen]` table and its own goals.
+
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran once at
+87fe6a7 in a clean clone with an empty build folder and the locked limits
+beside it, and both passed (exit 0) with no step run again
+(`runs/2026-12-23-release-1.2.rst`). They rebuilt release 1.1 and the
+change from the RTL, and sign-off ended in **SIGNOFF PASS** for
+`mwd_partition` (29 checks), release 1.1's `ketch_mwd` (30) and the changed
+top `ketch_mwd_eco` (31, `frozen` among them), with `lock` judged and
+passed at each. Every project check of both tops passed in that run, and
+the hand-off has the changed top in `build/handoff/ketch_mwd/` and release
+1.1's in `build/handoff/ketch_mwd_1.1/`. `runs/signoff.csv` is the file
+that run wrote. The commits after 87fe6a7 change only documents, records,
+pictures and the tools' README. `signoff/pending` is empty.
+
+| target | limit | release 1.2, changed top | release 1.1 | run |
+| --- | --- | --- | --- | --- |
+| frozen layout | base layers, ports, pins, pin order, outline and clock tree as release 1.1's; TopMetal1, TopMetal2 and their vias unchanged | met: 0 cells added, removed, resized or moved, 51 nets rerouted, every item 0 changes | (start) | whole sign-off of the changed top |
+| function | equal to the changed RTL | met: 150 outputs, 6,432 register next states and 2,848 macro inputs proved (functional mode) | equal to its own RTL | whole sign-off |
+| full-width cases at two pixels a cycle | no stall cycle over the frame-cycles window (beats plus the start cycle) | met on the changed RTL (sign-off bench) and the changed final netlist: 0, 0 and 0 stall cycles in `wide_text`, `wide_stripes`, `wide_dots` | `wide_text` 623 stall cycles on release 1.1's RTL (expected miss) | whole sign-off; `make eco-wide-rtl eco-wide-netlist eco-wide-before` |
+| bank load of `wide_text` | no bank above 1.5 times the mean | met: 1.069 times, RTL and final netlist | 2.596 times on release 1.1's RTL (expected miss) | `make eco-wide-*` |
+| clock, top | 8.333 ns, slow and fast, func, shift and capture | met: +0.400 ns setup, +0.081 ns hold | +0.400, +0.081 | whole sign-off |
+| scan capture, 25 MHz | no negative slack | met: +10.477 ns setup, +0.087 ns hold | +10.477, +0.087 | whole sign-off |
+| port skew | 500 ps window (func) | 0.224 ns | 0.224 ns | whole sign-off |
+| clock balancing targets | as release 1.1's | met at both corners; port registers 0.199 ns from the mean | 0.199 ns | `make eco-measure` |
+| pixel rate, scrolled 256x160 frame | at most 20,531 cycles | 20,481 on the changed RTL and final netlists | 20,481 | whole sign-off; `make eco-check-rate` |
+| bench, coverage, mutants | every run passes; no lower than release 1.1 | 12 runs pass; lines 99.9%, branches 99.8%; mutants 28 of 30, 18 of 20 | 99.9%, 99.6%; 28 of 30, 18 of 20 | whole sign-off |
+| routing, DRC, LVS, antennas | clean | clean | clean | whole sign-off |
+| antenna margin | every ratio at most 180 | met: worst 169.87 (an unchanged net), worst changed net 150.6 | 169.9 | `make eco-check-antenna-margin` |
+| antennas across the partition boundary | strict deck, at most 180 | 0 of 1,421 gates over 180, worst 169.9 | 169.9 | `make check-antenna-strict-margin TOP=build/ketch_mwd_eco`, working copy |
+| spare cells | taken spares listed; every register within 350 um | 20 taken; left 59 inv, 33 buf, 33 nand, 30 nor, 29 xnor, 30 mux, 30 aoi, 33 oai, 33 flop; 325.0 um | 429 free; 325.0 um | `make eco-check-spares` |
+| clock across the hierarchy | no negative slack, flat | met: func +0.342 ns setup, +0.059 ns hold; capture +5.992, +0.059 | +0.342, +0.071; +5.992, +0.071 | `make eco-flat-timing eco-flat-timing-capture` |
+| flow against sign-off | final timing as sign-off's | worst setup path 0.082 ns pessimistic in the flow, 20 worst within +0.007 to -0.226 ns | same | `make eco-correlation` |
+| timing views and hand-off SDCs | views within 30 ps of flat; SDCs within 5 ps | met, func and shift views at three corners; 6 SDC runs within 5 ps | met | `make eco-check-liberty eco-check-handoff-sdc` |
+| static IR drop per rail | 2% (24 mV), the changed top's own activity | met: VDD 13.18 mV, VSS 14.44 mV | 14.11, 14.99 mV | `make eco-grid-power eco-check-grid` |
+| supply current density | under 70% of the LEF's limits | met: worst wire 61.6% of the 70% share (Metal1), worst via 30.3% (TopVia2) | 66.7%, 32.1% | `make eco-check-grid` |
+| idle standard-cell power | at most 15% of peak | 10.05% | 9.49% | `make eco-measure` |
+| lookup round trip | at most 8 cycles | 6 cycles on the final netlists | 6 | `make eco-check-lookup-trip-top` |
+| scan chains, reset | every chain shifts; no unknown control output | 21 chains, 21,095 flops in order; no unknown output | same | `make eco-check-scan-top eco-check-reset-x` |
+| sign-off power and IR drop | within the limits | 105.19 mW, 0.80% | 105.67 mW, 0.80% | whole sign-off |
+
+The target of the full-width cases is read as cycles equal to beats plus
+the one start-of-frame cycle that every frame costs (specification,
+section "Throughput"), because the frame-cycles window holds that cycle on
+a run with no stall at all; release 1.1's 20,481 cycles for 20,480 beats
+is the same reading. The sign-off goals are on the stall figure, cycles
+less beats less that cycle.
+
+Release 1.1's top and its figures stay as below. Release 1.1's open
+weaknesses stand for release 1.2 as well: the top's setup margin and the
+flow's correlation with sign-off, the partition's hold buffers and the idle
+rise. Release 1.2 adds these:
+
+- Periodic content still meets in one bank. In the model's study of 320
+  periodic patterns, 27 stall with the new fields against 126 with release
+  1.1's, but seven stall more than before, the worst being vertical
+  stripes of period 10 under a rule every 8 rows, up to 26,151 cycles for
+  92,160 beats (specification, section "Known weaknesses"). The figures
+  differ from those the change was decided on, because the pattern set was
+  rebuilt (`runs/2026-12-23-eco-model.rst`).
+- `wide_stripes` and `wide_dots` make no lookups under either release's
+  fields, so they guard against a fold of an even distance but do not tell
+  the releases apart, and `wide_text` compares no records, since most of
+  them drop at the verify queue.
+- One changed net, `win1_hash[2]`, keeps about 0.7 mm of TopMetal wiring
+  that now ends without a load, because the top metals are frozen
+  (0.181 to 0.258 pF). Timing is met on it.
+- The routing session keeps the changed nets a track away from clock wires;
+  without that, their coupling moved the clock arrivals and missed the
+  port-register target by 17 ps (`runs/2026-12-23-eco-timing-antenna.rst`).
+  The router's checker reports the keep-outs' overlap with held wires, and
+  only violations that name a changed net stop the splice, so the result
+  rests on sign-off's routing and DRC checks.
+- The sustained workload of release 1.2's bench is new content (the
+  generator's twelfth text), so its power and the grid analysis are on
+  other pixels than release 1.1's.
+- The lookup round-trip bench forces hashes with W[13:11] = 0, so it does
+  not see the bank fold.
+- The 1.2 bench's `full_rate` run is 424,643 cycles, which lengthens gate
+  simulation and the mutation check.
+- Flat hold at the record outputs (`rec_tdata[4]`, fast corner) fell from
+  +0.071 to +0.059 ns on the changed top, though sign-off's own hold and
+  the clock arrivals are unchanged; the cause was not looked into.
+- The grid's drop fell (VDD 14.11 to 13.18 mV) because the sustained
+  activity comes from the new workload, not from the change.
 
 ## Release 1.1
 
@@ -202,8 +321,13 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. Only a `signoff run` that
 ends in SIGNOFF PASS at every level signs the design off.
 
     make ci                  # the test command that CI runs
-    make signoff             # both levels to GDS, a whole sign-off run of each, and the project's checks
-    make handoff             # the hand-off views of both levels in build/handoff/<level>/
+    make signoff             # both levels to GDS and the changed top, a whole sign-off run of each, and the project's checks of both tops
+    make handoff             # the hand-off views in build/handoff/: the partition, the changed top (ketch_mwd) and release 1.1's top (ketch_mwd_1.1)
+    make eco-source          # release 1.1's sources with eco/ laid over them, in build/eco/src
+    make eco-synth eco-top   # synthesis of the changed RTL; the changed top from release 1.1's final database
+    make eco-function        # sign-off's function checks of the changed top on the patched copy
+    make eco-wide-rtl eco-wide-netlist eco-wide-before   # full-width cases: changed RTL, changed netlist, release 1.1's RTL (expected miss)
+    make eco-check-scan-top eco-check-rate eco-measure ...   # release 1.1's project checks on the changed top (ECO_PROJECT_CHECKS in scripts/eco_checks.mk)
     make partition-abstract  # the partition routed, its GDS, netlists, SPEF and timing views
     make top-final           # the top routed, with its GDS, netlists and SPEF
     make check               # floorplan and scan targets on the placed levels
@@ -227,8 +351,9 @@ ends in SIGNOFF PASS at every level signs the design off.
 `make ci` runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the idle gate check,
 the partition flow through placement, the equivalence proof of that
-netlist against the RTL, `signoff run --early` on both levels and the
-floorplan check.
+netlist against the RTL, `signoff run --early` on both levels, the
+floorplan check, and on the patched copy of release 1.2 the model's
+self-test and `signoff run --only lock,design,bench` of the changed top.
 
 `make handoff` writes, for each level, the GDS, the LEF abstract, Liberty
 of functional and shift mode at slow, typical and fast, the final netlist
