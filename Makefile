@@ -214,7 +214,7 @@ $(TOP)/final/stamp: $(TOP)/eco/stamp FORCE
 
 # pictures of both routed levels, cut to 64 colours to keep them small
 
-images: $(PARTITION)/final/stamp $(TOP)/final/stamp $(ECO_TOP)/final/stamp
+images: $(PARTITION)/final/stamp $(TOP)/final/stamp
 	@mkdir -p $(IMAGES)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PARTITION)/final/mwd_partition.def \
 	  IMAGE_FILE=$(IMAGES)/mwd_partition_final.png \
@@ -222,10 +222,7 @@ images: $(PARTITION)/final/stamp $(TOP)/final/stamp $(ECO_TOP)/final/stamp
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final/ketch_mwd.def \
 	  IMAGE_FILE=$(IMAGES)/ketch_mwd_final.png BLOCK_LEF=$(PARTITION)/views/mwd_partition.lef \
 	  openroad -no_splash -exit flow/common/image.tcl > $(TOP)/final/image.log 2>&1
-	$(MAKE) --no-print-directory eco-image
-	cp $(ECO_TOP)/final/ketch_mwd_eco.png $(IMAGES)/ketch_mwd_eco_final.png
-	cp $(ECO_TOP)/final/ketch_mwd_eco_change.png $(IMAGES)/ketch_mwd_eco_change.png
-	for image in mwd_partition_final ketch_mwd_final ketch_mwd_eco_final ketch_mwd_eco_change; do \
+	for image in mwd_partition_final ketch_mwd_final; do \
 	  magick $(IMAGES)/$$image.png -colors 64 -strip png8:$(IMAGES)/$$image.png || exit 1; \
 	done
 
@@ -248,25 +245,20 @@ PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-re
 	check-antenna-margin
 SIGNOFF_ARGS ?=
 
-# Release 1.1's levels first, then release 1.2's changed top on them; its
-# checks read its own sign-off run, so they follow it.
-signoff: top-final partition-abstract eco-source eco-synth eco-top
+signoff: top-final partition-abstract
 	@failed=""; \
 	signoff run signoff/mwd_partition.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/mwd_partition \
 	  || failed="$$failed mwd_partition"; \
 	signoff run signoff/ketch_mwd.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd \
 	  || failed="$$failed ketch_mwd"; \
-	signoff run signoff/ketch_mwd.eco.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd_eco \
-	  || failed="$$failed ketch_mwd_eco"; \
-	for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) eco-wide-rtl eco-wide-netlist eco-image; do \
+	for check in $(PROJECT_CHECKS) wide-rtl wide-netlist; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) FLAT_PARASITICS=signoff || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-.PHONY: ci model-test function partition-early top-early check-partition eco-bench
+.PHONY: ci model-test function partition-early top-early check-partition
 
-ci: model-test function check-idle-gates partition-place partition-equivalence partition-early top-early check-partition \
-	eco-model-test eco-bench
+ci: model-test function check-idle-gates partition-place partition-equivalence partition-early top-early check-partition
 
 model-test:
 	python3 model/test_model.py
@@ -274,11 +266,6 @@ model-test:
 function:
 	signoff run signoff/ketch_mwd.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_ketch_mwd
 	signoff run signoff/mwd_partition.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_mwd_partition
-
-# the changed top's bench on the patched copy
-eco-bench: eco-source
-	signoff run signoff/ketch_mwd.eco.toml --only lock,design,bench -D build=$(BUILD) \
-	  --out $(SIGNOFF_OUT)/ci_bench_ketch_mwd_eco
 
 partition-early: $(PARTITION)/place/stamp
 	signoff run signoff/mwd_partition.toml --early $(PARTITION)/place/mwd_partition.def -D build=$(BUILD) \
@@ -307,5 +294,4 @@ documents:
 	cp $(BUILD)/handoff/ketch_mwd/ketch_mwd_pins.rst doc/pin_map_ketch_mwd.rst
 	cp $(BUILD)/handoff/mwd_partition/mwd_partition_pins.rst doc/pin_map_mwd_partition.rst
 
-# release 1.2, the metal-only change of the top
-include scripts/eco.mk
+include scripts/wide.mk

@@ -16,7 +16,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload", "+test=reset_core", "+test=reset_ctl", "+test=framing",
-      "+test=backpressure", "+test=drag", "+test=repeat", "+test=gradient",
+      "+test=backpressure", "+test=drag", "+test=repeat", "+test=full_rate",
       "+test=panes", "+test=buffers", "+test=small", "+test=idle"
     ]
   },

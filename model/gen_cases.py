@@ -149,6 +149,33 @@ def is_anchor_tile(tile):
     return bool(hashes.anchor[15, 15])
 
 
+def window_at(frame, x, y, hashes=None):
+    """Anchor flag, bank, bucket, tag and partition of the window with bottom-right (x, y)."""
+    hashes = hashes or mwd.FrameHashes(frame)
+    value = int(hashes.windows[y, x])
+    _, bank, partition = mwd.window_fields(value)
+    requests = hashes.requests()
+    for index in np.nonzero((requests["x"] == x) & (requests["y"] == y))[0]:
+        return {"anchor": True, "bank": int(bank), "partition": int(partition),
+                "bucket": int(requests["bucket"][index]), "tag": int(requests["tag"][index]),
+                "hash": value}
+    return {"anchor": bool(hashes.anchor[y, x]), "bank": int(bank),
+            "partition": int(partition), "bucket": None, "tag": None, "hash": value}
+
+
+# Corners that a case must reach. Each miss is collected, and the generator
+# stops after the case with every miss listed.
+MISSED = []
+CHECKED = []
+
+
+def reach(condition, corner):
+    CHECKED.append(corner)
+    if not condition:
+        MISSED.append(corner)
+    return bool(condition)
+
+
 # Cases
 
 def picture(rng, width, height):
@@ -199,6 +226,7 @@ class Case:
         self.no_expect = False
         self.prompt = None
         self.what_if = None
+        self.corners = None
 
     def settings(self):
         """(close_rows, join_gap) of every frame, after the case's setting changes."""
@@ -341,7 +369,32 @@ def case_drag(variant=0):
                 "every uniform window does, so a flat window that makes a request would hit "
                 "it.", fb_count=4, close_rows=0x40)
     case.what_if = _drag_what_if
+    case.corners = _drag_corners
     return case
+
+
+def _drag_corners(case, report):
+    # The grid's inserts are on lane 1, so a window moved by an odd dx is looked
+    # up on lane 0. Every such lookup of the first move must hit its insert.
+    move = (37, 21)
+    before, after = report["results"][:2]
+    inserted = {}
+    for x, y, value, insert in zip(before.requests["x"].tolist(), before.requests["y"].tolist(),
+                                   before.requests["hash"].tolist(),
+                                   before.requests["insert"].tolist()):
+        if insert:
+            inserted.setdefault(value, []).append((x, y))
+    looked_up = {(x, y): value for x, y, value in zip(after.requests["x"].tolist(),
+                                                      after.requests["y"].tolist(),
+                                                      after.requests["hash"].tolist())}
+    expected = [(x + move[0], y + move[1]) for value, places in inserted.items()
+                if len(places) == 1 for x, y in places
+                if looked_up.get((x + move[0], y + move[1])) == value]
+    found = {(box.x1, box.y1) for _, box in after.candidates if (box.dx, box.dy) == move}
+    missing = [place for place in expected if place not in found]
+    reach(expected and not missing,
+          f"drag: of {len(expected)} lane-0 lookups of windows inserted on lane 1 and moved by "
+          f"{move}, {len(missing)} do not hit")
 
 
 def _drag_what_if(case):
@@ -369,14 +422,13 @@ def _colliding_tiles(rng, count=3, tries=20000, even_bank=False):
     for _ in range(tries):
         tile = noise_tile(rng, 16, 16, [rgb(200, 200, 200), rgb(30, 30, 30), rgb(200, 40, 40),
                                         rgb(40, 40, 200)])
-        hashes = mwd.FrameHashes(tile)
-        if not hashes.anchor[15, 15]:
+        window = window_at(tile, 15, 15)
+        if not window["anchor"]:
             continue
-        value = int(hashes.windows[15, 15])
-        if even_bank and value & 1:
+        if even_bank and window["bank"] % 2:
             continue
-        group = seen.setdefault(value & 0xFFF, {})
-        group.setdefault((value >> 12) & 0xFFFF, tile)
+        group = seen.setdefault((window["bank"], window["bucket"]), {})
+        group.setdefault(window["tag"], tile)
         if len(group) == count:
             return list(group.values())
     raise RuntimeError("no colliding tiles found")
@@ -508,6 +560,7 @@ def case_small(variant=0):
                          (21, LAG_SMALL[0], LAG_SMALL[1], CROWD_CLOSE_ROWS, CROWD_JOIN_GAP)])
     case.prompt = (17, PROMPT_ROWS)
     case.what_if = _small_what_if
+    case.corners = small_corners
     return case
 
 
@@ -517,12 +570,19 @@ def case_small(variant=0):
 # reaches a tracker with no record open. The other seven windows of its hash
 # class hit the same tile, and CLOSE_ROWS is small enough that their records
 # have left before it arrives.
+#
+# That window rotates the digest by 45 (2r + i with r = i = 15), so its hash
+# is the digest in W[20:13], and the new anchor test needs the digest below
+# 0x40. Grey 242 has digest 0x35 (W = 0x0006A000), whose W[13] = 1 puts the
+# window in bank 4, partition 2. Release 1.1's white mark (digest 0xDC) is
+# no anchor under the new fields.
 LONE_WIDTH = 64
 LONE_HEIGHT = 256
 LONE_CLOSE_ROWS = 4
 LONE_JOIN_GAP = 0
 LONE_BACKGROUND = rgb(0x52, 0, 0)
-LONE_MARK = rgb(250, 250, 250)
+LONE_MARK = rgb(242, 242, 242)
+LONE_PARTITION = 2
 LONE_SOURCE = (16, 64)
 LONE_DESTINATION = (37, 101)
 
@@ -539,12 +599,40 @@ def lone_mark_frames():
         frames.append(image)
     if mwd.pixel_digest(LONE_BACKGROUND) != 0:
         raise RuntimeError("the lone mark's background has a digest")
-    requests = mwd.FrameHashes(frames[1]).requests()
-    last = (LONE_DESTINATION[1] + 15, LONE_DESTINATION[0] + 15)
-    order = list(zip(requests["y"].tolist(), requests["x"].tolist()))
-    if max(order) != last or (LONE_DESTINATION[0] + 15) % 16 == 15:
-        raise RuntimeError("the lone mark's lookup is not the frame's last request, or it inserts")
     return frames
+
+
+def lone_mark_corners(source, destination, result):
+    """The lone mark inserts in frame 16, and its last lookup forms its record in frame 17."""
+    x, y = LONE_SOURCE
+    inserted = window_at(source, x + 15, y + 15)
+    reach(inserted["anchor"] and (x + 15) % 16 == 15 and (y + 15) % 16 == 15,
+          f"lone mark: the window of frame 16 with the mark in its top-left corner is no anchor "
+          f"(W = {inserted['hash']:08X})")
+    x, y = LONE_DESTINATION
+    last = window_at(destination, x + 15, y + 15)
+    reach(last["anchor"] and last["partition"] == LONE_PARTITION,
+          f"lone mark: the last window of frame 17 is no anchor of partition {LONE_PARTITION} "
+          f"(W = {last['hash']:08X}, anchor {last['anchor']}, partition {last['partition']})")
+    requests = result.requests
+    order = list(zip(requests["y"].tolist(), requests["x"].tolist()))
+    reach(order and max(order) == (y + 15, x + 15) and (x + 15) % 16 != 15,
+          "lone mark: its lookup is not the last request of frame 17, or it inserts")
+    move = (LONE_DESTINATION[0] - LONE_SOURCE[0], LONE_DESTINATION[1] - LONE_SOURCE[1])
+    found = [box for _, box in result.candidates
+             if (box.x1, box.y1) == (x + 15, y + 15) and (box.dx, box.dy) == move]
+    earlier = [box for partition, box in result.candidates
+               if partition == LONE_PARTITION and box.y1 < y + 15]
+    reach(found and all(box.y1 + LONE_CLOSE_ROWS < y + 15 for box in earlier),
+          "lone mark: its last lookup gives no candidate, or a record of its partition is "
+          "still open when the candidate arrives")
+    reach(any((box.dx, box.dy) == move and (box.x0, box.y0) == LONE_DESTINATION
+              for box in result.sent),
+          f"lone mark: its record of {move} is not sent in frame 17")
+    # an insert on lane 1 found by a lookup on lane 0: the window is on the
+    # grid at an odd x, and the move is odd
+    reach(found and (x + 15) % 2 == 0 and (x + 15 - move[0]) % 2 == 1,
+          "lone mark: its hit does not cross the lanes")
 
 
 # Six anchor tiles of partition 0 in a frame wider than 1024: five records
@@ -586,50 +674,120 @@ def scrub_lag_frames(rng):
     return [filled, blank, np.hstack(tiles), np.hstack(tiles[1:] + tiles[:1])]
 
 
+# The big frame must leave bank 0 of the partition at least this many entries
+# of its generation, and bank 1 none
+LAG_ENTRIES = 300
+
+
+def scrub_lag_corners(frames, first, settings):
+    lag_bank = 2 * LAG_PARTITION
+    filled = frames[first]
+    hashes = mwd.FrameHashes(filled)
+    banks = [window_at(filled, x + 15, y + 15, hashes)
+             for y in range(0, LAG_HEIGHT, 16) for x in range(0, LAG_WIDTH, 16)]
+    outside = sum(1 for window in banks if not window["anchor"] or window["bank"] != lag_bank)
+    reach(not outside, f"scrub lag: {outside} of {len(banks)} tiles of frame {first} are no "
+                       f"anchor of bank {lag_bank}")
+
+    model = mwd.Model()
+    model.run(frames[:first + 1], settings[:first + 1])
+    table = model.table
+    generation = first % 4
+    held = ((table.tx != mwd.EMPTY) & (table.gen == generation)).sum(axis=(1, 2))
+    reach(held[lag_bank] >= LAG_ENTRIES and held[lag_bank + 1] == 0,
+          f"scrub lag: frame {first} leaves {held[lag_bank]} entries in bank {lag_bank} and "
+          f"{held[lag_bank + 1]} in bank {lag_bank + 1}")
+
+    last = model.run(frames[first + 1:first + 4], settings[first + 1:first + 4])[-1]
+    moved = [bank for bank in last.candidate_banks if bank == lag_bank + 1]
+    reach(len(moved) == 3 and last.sent,
+          f"scrub lag: the last frame gives {len(moved)} candidates in bank {lag_bank + 1} "
+          f"and {len(last.sent)} records")
+
+
 # Small frames that each give bank 1 of partition 0 exactly two lookups, both
 # on lane 1, besides the end marker. A window that holds one pixel on the
-# background of digest 0 hashes to the pixel's digest rotated by 2r + i, and
-# for these greys only rotation 0 reaches that bank. The scrub pass is longer
-# than each frame, so every request waits in the queue, whose ring of 16
-# places moves on by three places a frame. Three and 16 share no factor, so
-# after the first 16 pushes every place in turn takes a lane-1 lookup where an
-# end marker stood 16 pushes before, whatever place the run starts from. A
-# place that misses that push sends the old marker again, and the bank's
-# markers stay one ahead, so the candidates of the last frame, three tiles
-# moved in that bank, never leave it.
+# background of digest 0 hashes to the pixel's digest rotated by 2r + i. With
+# the bank folded from W[2:0] and W[13:11], rotations 0 and 11 of one digest
+# always share a bank, so each grey is placed where exactly one of its
+# windows reaches that bank, at an odd x. The scrub pass is longer than each
+# frame, so every request waits in the queue, whose ring of 16 places moves
+# on by three places a frame. Three and 16 share no factor, so after the
+# first 16 pushes every place in turn takes a lane-1 lookup where an end
+# marker stood 16 pushes before, whatever place the run starts from. A place
+# that misses that push sends the old marker again, and the bank's markers
+# stay one ahead, so the candidates of the last frame, three tiles moved in
+# that bank, never leave it.
 QUEUE_FRAMES = 22
 QUEUE_BANK = 1
 QUEUE_MARKS = [(13, 1), (29, 1)]
+QUEUE_RING = 16
 
 
-def queue_greys(count):
+def queue_greys():
     greys = []
-    for level in range(256):
-        colour = rgb(level, level, level)
-        image = canvas(64, 64, LONE_BACKGROUND)
-        image[20, 21] = colour
-        requests = mwd.FrameHashes(image).requests()
-        chosen = requests["bank"] == QUEUE_BANK
-        xs = requests["x"][chosen]
-        ys = requests["y"][chosen]
-        if (len(xs) == 8 and all((2 * (y - 20) + x - 21) % 32 == 0 for x, y in zip(xs, ys))
-                and all(x % 2 == 1 for x in xs)):
-            greys.append(colour)
-            if len(greys) == count:
-                return greys
-    raise RuntimeError("no grey reaches the queue's bank alone")
+    for x, y in QUEUE_MARKS:
+        for level in range(256):
+            colour = rgb(level, level, level)
+            if colour in greys:
+                continue
+            image = canvas(LAG_SMALL[0], LAG_SMALL[1], LONE_BACKGROUND)
+            image[y, x] = colour
+            requests = mwd.FrameHashes(image).requests()
+            chosen = requests["x"][requests["bank"] == QUEUE_BANK]
+            if len(chosen) == 1 and chosen[0] % 2 == 1:
+                greys.append(colour)
+                break
+        else:
+            raise RuntimeError(f"no grey at {x, y} reaches the queue's bank alone")
+    return greys
 
 
 def queue_frames(rng):
     image = canvas(LAG_SMALL[0], LAG_SMALL[1], LONE_BACKGROUND)
-    for (x, y), grey in zip(QUEUE_MARKS, queue_greys(len(QUEUE_MARKS))):
+    for (x, y), grey in zip(QUEUE_MARKS, queue_greys()):
         image[y, x] = grey
-    requests = mwd.FrameHashes(image).requests()
-    chosen = requests["bank"] == QUEUE_BANK
-    if chosen.sum() != 2 or any(x % 2 == 0 for x in requests["x"][chosen]):
-        raise RuntimeError("the queue's bank does not get two lane-1 lookups a frame")
     tiles = [crowd_tile(rng, 0, QUEUE_BANK) for _ in range(3)]
     return [image] * QUEUE_FRAMES + [np.hstack(tiles), np.hstack(tiles[1:] + tiles[:1])]
+
+
+def queue_corners(results, first):
+    """Two lane-1 lookups a frame in the queue's bank, all waiting, and a ring that wraps."""
+    frames = results[first:first + QUEUE_FRAMES]
+    lanes = []
+    for result in frames:
+        requests = result.requests
+        chosen = requests["bank"] == QUEUE_BANK
+        lanes.append(sorted((requests["x"][chosen] % 2).tolist()))
+    reach(all(lane == [1, 1] for lane in lanes),
+          f"queue: the queue's bank does not get exactly two lane-1 lookups in every grey frame "
+          f"(lanes of the first frames: {lanes[:3]})")
+
+    starts, _, _, _ = mwd.bank_schedule(results)
+    beginnings = mwd.frame_starts(results)
+    waiting = True
+    for index, result in enumerate(frames, start=first):
+        requests = result.requests
+        chosen = np.nonzero(requests["bank"] == QUEUE_BANK)[0]
+        arrival = (beginnings[index] + requests["y"][chosen] * (result.width // 2)
+                   + requests["x"][chosen] // 2 + mwd.SRAM_SAMPLE_CYCLE)
+        waiting &= bool(len(chosen)) and bool((starts[index][chosen] > arrival).all())
+    reach(waiting, "queue: some request of the queue's bank does not wait in its queue")
+
+    pushes = []
+    for lane in lanes:
+        pushes += ["lookup"] * len(lane) + ["marker"]
+    places = {place % QUEUE_RING for place in range(QUEUE_RING, len(pushes))
+              if pushes[place] == "lookup" and pushes[place - QUEUE_RING] == "marker"}
+    reach(len(places) == QUEUE_RING,
+          f"queue: the ring does not wrap, only {len(places)} of {QUEUE_RING} places take a "
+          f"lookup where an end marker stood {QUEUE_RING} pushes before")
+
+    last = results[first + QUEUE_FRAMES + 1]
+    moved = [bank for bank in last.candidate_banks if bank == QUEUE_BANK]
+    reach(len(moved) == 3 and last.sent,
+          f"queue: the last frame's three tiles give {len(moved)} candidates in the queue's bank "
+          f"and {len(last.sent)} records")
 
 
 def wide_frames(rng):
@@ -640,6 +798,28 @@ def wide_frames(rng):
         destination[y:y + 16, x:x + 16] = tile
         source[source_y:source_y + 16, source_x:source_x + 16] = tile
     return [source, destination]
+
+
+def wide_corners(destination, result):
+    hashes = mwd.FrameHashes(destination)
+    for partition, (x, y), _ in WIDE_PLACES:
+        window = window_at(destination, x + 15, y + 15, hashes)
+        reach(window["anchor"] and window["partition"] == partition,
+              f"x = 1024: the tile at {x, y} is no anchor of partition {partition} "
+              f"(W = {window['hash']:08X})")
+
+    own = [(partition, box) for partition, box in result.candidates if partition == 0]
+    _, figures = mwd.cluster_raster(own, result.height, result.close_rows, result.join_gap)
+    reach(figures["most_open_records"] >= 6 and any(box.x0 >= mwd.CELL for _, box in own),
+          f"x = 1024: partition 0 holds {figures['most_open_records']} open records at most, "
+          f"not six with one right of x = 1024")
+
+    # both tiles of the move join in one record, cut at x = 1024
+    split = [box for box in result.sent if (box.dx, box.dy) == (501, 16)]
+    reach(len(split) == 1 and split[0].x0 == mwd.CELL and (split[0].x0 - split[0].dx) % 4 == 3
+          and split[0].x1 == WIDE_PLACES[-1][1][0] + 15,
+          f"x = 1024: the move by (501, 16) is not sent as one record cut at x = 1024 with its "
+          f"source in lane 3 ({split})")
 
 
 # Crowd frames: single anchor tiles, each moved by a displacement of its own
@@ -702,9 +882,8 @@ CROWD_LAYOUT = (
 def crowd_tile(rng, partition, bank=None):
     while True:
         tile = noise_tile(rng, 16, 16)
-        hashes = mwd.FrameHashes(tile)
-        value = int(hashes.windows[15, 15])
-        if hashes.anchor[15, 15] and (value >> 1) & 3 == partition and bank in (None, value & 7):
+        window = window_at(tile, 15, 15)
+        if window["anchor"] and window["partition"] == partition and bank in (None, window["bank"]):
             return tile
 
 
@@ -745,6 +924,48 @@ def crowd_frames(rng):
     return source, destination, (f"{len(CROWD_LAYOUT)} tiles in {len(moves)} motions, "
                                  f"{groups} of them groups of tiles, in bands at rows 0, 64, 320, "
                                  f"576, 992 and 1040")
+
+
+def crowd_corners(destination, result):
+    hashes = mwd.FrameHashes(destination)
+    shared = []
+    wrong = []
+    for partition, x, y, _ in CROWD_LAYOUT:
+        window = window_at(destination, x + 15, y + 15, hashes)
+        if partition is None:
+            shared.append(window)
+            continue
+        bank = QUEUED_BANK if y == QUEUED_ROW else None
+        if not window["anchor"] or window["partition"] != partition or bank not in (None, window["bank"]):
+            wrong.append((x, y))
+    reach(not wrong, f"crowd: tiles at {wrong} are not anchors of their partition and bank")
+    reach(len(shared) == 2 and all(window["anchor"] for window in shared)
+          and shared[0]["bank"] == shared[1]["bank"] and shared[0]["bank"] % 2 == 0
+          and shared[0]["bucket"] == shared[1]["bucket"] and shared[0]["tag"] != shared[1]["tag"],
+          "crowd: the colliding tiles do not share one bucket of an even bank")
+
+    for partition in (0, 1):
+        own = [(p, box) for p, box in result.candidates if p == partition]
+        _, figures = mwd.cluster_raster(own, result.height, result.close_rows, result.join_gap)
+        reach(figures["most_open_records"] == mwd.RECORDS,
+              f"crowd: partition {partition} opens {figures['most_open_records']} records at "
+              f"most, not all {mwd.RECORDS}")
+
+
+def small_corners(case, report):
+    results = report["results"]
+    settings = case.settings()
+    for index in range(14):
+        tiles = [window_at(case.frames[index], x, 15)["anchor"] for x in (15, 31)]
+        reach(all(tiles), f"tile frames: frame {index} holds a tile that is no anchor")
+    for index in (1, 6, 11, 13):
+        reach(len(results[index].sent) == 2, f"tile frames: frame {index} sends "
+                                             f"{len(results[index].sent)} records, not 2")
+    crowd_corners(case.frames[15], results[15])
+    lone_mark_corners(case.frames[16], case.frames[17], results[17])
+    wide_corners(case.frames[19], results[19])
+    scrub_lag_corners(case.frames, 20, settings)
+    queue_corners(results, 24)
 
 
 def _small_what_if(case):
@@ -842,10 +1063,11 @@ def _framing_check(case):
     looked_up = []
     for index, frame in enumerate(case.frames):
         requests = mwd.FrameHashes(frame).requests()
-        for value, insert in zip(requests["hash"].tolist(), requests["insert"].tolist()):
-            looked_up.append((index, value & 0x0FFFFFFF))
-            if insert:
-                inserted.add((index, value & 0x0FFFFFFF))
+        for key in zip(requests["bank"].tolist(), requests["bucket"].tolist(),
+                       requests["tag"].tolist(), requests["insert"].tolist()):
+            looked_up.append((index, key[:3]))
+            if key[3]:
+                inserted.add((index, key[:3]))
     inserted_values = {}
     for index, value in inserted:
         inserted_values.setdefault(value, set()).add(index)
@@ -855,7 +1077,7 @@ def _framing_check(case):
         raise RuntimeError("framing frames share a hash")
     buckets = {}
     for index, value in inserted:
-        buckets.setdefault(value & 0xFFF, set()).add(value >> 12)
+        buckets.setdefault(value[:2], set()).add(value[2])
     fullest = max(len(tags) for tags in buckets.values())
     if fullest > 2:
         raise RuntimeError("framing frames could drop an insert")
@@ -883,6 +1105,113 @@ def case_fullscreen(variant=0):
                 close_rows=0x40, unchecked={"STALL_CYCLES"})
 
 
+# Full-width frame pairs of text below a uniform area, whose edge rows see
+# texture in their bottom rows only, and of periodic content. The second
+# frame of each is the first scrolled up by SCROLL_ROWS.
+FULL_WIDTH = 1920
+SCROLL_ROWS = 4
+TEXT_HEIGHT = 96
+TEXT_TOP = 48
+PERIODIC_HEIGHT = 48
+# White and black stripes under a blue rule hash to 0x55555555 and
+# 0xAAAAAAAA, alternating along the row, so equal-hash suppression never
+# applies to them. Other colours can give 0 or 0xFFFFFFFF instead.
+STRIPE_COLOURS = (rgb(255, 255, 255), rgb(0, 0, 0))
+RULE_COLOUR = rgb(70, 100, 180)
+STRIPE_HASHES = {0x55555555, 0xAAAAAAAA}
+RULE_PERIOD = 8
+DOT_PITCH = 8
+
+# Busiest bank of a frame against the mean of the eight, at most
+BANK_SHARE_LIMIT = 1.5
+
+
+def scrolled_pair(draw, height):
+    """Two frames: rows 0 to height - 1 of a taller drawing, then rows from SCROLL_ROWS."""
+    tall = draw(height + SCROLL_ROWS)
+    return [tall[:height], tall[SCROLL_ROWS:SCROLL_ROWS + height]]
+
+
+def case_wide_text(variant=0):
+    page = TextSource(seed=151 + 1000 * variant, words=4000).page(4, 238, blank_share=0)
+
+    def draw(height):
+        lines = (height - TEXT_TOP + 15) // 16
+        image = canvas(FULL_WIDTH, TEXT_TOP + 16 * lines, PAPER)
+        render_page(image, 4, TEXT_TOP, page, 0, lines, PAPER)
+        return image[:height]
+
+    case = Case("wide_text", scrolled_pair(draw, TEXT_HEIGHT),
+                f"A {FULL_WIDTH} x {TEXT_HEIGHT} screen, uniform above row {TEXT_TOP} and three "
+                f"lines of text below, scrolled up by {SCROLL_ROWS} rows in the second frame.",
+                close_rows=0x40, mode=2,
+                unchecked={"RECORD_DROPS", "RECORDS_SENT", "RECORDS_REJECTED"},
+                assumptions=["The verify queue cannot take every record of a full-width "
+                             "scroll, so records drop there and are not compared. The case "
+                             "is for the load of the banks."])
+    case.corners = _full_width_corners
+    return case
+
+
+def case_wide_stripes(variant=0):
+    def draw(height):
+        image = canvas(FULL_WIDTH, height, STRIPE_COLOURS[0])
+        image[:, 1::2] = STRIPE_COLOURS[1]
+        image[RULE_PERIOD - 1::RULE_PERIOD, :] = RULE_COLOUR
+        return image
+
+    case = Case("wide_stripes", scrolled_pair(draw, PERIODIC_HEIGHT),
+                f"Vertical stripes of period 2 with a rule every {RULE_PERIOD} rows, "
+                f"{FULL_WIDTH} x {PERIODIC_HEIGHT}, scrolled up by {SCROLL_ROWS} rows in the "
+                "second frame. Every window that is not flat hashes to 55555555 or AAAAAAAA, "
+                "and none is an anchor.", close_rows=0x40)
+    case.corners = _stripes_corners
+    return case
+
+
+def _stripes_corners(case, report):
+    for index, frame in enumerate(case.frames):
+        hashes = mwd.FrameHashes(frame)
+        textured = hashes.exists & ~hashes.flat
+        values = set(np.unique(hashes.windows[textured]).tolist())
+        reach(values == STRIPE_HASHES,
+              f"wide_stripes: frame {index} hashes to {sorted(f'{v:08X}' for v in values)[:4]}, "
+              "not 55555555 and AAAAAAAA alone")
+        reach(not hashes.anchor.any(), f"wide_stripes: frame {index} holds "
+                                       f"{int(hashes.anchor.sum())} anchors")
+    _full_width_corners(case, report)
+
+
+def case_wide_dots(variant=0):
+    def draw(height):
+        image = canvas(FULL_WIDTH, height, rgb(255, 255, 255))
+        image[::DOT_PITCH, ::DOT_PITCH] = 0
+        return image
+
+    case = Case("wide_dots", scrolled_pair(draw, PERIODIC_HEIGHT),
+                f"A black dot every {DOT_PITCH} pixels on white, {FULL_WIDTH} x "
+                f"{PERIODIC_HEIGHT}, scrolled up by {SCROLL_ROWS} rows in the second frame.",
+                close_rows=0x40)
+    case.corners = _full_width_corners
+    return case
+
+
+def _full_width_corners(case, report):
+    analysis = report["analysis"]
+    reach(analysis["stall_estimate"] == 0,
+          f"{case.name}: the stall estimate is {analysis['stall_estimate']} cycles, not 0")
+    reach(analysis["bank_waiting_most"] <= STALL_FREE_WAITING,
+          f"{case.name}: a bank queue holds {analysis['bank_waiting_most']} waiting requests, "
+          f"more than the {STALL_FREE_WAITING} that STALL_CYCLES = 0 allows")
+    if case.name != "wide_text":
+        return
+    for result in report["results"]:
+        counts = np.bincount(result.requests["bank"], minlength=8)
+        reach(counts.max() <= BANK_SHARE_LIMIT * counts.mean(),
+              f"{case.name}: frame {result.number} sends {counts.max()} of {counts.sum()} "
+              f"lookups to bank {counts.argmax()}, more than {BANK_SHARE_LIMIT} times the mean")
+
+
 CI_CASES = {
     "workload": case_workload,
     "reset_core": case_reset_core,
@@ -896,6 +1225,9 @@ CI_CASES = {
     "buffers": case_buffers,
     "small": case_small,
     "idle": case_idle,
+    "wide_text": case_wide_text,
+    "wide_stripes": case_wide_stripes,
+    "wide_dots": case_wide_dots,
 }
 
 
@@ -1081,11 +1413,18 @@ def main(argv=None):
     parser.add_argument("--fullscreen", action="store_true",
                         help="generate the 1920 x 1200 case only")
     parser.add_argument("--quiet", action="store_true", help="print no predictions")
+    parser.add_argument("--check-fields", choices=mwd.FIELD_SETS, default=mwd.FIELDS,
+                        help="window fields of the model run that predicts and checks the "
+                             "cases; content is always chosen with release 1.2's fields "
+                             "(1.1 only to see the corner checks fail, with --out)")
     arguments = parser.parse_args(argv)
+    if arguments.check_fields != mwd.FIELDS and not arguments.out:
+        parser.error("--check-fields other than the release's needs --out")
+    chosen_fields = mwd.FIELDS
 
     if arguments.fullscreen:
         builders = {"fullscreen": case_fullscreen}
-        out = arguments.out or REPOSITORY / "build" / "cases"
+        out = arguments.out or REPOSITORY.parent / "build" / "cases"
         command = "python3 model/gen_cases.py --fullscreen"
     else:
         builders = CI_CASES
@@ -1100,7 +1439,9 @@ def main(argv=None):
     for name, builder in builders.items():
         goal = SEARCHED.get(name)
         for variant in range(VARIANTS if name in SEARCHED else 1):
+            mwd.FIELDS = chosen_fields
             case = builder(variant)
+            mwd.FIELDS = arguments.check_fields
             report = predict(case)
             if name not in SEARCHED:
                 break
@@ -1109,11 +1450,23 @@ def main(argv=None):
         else:
             raise RuntimeError(f"no content seed of case {name} meets its goal")
         report["variant"] = variant
+        MISSED.clear()
+        CHECKED.clear()
+        if case.corners:
+            case.corners(case, report)
+        if MISSED:
+            for corner in MISSED:
+                print(f"MISSED {name}: {corner}", file=sys.stderr, flush=True)
+            print(f"{name}: {len(MISSED)} corner(s) not reached with the {mwd.FIELDS} fields; "
+                  f"no files written", file=sys.stderr, flush=True)
+            return 1
         extra = case.what_if(case) if case.what_if else None
         write_case(case, out / name, command, report)
         if not arguments.quiet:
             print(describe(case, report), flush=True)
             print(f"  content variant {variant}" + (f"; {extra}" if extra else ""), flush=True)
+            if CHECKED:
+                print(f"  corners: all {len(CHECKED)} checks reached", flush=True)
     return 0
 
 

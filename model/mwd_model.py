@@ -106,6 +106,30 @@ def is_degenerate(column):
     return column == rotl32(column, 8)
 
 
+# Window hash fields
+#
+# Release 1.2 folds W[20:19] into the anchor test and W[13:11] into the bank,
+# on both lanes, for lookups and inserts alike. Bucket and tag keep their
+# bits. FIELDS = "1.1" gives release 1.1's fields, for comparisons and for
+# the generator's checks only.
+FIELDS = "1.2"
+FIELD_SETS = ("1.1", "1.2")
+
+
+def window_fields(hashes, fields=None):
+    """(anchor field clear, bank, partition) of window hashes, ints or arrays."""
+    fields = FIELDS if fields is None else fields
+    if fields == "1.2":
+        clear = ((hashes >> 30) ^ ((hashes >> 19) & 3)) == 0
+        bank = (hashes ^ (hashes >> 11)) & 7
+    elif fields == "1.1":
+        clear = (hashes >> 30) == 0
+        bank = hashes & 7
+    else:
+        raise ValueError(f"unknown window fields {fields!r}")
+    return clear, bank, bank >> 1
+
+
 # Whole-frame hashes
 
 def digests(pixels):
@@ -161,7 +185,7 @@ class FrameHashes:
             self.flat &= (xs % 2) == 1
 
         # anchors and equal-hash suppression
-        top_clear = (self.windows >> 30) == 0
+        top_clear, _, _ = window_fields(self.windows)
         not_flat = ~self.flat if flat_rule else np.ones_like(self.flat)
         self.anchor = self.exists & not_flat & top_clear
         self.suppressed = np.zeros_like(self.exists)
@@ -175,11 +199,13 @@ class FrameHashes:
         """Requests in raster order as a dict of arrays."""
         ys, xs = np.nonzero(self.lookup)
         hashes = self.windows[ys, xs].astype(np.int64)
+        _, bank, partition = window_fields(hashes)
         return {
             "y": ys.astype(np.int64),
             "x": xs.astype(np.int64),
             "hash": hashes,
-            "bank": hashes & 7,
+            "bank": bank,
+            "partition": partition,
             "bucket": (hashes >> 3) & 511,
             "tag": (hashes >> 12) & 0xFFFF,
             "insert": self.insert[ys, xs],
@@ -572,7 +598,7 @@ class Model:
         for index in np.nonzero(moving)[0]:
             box = Box.of_window(int(requests["x"][index]), int(requests["y"][index]),
                                 int(dx[index]), int(dy[index]))
-            result.candidates.append((int(requests["bank"][index]) >> 1, box))
+            result.candidates.append((int(requests["partition"][index]), box))
         result.candidate_banks = [int(requests["bank"][i]) for i in np.nonzero(moving)[0]]
 
         # inserts in raster order, which is each bank's queue order

@@ -369,6 +369,83 @@ def test_box_cut_at_cell_keeps_source_off_grid():
     assert (box.x0 - box.dx) % 4 == 3
 
 
+def test_anchor_field_fold():
+    clear, _, _ = mwd.window_fields(np.array([0x55555555, 0xAAAAAAAA], dtype=np.uint32))
+    assert not clear.any()
+    for value, anchor in ((0x00000000, True), (0xFFFFFFFF, True), (1 << 30, False),
+                          (1 << 31, False), (1 << 19, False), (1 << 20, False),
+                          (1 << 30 | 1 << 19, True), (1 << 31 | 1 << 20, True),
+                          (3 << 30 | 3 << 19, True), (1 << 30 | 1 << 20, False),
+                          (1 << 18 | 1 << 21 | 1 << 29, True)):
+        assert mwd.window_fields(value)[0] == anchor, hex(value)
+    # release 1.1's test, kept for comparisons
+    assert mwd.window_fields(1 << 19, "1.1")[0] and not mwd.window_fields(0xFFFFFFFF, "1.1")[0]
+
+
+def test_bank_field_fold():
+    for value, bank in ((1 << 0, 1), (1 << 2, 4), (1 << 11, 1), (1 << 12, 2), (1 << 13, 4),
+                        (1 << 14, 0), (1 << 10, 0), (1 << 3, 0), (1 << 11 | 1, 0),
+                        (0x7 << 11 | 0x5, 2), (0xFFFFFFFF, 0)):
+        _, got, partition = mwd.window_fields(value)
+        assert got == bank and partition == bank >> 1, hex(value)
+    assert mwd.window_fields(1 << 13, "1.1")[1] == 0
+    assert mwd.window_fields(0x6, "1.1")[2] == 3
+
+
+def test_fields_of_arrays_and_ints_agree():
+    rng = np.random.default_rng(21)
+    values = rng.integers(0, 1 << 32, size=2000, dtype=np.uint64).astype(np.uint32)
+    clear, bank, partition = mwd.window_fields(values)
+    for index, value in enumerate(values.tolist()):
+        bits = [(value >> b) & 1 for b in range(32)]
+        anchor = (bits[31] ^ bits[20]) == 0 and (bits[30] ^ bits[19]) == 0
+        folded = (bits[2] ^ bits[13]) << 2 | (bits[1] ^ bits[12]) << 1 | (bits[0] ^ bits[11])
+        assert (bool(clear[index]), int(bank[index]), int(partition[index])) == (
+            anchor, folded, folded >> 1)
+        assert mwd.window_fields(value) == (anchor, folded, folded >> 1)
+
+
+def test_requests_take_the_folded_fields():
+    rng = np.random.default_rng(22)
+    frame = rng.integers(0, 1 << 24, size=(48, 64)).astype(np.uint32)
+    hashes = mwd.FrameHashes(frame)
+    windows = hashes.windows.astype(np.int64)
+    clear = (((windows >> 30) ^ (windows >> 19)) & 3) == 0
+    assert (hashes.anchor == (hashes.exists & ~hashes.flat & clear)).all()
+    requests = hashes.requests()
+    values = requests["hash"]
+    assert (requests["bank"] == ((values ^ (values >> 11)) & 7)).all()
+    assert (requests["partition"] == requests["bank"] >> 1).all()
+    assert (requests["bucket"] == ((values >> 3) & 511)).all()
+    assert (requests["tag"] == ((values >> 12) & 0xFFFF)).all()
+
+
+def test_lone_pixel_rotations_share_banks():
+    # rotations 0 and 11 of one digest fold into the same bank; rotation 45
+    # (13) is an anchor only for digests below 0x40
+    for digest_value in range(256):
+        assert (mwd.window_fields(mwd.rotl32(digest_value, 0))[1]
+                == mwd.window_fields(mwd.rotl32(digest_value, 11))[1])
+        assert mwd.window_fields(mwd.rotl32(digest_value, 45))[0] == (digest_value < 0x40)
+    assert mwd.pixel_digest(grey(250)) == 0xDC
+    assert not mwd.window_fields(mwd.rotl32(0xDC, 45))[0]
+
+
+def test_odd_move_hits_across_lanes():
+    # inserts are on the grid at odd x (lane 1); a move by 17 columns is
+    # looked up at even x (lane 0) and must reach the same bank
+    tile = anchor_tile(13)
+    first = block(grey(60), 64, 32)
+    second = first.copy()
+    first[0:16, 0:16] = tile
+    second[16:32, 17:33] = tile
+    model = mwd.Model()
+    model.run([first, second])
+    moves = [box for _, box in model.results[1].candidates if (box.dx, box.dy) == (17, 16)]
+    assert moves and moves[0].x1 % 2 == 0
+    assert any((box.dx, box.dy) == (17, 16) for box in model.results[1].sent)
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

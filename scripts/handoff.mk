@@ -120,17 +120,13 @@ define handoff_level
 	  $(foreach report,$(or $(4),$(HANDOFF_REPORTS_$(2))),--file reports=$(report))
 endef
 
-# The top handed off is release 1.2's, the changed top, in the top's own
-# folder. Release 1.1's top stays beside it in ketch_mwd_1.1, and the
-# partition is release 1.1's in both.
-HANDOFF_RELEASE_ECO := 1.2 (the hand-off top): release 1.1's top with the metal-only change of the window hash's anchor and bank fields
-HANDOFF_RELEASE_1_1 := 1.1 (for reference only): release 1.1's top as taped out, kept beside the hand-off top of release 1.2
+# the release that the manifests name
+HANDOFF_RELEASE := 1.3
 
 handoff: $(PARTITION)/views/stamp $(TOP)/views/stamp $(PARTITION)/shift_views/stamp $(TOP)/shift_views/stamp \
-	$(PARTITION)/handoff_sdc/stamp $(TOP)/handoff_sdc/stamp eco-handoff-views
-	$(call handoff_level,$(PARTITION),mwd_partition)
-	$(call handoff_level,$(TOP),ketch_mwd,ketch_mwd_1.1,,$(HANDOFF_RELEASE_1_1))
-	$(call handoff_level,$(ECO_TOP),ketch_mwd,,$(HANDOFF_REPORTS_ECO),$(HANDOFF_RELEASE_ECO))
+	$(PARTITION)/handoff_sdc/stamp $(TOP)/handoff_sdc/stamp
+	$(call handoff_level,$(PARTITION),mwd_partition,,,$(HANDOFF_RELEASE))
+	$(call handoff_level,$(TOP),ketch_mwd,,,$(HANDOFF_RELEASE))
 
 # each level's Liberty against timing of its port paths: the top flat with
 # the partitions' netlists, the partition alone; functional and shift views

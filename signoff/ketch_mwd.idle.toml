@@ -122,3 +122,18 @@ reason = "control port reset, asynchronous assertion and synchronized release"
 what = "constant_output"
 names = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_arlen[4]", "mem_arlen[5]", "mem_arlen[6]", "mem_arlen[7]"]
 reason = "AXI4 read addresses are aligned to the 128-bit beat and bursts are 16 beats at most"
+
+# Full-width pairs at two pixels a cycle, in the full_rate run: no stall
+# cycle over the second frame's frame-cycles window beyond the cycle that
+# starting the frame takes. bench_frame_cycles stays the locked limits' goal.
+[[goal]]
+figure = "bench_wide_text_stall_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_wide_stripes_stall_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_wide_dots_stall_cycles"
+max = 0

@@ -47,20 +47,25 @@ module mwd_crossbar (
     // instead, because the front end holds its output while advance is low.
     assign advance = &req_ready;
 
+    // bank field, W[2:0] folded with W[13:11]; the same on both lanes, so
+    // that an insert and a later lookup of one window meet in one bank
+    wire [2:0] win0_bank = win0_hash[2:0] ^ win0_hash[13:11];
+    wire [2:0] win1_bank = win1_hash[2:0] ^ win1_hash[13:11];
+
     // partition targets
     wire [3:0] win0_target;
     wire [3:0] win1_target;
 
-    assign win0_target = {4{win_end}} | ({4{win0_valid}} & (4'b0001 << win0_hash[2:1]));
-    assign win1_target = {4{win1_valid}} & (4'b0001 << win1_hash[2:1]);
+    assign win0_target = {4{win_end}} | ({4{win0_valid}} & (4'b0001 << win0_bank[2:1]));
+    assign win1_target = {4{win1_valid}} & (4'b0001 << win1_bank[2:1]);
 
     // request words
     wire [52:0] win0_request;
     wire [52:0] win1_request;
 
-    assign win0_request = {win0_y, win0_x, win_gen, win0_hash[27:12], win0_hash[11:3], win0_hash[0],
+    assign win0_request = {win0_y, win0_x, win_gen, win0_hash[27:12], win0_hash[11:3], win0_bank[0],
                            win_end, win0_valid & win0_insert, win0_valid & win0_lookup};
-    assign win1_request = {win1_y, win1_x, win_gen, win1_hash[27:12], win1_hash[11:3], win1_hash[0],
+    assign win1_request = {win1_y, win1_x, win_gen, win1_hash[27:12], win1_hash[11:3], win1_bank[0],
                            1'b0, win1_insert, win1_lookup};
 
     // lane valids

@@ -187,8 +187,12 @@ module mwd_window_hash (
     // request rules
     wire past_first = |hash_pair[9:3];
     wire reaches_first = past_first | (hash_pair[2:0] == 3'b111);
-    wire anchor_even = ~flat_even & (hash_even[31:30] == 2'b00);
-    wire anchor_odd = ~flat_odd & (hash_odd[31:30] == 2'b00);
+    // The anchor field folds in W[20:19], so that texture in a window's
+    // bottom rows alone still decides the anchor test.
+    wire [1:0] anchor_field_even = hash_even[31:30] ^ hash_even[20:19];
+    wire [1:0] anchor_field_odd = hash_odd[31:30] ^ hash_odd[20:19];
+    wire anchor_even = ~flat_even & (anchor_field_even == 2'b00);
+    wire anchor_odd = ~flat_odd & (anchor_field_odd == 2'b00);
     wire repeat_even = hash_even == hash_left;
     wire repeat_odd = hash_odd == hash_even;
     wire lookup_even = hash_valid & past_first & anchor_even & ~repeat_even;

@@ -19,6 +19,15 @@ release 1.1. A close-up is in `doc/images/ketch_mwd_eco_change.png`,
 release 1.1's top in `doc/images/ketch_mwd_final.png` and the routed
 partition in `doc/images/mwd_partition_final.png`.
 
+## Release 1.3, in progress
+
+Release 1.3 rebuilds every layer with release 1.2's function. Release
+1.2's RTL, model, case generator, testbench, bank probe and cases are now
+the base sources, and its metal-only patch has left `eco/`. Release 1.2
+itself is built from its own commit, 87fe6a7, as described below. The
+figures in the sections below are those of releases 1.2, 1.1 and 1.0, not
+of this commit.
+
 ## Release 1.2
 
 Release 1.2 is commit 87fe6a7. It changes the top's function in metal
@@ -321,13 +330,9 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. Only a `signoff run` that
 ends in SIGNOFF PASS at every level signs the design off.
 
     make ci                  # the test command that CI runs
-    make signoff             # both levels to GDS and the changed top, a whole sign-off run of each, and the project's checks of both tops
-    make handoff             # the hand-off views in build/handoff/: the partition, the changed top (ketch_mwd) and release 1.1's top (ketch_mwd_1.1)
-    make eco-source          # release 1.1's sources with eco/ laid over them, in build/eco/src
-    make eco-synth eco-top   # synthesis of the changed RTL; the changed top from release 1.1's final database
-    make eco-function        # sign-off's function checks of the changed top on the patched copy
-    make eco-wide-rtl eco-wide-netlist eco-wide-before   # full-width cases: changed RTL, changed netlist, release 1.1's RTL (expected miss)
-    make eco-check-scan-top eco-check-rate eco-measure ...   # release 1.1's project checks on the changed top (ECO_PROJECT_CHECKS in scripts/eco_checks.mk)
+    make signoff             # both levels to GDS, a whole sign-off run of each, and the project's checks
+    make handoff             # the hand-off views of both levels in build/handoff/
+    make wide-rtl wide-netlist   # full-width cases on the RTL and on the final netlists, with the bank balance
     make partition-abstract  # the partition routed, its GDS, netlists, SPEF and timing views
     make top-final           # the top routed, with its GDS, netlists and SPEF
     make check               # floorplan and scan targets on the placed levels
@@ -352,8 +357,7 @@ ends in SIGNOFF PASS at every level signs the design off.
 lock,design,bench,coverage,mutants` at both levels, the idle gate check,
 the partition flow through placement, the equivalence proof of that
 netlist against the RTL, `signoff run --early` on both levels, the
-floorplan check, and on the patched copy of release 1.2 the model's
-self-test and `signoff run --only lock,design,bench` of the changed top.
+floorplan check.
 
 `make handoff` writes, for each level, the GDS, the LEF abstract, Liberty
 of functional and shift mode at slow, typical and fast, the final netlist
