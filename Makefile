@@ -47,7 +47,8 @@ endef
 
 PARTITION_SYNTH_IN := $(PARTITION_RTL) constraints/mwd_partition.func.sdc tools/synth.tcl tools/tools.mk
 PARTITION_FLOORPLAN_IN := $(PARTITION)/synth/mwd_partition.v constraints/mwd_partition.func.sdc \
-	$(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/mwd_partition/,setup.tcl floorplan.tcl pdn.tcl)
+	constraints/mwd_partition.pins $(COMMON) $(LAYOUT_HOOKS) \
+	$(addprefix flow/mwd_partition/,setup.tcl floorplan.tcl pdn.tcl)
 PARTITION_PLACE_IN := $(PARTITION)/floorplan/mwd_partition.odb constraints/mwd_partition.func.sdc \
 	constraints/mwd_partition.shift.sdc $(COMMON) $(LAYOUT_HOOKS) \
 	$(addprefix flow/mwd_partition/,setup.tcl place.tcl)
@@ -155,8 +156,8 @@ include scripts/antenna.mk
 # top
 
 TOP_SYNTH_IN := $(TOP_RTL) $(VIEWS) constraints/ketch_mwd.func.sdc tools/synth.tcl tools/tools.mk
-TOP_FLOORPLAN_IN := $(TOP)/synth/ketch_mwd.v $(VIEWS) constraints/ketch_mwd.func.sdc $(COMMON) \
-	$(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl antenna.tcl floorplan.tcl pdn.tcl)
+TOP_FLOORPLAN_IN := $(TOP)/synth/ketch_mwd.v $(VIEWS) constraints/ketch_mwd.func.sdc constraints/ketch_mwd.pins \
+	$(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl antenna.tcl floorplan.tcl pdn.tcl)
 TOP_PLACE_IN := $(TOP)/floorplan/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
 	constraints/ketch_mwd.shift.sdc $(COMMON) $(LAYOUT_HOOKS) $(addprefix flow/ketch_mwd/,setup.tcl antenna.tcl place.tcl)
 
