@@ -230,10 +230,10 @@ images: $(PARTITION)/final/stamp $(TOP)/final/stamp
 # floorplan and scan targets of both placed levels
 
 check: $(PARTITION)/place/stamp $(TOP)/place/stamp
-	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def \
+	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def PINS=constraints/mwd_partition.pins \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 	DESIGN_NAME=ketch_mwd DEF=$(TOP)/place/ketch_mwd.def BLOCK_LEF=$(PARTITION)/views/mwd_partition.lef \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl
+	  PINS=constraints/ketch_mwd.pins openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # continuous integration: the checks that run on every landing
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -277,7 +277,7 @@ top-early: $(TOP)/synth/stamp
 	  -D build=$(BUILD) --out $(SIGNOFF_OUT)/early_ketch_mwd
 
 check-partition: $(PARTITION)/place/stamp
-	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def \
+	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def PINS=constraints/mwd_partition.pins \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # generated documents: cells by unit and pin maps, from a build's netlists

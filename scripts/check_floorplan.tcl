@@ -1,7 +1,9 @@
 # Holds a placed level to its floorplan and scan targets. Run in openroad:
 #   DESIGN_NAME=mwd_partition DEF=build/mwd_partition/place/mwd_partition.def \
 #     openroad -no_splash -exit scripts/check_floorplan.tcl
-# The top also needs BLOCK_LEF, the partition's abstract. Exits 1 on a failure.
+# The top also needs BLOCK_LEF, the partition's abstract. PINS names the pin
+# file that the pins are held to, constraints/<design>.pins if unset. Exits 1
+# on a failure.
 
 set design $::env(DESIGN_NAME)
 set platform $::env(PLATFORM_DIR)
@@ -208,6 +210,83 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] pins \
     "$counted signal pins, [llength $misplaced] on the wrong side [lrange $misplaced 0 4]"
+
+# pins against the pin file
+# Every shape of every pin, supply pins too, must be in the file with the
+# same direction, use, layer, rectangle and status, and none may be missing.
+if {[info exists ::env(PINS)]} {
+    set pin_file $::env(PINS)
+} else {
+    set pin_file constraints/$design.pins
+}
+set expected {}
+set header {}
+if {[catch {open $pin_file} stream]} {
+    verdict 0 pin_file "cannot read $pin_file"
+} else {
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        set values [lrange $line 1 end]
+        switch [lindex $line 0] {
+            design - units - die {
+                dict set header [lindex $line 0] $values
+            }
+            pin {
+                dict lappend expected [lindex $values 0] [lrange $values 1 8]
+            }
+        }
+    }
+    close $stream
+
+    # The DEF writes FIRM as FIXED, and read_def reads a fixed pin back as FIRM.
+    set found {}
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set status [string map {FIRM FIXED} [$pin getPlacementStatus]]
+            foreach box [$pin getBoxes] {
+                dict lappend found [$bterm getName] [list [$bterm getIoType] [$bterm getSigType] \
+                    [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $status]
+            }
+        }
+    }
+    set missing {}
+    set extra {}
+    set moved {}
+    foreach name [lsort -dictionary [dict keys $expected]] {
+        if {![dict exists $found $name]} {
+            lappend missing $name
+            continue
+        }
+        foreach want [lsort [dict get $expected $name]] have [lsort [dict get $found $name]] {
+            if {$want ne $have} {
+                lappend moved "$name {$have} against {$want}"
+                break
+            }
+        }
+    }
+    foreach name [lsort -dictionary [dict keys $found]] {
+        if {![dict exists $expected $name]} {
+            lappend extra $name
+        }
+    }
+    set wanted [dict create design $design units $dbu \
+        die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    set shapes [llength [concat {*}[dict values $expected]]]
+    set problems {}
+    if {$header ne $wanted} {
+        lappend problems "the file is for {$header}"
+    }
+    foreach {kind names} [list missing $missing "not in the file" $extra changed $moved] {
+        if {[llength $names]} {
+            lappend problems "[llength $names] $kind: [lrange $names 0 2]"
+        }
+    }
+    verdict [expr {$shapes > 0 && [llength $problems] == 0}] pin_file \
+        "[dict size $expected] pins, $shapes shapes in $pin_file,\
+        [expr {[llength $problems] ? [join $problems {, }] : {every shape in place}}]"
+}
 
 # routing layers: settings, signal pins, and the partition's supply pins
 set tech [[ord::get_db] getTech]
