@@ -337,6 +337,28 @@ RTL.
      - 0
      - 721,972
      - 39,916
+   * - 2026-12-23
+     - fb250b6, pins from the pin files
+     - mwd_partition
+     - abstract, final DEF equal to release 1.1's (timing at placement)
+     - 0.000
+     - 0.000
+     - -0.501
+     - 0.099
+     - 0 (detailed route)
+     - 358,502
+     - 15,388
+   * - 2026-12-23
+     - fb250b6, pins from the pin files
+     - ketch_mwd
+     - placement
+     - 0.000
+     - 0.000
+     - -0.523
+     - 0.099
+     - not routed
+     - 684,437
+     - 36,003
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -420,5 +442,7 @@ Records
 * ``2026-12-23-eco-timing-antenna.rst``, timing, clock arrivals,
   parasitics and antennas of the changed top;
 * ``2026-12-23-release-1.2.rst``, the release run of release 1.2.
+* ``2026-12-23-pins.rst``, both levels' pins placed from pin files of
+  release 1.1's final DEFs and held to them by the floorplan check.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
