@@ -75,63 +75,9 @@ place_macro -macro_name [lindex $banks 1] -orientation R270 \
     -location [list [expr {$core_right - $macro_width}] $core_bottom]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# pins from the pin file
-# Every signal pin gets the layer, rectangle and status of the released
-# layout, all on the north edge, so the chip floorplan stays valid whatever
-# the netlist's order. The file's supply shapes come from the grid below.
-set ports {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        dict set ports [$bterm getName] $bterm
-    }
-}
-set die [$block getDieArea]
-set pin_file constraints/$design.pins
-set stream [open $pin_file]
-set header {}
-set placed {}
-foreach line [split [read $stream] "\n"] {
-    if {$line eq "" || [string match #* $line]} {
-        continue
-    }
-    set values [lrange $line 1 end]
-    switch [lindex $line 0] {
-        units - die {
-            dict set header [lindex $line 0] $values
-        }
-        pin {
-            lassign $values name direction use layer x0 y0 x1 y1 status
-            if {$use ne "SIGNAL"} {
-                continue
-            }
-            if {![dict exists $ports $name] || [dict exists $placed $name]} {
-                utl::error FLW 14 "$pin_file places $name, which the netlist lacks or which it placed before."
-            }
-            set bterm [dict get $ports $name]
-            if {[$bterm getIoType] ne $direction} {
-                utl::error FLW 14 "$name is [$bterm getIoType] in the netlist and $direction in $pin_file."
-            }
-            set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
-            $pin setPlacementStatus $status
-            dict set placed $name $layer
-        }
-    }
-}
-close $stream
-if {$header ne [dict create units $dbu die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]} {
-    utl::error FLW 13 "$pin_file is for units and die {$header}, not this block's."
-}
-set unplaced {}
-foreach name [dict keys $ports] {
-    if {![dict exists $placed $name]} {
-        lappend unplaced $name
-    }
-}
-if {[llength $unplaced]} {
-    utl::error FLW 15 "Netlist ports missing from $pin_file ([llength $unplaced]): [lrange $unplaced 0 9]"
-}
-utl::info FLW 16 "Placed [dict size $placed] pins from $pin_file."
+# pins from the pin file, all on the north edge
+source flow/common/pins.tcl
+place_pins_from_file constraints/$design.pins
 
 scan_swap
 share_ties
