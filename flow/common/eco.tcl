@@ -24,6 +24,14 @@ set cap_margin 6
 set setup_margin 0.05
 set hold_margin 0.05
 
+# A level whose timing target asks for more setup slack than the repair
+# leaves on its own sets eco_setup_margin in its setup. Without it the
+# repair stops at +0.05 ns, and a weak gate on a long routed wire keeps
+# whatever slack the placement gave it.
+if {[info exists eco_setup_margin]} {
+    set setup_margin $eco_setup_margin
+}
+
 # Gates that the repair leaves within its margin get a diode beside their
 # pin. The repair can't mend a gate at the end of a long TopMetal1 wire,
 # with no layer above for a jumper, and adds no diode there either.

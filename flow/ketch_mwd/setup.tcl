@@ -20,6 +20,13 @@ set signal_layers Metal2-TopMetal2
 set route_top_layer TopMetal2
 
 source flow/common/settings.tcl
+
+# setup margin of the ECO's repair rounds on the extracted wires
+# The top must keep +0.6 ns at sign-off's slow corner, and our extraction
+# reads register paths up to 0.1 ns slower than sign-off's, so 0.65 ns here
+# holds the target without chasing the SRAM read paths that repair can't
+# shorten.
+set eco_setup_margin 0.65
 source flow/ketch_mwd/antenna.tcl
 
 # antenna diodes beside the partitions' inputs, and beside the gates that
