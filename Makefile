@@ -295,3 +295,4 @@ documents:
 	cp $(BUILD)/handoff/mwd_partition/mwd_partition_pins.rst doc/pin_map_mwd_partition.rst
 
 include scripts/wide.mk
+include scripts/eco.mk
