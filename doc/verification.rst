@@ -352,10 +352,19 @@ register). It then moves ``raster_y`` past the candidate's row by
 ``CLOSE_ROWS`` and requires the record on the output port within 4 cycles
 (the raster port register, the closing limit, the closing flag and the output
 register), so a candidate that waits in the input register for the next
-request fails. ``make check-lookup-trip`` runs it on the final netlists, and
-``make check-lookup-trip-rtl`` on the RTL of the partition, which needs no
-layout. On the RTL the trip takes 5 cycles and the record leaves 4 cycles
-after the raster passes it.
+request fails.
+
+Its top bench forces the window-hash output register and requires the
+candidate in the tracker's input register within 8 cycles of it. It
+inserts eight window hashes, one in each of the eight banks, whose fold
+keys W[13:11] take every value from 0 to 7, and looks each up on both
+lanes. At the partitions' lane pins each lookup must arrive once, in the
+partition and with the bank bit that W[2:0] XOR W[13:11] gives, so a top
+without the bank fold fails (27 failures on release 1.1's top). ``make
+check-lookup-trip`` runs both benches on the final netlists, and ``make
+check-lookup-trip-rtl`` runs both on the RTL, which needs no layout. On the
+RTL the partition's part takes 5 cycles, the whole trip 6, and the record
+leaves 4 cycles after the raster passes it.
 
 Join order in the tracker
 -------------------------

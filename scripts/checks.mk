@@ -58,17 +58,23 @@ check-lookup-trip: check-lookup-trip-partition $(if $(wildcard $(TOP_FINAL_NETLI
 	@test -s $(TOP_FINAL_NETLIST) || echo "check-lookup-trip: partition part only; \
 	the whole trip needs $(TOP_FINAL_NETLIST)"
 
-# The partition's part on the RTL, whose register names keep their hierarchy.
-# It needs no layout, so it also runs before a netlist exists.
+# $(call rtl_bench,FILE_LIST,BENCH_TOP,REPORT,SOURCES,BENCH_FILE): a bench on
+# the RTL, whose register names keep their hierarchy
+define rtl_bench
+	@mkdir -p $(dir $(1))
+	printf '%s\n' -nospecify +define+RTL_NAMES $(4) $(KIT_MODELS) $(5) > $(1)
+	$(call simulate,$(1),$(2)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -q '^RESULT DONE' $(3) || { tail -20 $(3); echo "$@: $(3) does not end in RESULT DONE"; exit 1; }
+	tail -5 $(3)
+endef
+
+# The partition's part and the whole trip on the RTL. They need no layout,
+# so they also run before a netlist exists.
 check-lookup-trip-rtl:
-	@mkdir -p $(PARTITION)/checks
-	printf '%s\n' -nospecify +define+RTL_NAMES $(PARTITION_RTL) $(KIT_MODELS) tb/mwd_lookup_trip_tb.v \
-	  > $(PARTITION)/checks/lookup_trip_rtl.f
-	$(call simulate,$(PARTITION)/checks/lookup_trip_rtl.f,mwd_lookup_trip_tb) \
-	  > $(PARTITION)/checks/lookup_trip_rtl.rpt 2>&1 || { tail -20 $(PARTITION)/checks/lookup_trip_rtl.rpt; exit 1; }
-	@grep -q '^RESULT DONE' $(PARTITION)/checks/lookup_trip_rtl.rpt || { tail -20 $(PARTITION)/checks/lookup_trip_rtl.rpt; \
-	  echo "$@: $(PARTITION)/checks/lookup_trip_rtl.rpt does not end in RESULT DONE"; exit 1; }
-	tail -5 $(PARTITION)/checks/lookup_trip_rtl.rpt
+	$(call rtl_bench,$(PARTITION)/checks/lookup_trip_rtl.f,mwd_lookup_trip_tb,$(PARTITION)/checks/lookup_trip_rtl.rpt, \
+	  $(PARTITION_RTL),tb/mwd_lookup_trip_tb.v)
+	$(call rtl_bench,$(TOP)/checks/lookup_trip_rtl.f,mwd_lookup_trip_top_tb,$(TOP)/checks/lookup_trip_rtl.rpt, \
+	  $(TOP_RTL),tb/mwd_lookup_trip_tb.v)
 
 check-lookup-trip-partition:
 	$(call netlist_bench,$(PARTITION)/checks/lookup_trip.f,mwd_lookup_trip_tb,$(PARTITION)/checks/lookup_trip.rpt, \

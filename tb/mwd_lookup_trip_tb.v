@@ -254,10 +254,12 @@ module mwd_lookup_trip_tb;
 
 endmodule
 
-// Lookup round trip of ketch_mwd on its netlist, from the window-hash output
-// register to the tracker input of each partition. The output register's nets
-// are forced, so that requests are placed exactly; everything after them is the
-// netlist's own.
+// Lookup round trip of ketch_mwd, from the window-hash output register to the
+// tracker input of each partition, on the RTL or on the netlists. The output
+// register is forced, so that requests are placed exactly, and everything
+// after it is the design's own. Every window hash has its own W[13:11], so a
+// lookup must reach the partition and bank that the fold gives
+// (W[2:0] XOR W[13:11]) as well as come back within the bound.
 module mwd_lookup_trip_top_tb;
 
     localparam [15:0] TAG = 16'h5A3C;
@@ -302,9 +304,8 @@ module mwd_lookup_trip_top_tb;
     reg [7:0] join_gap;
 
     integer failures;
-    integer trip;
     integer worst;
-    integer part;
+    integer index;
 
     ketch_mwd dut (
         .clk         (clk),
@@ -366,42 +367,77 @@ module mwd_lookup_trip_top_tb;
 
     wire [3:0] ready = {dut.u_part3.req_ready, dut.u_part2.req_ready, dut.u_part1.req_ready, dut.u_part0.req_ready};
 
-    // tracker input of partition 'part', as in the partition's own bench
-    reg found;
-    reg [11:0] found_dx;
-    reg [11:0] found_dy;
+    // tracker inputs, as in the partition's own bench
+    wire [3:0] tracker_valid;
+    wire [11:0] tracker_dx [0:3];
+    wire [11:0] tracker_dy [0:3];
 
-    task sample;
-        begin
-            case (part)
-                0: begin
-                    found = dut.u_part0.\u_tracker.in_valid  === 1'b1 && dut.u_part0.\u_tracker.in_end  === 1'b0;
-                    found_dx = {dut.u_part0.\u_tracker.in_dx[11] , dut.u_part0.\u_tracker.in_dx[10] , dut.u_part0.\u_tracker.in_dx[9] , dut.u_part0.\u_tracker.in_dx[8] , dut.u_part0.\u_tracker.in_dx[7] , dut.u_part0.\u_tracker.in_dx[6] , dut.u_part0.\u_tracker.in_dx[5] , dut.u_part0.\u_tracker.in_dx[4] , dut.u_part0.\u_tracker.in_dx[3] , dut.u_part0.\u_tracker.in_dx[2] , dut.u_part0.\u_tracker.in_dx[1] , dut.u_part0.\u_tracker.in_dx[0] };
-                    found_dy = {dut.u_part0.\u_tracker.in_dy[11] , dut.u_part0.\u_tracker.in_dy[10] , dut.u_part0.\u_tracker.in_dy[9] , dut.u_part0.\u_tracker.in_dy[8] , dut.u_part0.\u_tracker.in_dy[7] , dut.u_part0.\u_tracker.in_dy[6] , dut.u_part0.\u_tracker.in_dy[5] , dut.u_part0.\u_tracker.in_dy[4] , dut.u_part0.\u_tracker.in_dy[3] , dut.u_part0.\u_tracker.in_dy[2] , dut.u_part0.\u_tracker.in_dy[1] , dut.u_part0.\u_tracker.in_dy[0] };
-                end
-                1: begin
-                    found = dut.u_part1.\u_tracker.in_valid  === 1'b1 && dut.u_part1.\u_tracker.in_end  === 1'b0;
-                    found_dx = {dut.u_part1.\u_tracker.in_dx[11] , dut.u_part1.\u_tracker.in_dx[10] , dut.u_part1.\u_tracker.in_dx[9] , dut.u_part1.\u_tracker.in_dx[8] , dut.u_part1.\u_tracker.in_dx[7] , dut.u_part1.\u_tracker.in_dx[6] , dut.u_part1.\u_tracker.in_dx[5] , dut.u_part1.\u_tracker.in_dx[4] , dut.u_part1.\u_tracker.in_dx[3] , dut.u_part1.\u_tracker.in_dx[2] , dut.u_part1.\u_tracker.in_dx[1] , dut.u_part1.\u_tracker.in_dx[0] };
-                    found_dy = {dut.u_part1.\u_tracker.in_dy[11] , dut.u_part1.\u_tracker.in_dy[10] , dut.u_part1.\u_tracker.in_dy[9] , dut.u_part1.\u_tracker.in_dy[8] , dut.u_part1.\u_tracker.in_dy[7] , dut.u_part1.\u_tracker.in_dy[6] , dut.u_part1.\u_tracker.in_dy[5] , dut.u_part1.\u_tracker.in_dy[4] , dut.u_part1.\u_tracker.in_dy[3] , dut.u_part1.\u_tracker.in_dy[2] , dut.u_part1.\u_tracker.in_dy[1] , dut.u_part1.\u_tracker.in_dy[0] };
-                end
-                2: begin
-                    found = dut.u_part2.\u_tracker.in_valid  === 1'b1 && dut.u_part2.\u_tracker.in_end  === 1'b0;
-                    found_dx = {dut.u_part2.\u_tracker.in_dx[11] , dut.u_part2.\u_tracker.in_dx[10] , dut.u_part2.\u_tracker.in_dx[9] , dut.u_part2.\u_tracker.in_dx[8] , dut.u_part2.\u_tracker.in_dx[7] , dut.u_part2.\u_tracker.in_dx[6] , dut.u_part2.\u_tracker.in_dx[5] , dut.u_part2.\u_tracker.in_dx[4] , dut.u_part2.\u_tracker.in_dx[3] , dut.u_part2.\u_tracker.in_dx[2] , dut.u_part2.\u_tracker.in_dx[1] , dut.u_part2.\u_tracker.in_dx[0] };
-                    found_dy = {dut.u_part2.\u_tracker.in_dy[11] , dut.u_part2.\u_tracker.in_dy[10] , dut.u_part2.\u_tracker.in_dy[9] , dut.u_part2.\u_tracker.in_dy[8] , dut.u_part2.\u_tracker.in_dy[7] , dut.u_part2.\u_tracker.in_dy[6] , dut.u_part2.\u_tracker.in_dy[5] , dut.u_part2.\u_tracker.in_dy[4] , dut.u_part2.\u_tracker.in_dy[3] , dut.u_part2.\u_tracker.in_dy[2] , dut.u_part2.\u_tracker.in_dy[1] , dut.u_part2.\u_tracker.in_dy[0] };
-                end
-                3: begin
-                    found = dut.u_part3.\u_tracker.in_valid  === 1'b1 && dut.u_part3.\u_tracker.in_end  === 1'b0;
-                    found_dx = {dut.u_part3.\u_tracker.in_dx[11] , dut.u_part3.\u_tracker.in_dx[10] , dut.u_part3.\u_tracker.in_dx[9] , dut.u_part3.\u_tracker.in_dx[8] , dut.u_part3.\u_tracker.in_dx[7] , dut.u_part3.\u_tracker.in_dx[6] , dut.u_part3.\u_tracker.in_dx[5] , dut.u_part3.\u_tracker.in_dx[4] , dut.u_part3.\u_tracker.in_dx[3] , dut.u_part3.\u_tracker.in_dx[2] , dut.u_part3.\u_tracker.in_dx[1] , dut.u_part3.\u_tracker.in_dx[0] };
-                    found_dy = {dut.u_part3.\u_tracker.in_dy[11] , dut.u_part3.\u_tracker.in_dy[10] , dut.u_part3.\u_tracker.in_dy[9] , dut.u_part3.\u_tracker.in_dy[8] , dut.u_part3.\u_tracker.in_dy[7] , dut.u_part3.\u_tracker.in_dy[6] , dut.u_part3.\u_tracker.in_dy[5] , dut.u_part3.\u_tracker.in_dy[4] , dut.u_part3.\u_tracker.in_dy[3] , dut.u_part3.\u_tracker.in_dy[2] , dut.u_part3.\u_tracker.in_dy[1] , dut.u_part3.\u_tracker.in_dy[0] };
-                end
-            endcase
-        end
-    endtask
+`ifdef RTL_NAMES
+    assign tracker_valid[0] = dut.u_part0.u_tracker.in_valid === 1'b1 && dut.u_part0.u_tracker.in_end === 1'b0;
+    assign tracker_dx[0] = dut.u_part0.u_tracker.in_dx;
+    assign tracker_dy[0] = dut.u_part0.u_tracker.in_dy;
+    assign tracker_valid[1] = dut.u_part1.u_tracker.in_valid === 1'b1 && dut.u_part1.u_tracker.in_end === 1'b0;
+    assign tracker_dx[1] = dut.u_part1.u_tracker.in_dx;
+    assign tracker_dy[1] = dut.u_part1.u_tracker.in_dy;
+    assign tracker_valid[2] = dut.u_part2.u_tracker.in_valid === 1'b1 && dut.u_part2.u_tracker.in_end === 1'b0;
+    assign tracker_dx[2] = dut.u_part2.u_tracker.in_dx;
+    assign tracker_dy[2] = dut.u_part2.u_tracker.in_dy;
+    assign tracker_valid[3] = dut.u_part3.u_tracker.in_valid === 1'b1 && dut.u_part3.u_tracker.in_end === 1'b0;
+    assign tracker_dx[3] = dut.u_part3.u_tracker.in_dx;
+    assign tracker_dy[3] = dut.u_part3.u_tracker.in_dy;
+`else
+    assign tracker_valid[0] = dut.u_part0.\u_tracker.in_valid  === 1'b1 && dut.u_part0.\u_tracker.in_end  === 1'b0;
+    assign tracker_dx[0] = {dut.u_part0.\u_tracker.in_dx[11] , dut.u_part0.\u_tracker.in_dx[10] , dut.u_part0.\u_tracker.in_dx[9] , dut.u_part0.\u_tracker.in_dx[8] , dut.u_part0.\u_tracker.in_dx[7] , dut.u_part0.\u_tracker.in_dx[6] , dut.u_part0.\u_tracker.in_dx[5] , dut.u_part0.\u_tracker.in_dx[4] , dut.u_part0.\u_tracker.in_dx[3] , dut.u_part0.\u_tracker.in_dx[2] , dut.u_part0.\u_tracker.in_dx[1] , dut.u_part0.\u_tracker.in_dx[0] };
+    assign tracker_dy[0] = {dut.u_part0.\u_tracker.in_dy[11] , dut.u_part0.\u_tracker.in_dy[10] , dut.u_part0.\u_tracker.in_dy[9] , dut.u_part0.\u_tracker.in_dy[8] , dut.u_part0.\u_tracker.in_dy[7] , dut.u_part0.\u_tracker.in_dy[6] , dut.u_part0.\u_tracker.in_dy[5] , dut.u_part0.\u_tracker.in_dy[4] , dut.u_part0.\u_tracker.in_dy[3] , dut.u_part0.\u_tracker.in_dy[2] , dut.u_part0.\u_tracker.in_dy[1] , dut.u_part0.\u_tracker.in_dy[0] };
+    assign tracker_valid[1] = dut.u_part1.\u_tracker.in_valid  === 1'b1 && dut.u_part1.\u_tracker.in_end  === 1'b0;
+    assign tracker_dx[1] = {dut.u_part1.\u_tracker.in_dx[11] , dut.u_part1.\u_tracker.in_dx[10] , dut.u_part1.\u_tracker.in_dx[9] , dut.u_part1.\u_tracker.in_dx[8] , dut.u_part1.\u_tracker.in_dx[7] , dut.u_part1.\u_tracker.in_dx[6] , dut.u_part1.\u_tracker.in_dx[5] , dut.u_part1.\u_tracker.in_dx[4] , dut.u_part1.\u_tracker.in_dx[3] , dut.u_part1.\u_tracker.in_dx[2] , dut.u_part1.\u_tracker.in_dx[1] , dut.u_part1.\u_tracker.in_dx[0] };
+    assign tracker_dy[1] = {dut.u_part1.\u_tracker.in_dy[11] , dut.u_part1.\u_tracker.in_dy[10] , dut.u_part1.\u_tracker.in_dy[9] , dut.u_part1.\u_tracker.in_dy[8] , dut.u_part1.\u_tracker.in_dy[7] , dut.u_part1.\u_tracker.in_dy[6] , dut.u_part1.\u_tracker.in_dy[5] , dut.u_part1.\u_tracker.in_dy[4] , dut.u_part1.\u_tracker.in_dy[3] , dut.u_part1.\u_tracker.in_dy[2] , dut.u_part1.\u_tracker.in_dy[1] , dut.u_part1.\u_tracker.in_dy[0] };
+    assign tracker_valid[2] = dut.u_part2.\u_tracker.in_valid  === 1'b1 && dut.u_part2.\u_tracker.in_end  === 1'b0;
+    assign tracker_dx[2] = {dut.u_part2.\u_tracker.in_dx[11] , dut.u_part2.\u_tracker.in_dx[10] , dut.u_part2.\u_tracker.in_dx[9] , dut.u_part2.\u_tracker.in_dx[8] , dut.u_part2.\u_tracker.in_dx[7] , dut.u_part2.\u_tracker.in_dx[6] , dut.u_part2.\u_tracker.in_dx[5] , dut.u_part2.\u_tracker.in_dx[4] , dut.u_part2.\u_tracker.in_dx[3] , dut.u_part2.\u_tracker.in_dx[2] , dut.u_part2.\u_tracker.in_dx[1] , dut.u_part2.\u_tracker.in_dx[0] };
+    assign tracker_dy[2] = {dut.u_part2.\u_tracker.in_dy[11] , dut.u_part2.\u_tracker.in_dy[10] , dut.u_part2.\u_tracker.in_dy[9] , dut.u_part2.\u_tracker.in_dy[8] , dut.u_part2.\u_tracker.in_dy[7] , dut.u_part2.\u_tracker.in_dy[6] , dut.u_part2.\u_tracker.in_dy[5] , dut.u_part2.\u_tracker.in_dy[4] , dut.u_part2.\u_tracker.in_dy[3] , dut.u_part2.\u_tracker.in_dy[2] , dut.u_part2.\u_tracker.in_dy[1] , dut.u_part2.\u_tracker.in_dy[0] };
+    assign tracker_valid[3] = dut.u_part3.\u_tracker.in_valid  === 1'b1 && dut.u_part3.\u_tracker.in_end  === 1'b0;
+    assign tracker_dx[3] = {dut.u_part3.\u_tracker.in_dx[11] , dut.u_part3.\u_tracker.in_dx[10] , dut.u_part3.\u_tracker.in_dx[9] , dut.u_part3.\u_tracker.in_dx[8] , dut.u_part3.\u_tracker.in_dx[7] , dut.u_part3.\u_tracker.in_dx[6] , dut.u_part3.\u_tracker.in_dx[5] , dut.u_part3.\u_tracker.in_dx[4] , dut.u_part3.\u_tracker.in_dx[3] , dut.u_part3.\u_tracker.in_dx[2] , dut.u_part3.\u_tracker.in_dx[1] , dut.u_part3.\u_tracker.in_dx[0] };
+    assign tracker_dy[3] = {dut.u_part3.\u_tracker.in_dy[11] , dut.u_part3.\u_tracker.in_dy[10] , dut.u_part3.\u_tracker.in_dy[9] , dut.u_part3.\u_tracker.in_dy[8] , dut.u_part3.\u_tracker.in_dy[7] , dut.u_part3.\u_tracker.in_dy[6] , dut.u_part3.\u_tracker.in_dy[5] , dut.u_part3.\u_tracker.in_dy[4] , dut.u_part3.\u_tracker.in_dy[3] , dut.u_part3.\u_tracker.in_dy[2] , dut.u_part3.\u_tracker.in_dy[1] , dut.u_part3.\u_tracker.in_dy[0] };
+`endif
 
-    // Force the output register's nets to follow the registers above; the
-    // register cells behind them no longer count.
+    // lookups at the partitions' lane pins, lane 0 and 1 of partition p at 2p and 2p + 1
+    wire [7:0] arrive;
+    wire [7:0] arrive_bank;
+
+    assign arrive[0] = dut.u_part0.lane0_valid === 1'b1 && dut.u_part0.lane0_data[0] === 1'b1;
+    assign arrive_bank[0] = dut.u_part0.lane0_data[3];
+    assign arrive[1] = dut.u_part0.lane1_valid === 1'b1 && dut.u_part0.lane1_data[0] === 1'b1;
+    assign arrive_bank[1] = dut.u_part0.lane1_data[3];
+    assign arrive[2] = dut.u_part1.lane0_valid === 1'b1 && dut.u_part1.lane0_data[0] === 1'b1;
+    assign arrive_bank[2] = dut.u_part1.lane0_data[3];
+    assign arrive[3] = dut.u_part1.lane1_valid === 1'b1 && dut.u_part1.lane1_data[0] === 1'b1;
+    assign arrive_bank[3] = dut.u_part1.lane1_data[3];
+    assign arrive[4] = dut.u_part2.lane0_valid === 1'b1 && dut.u_part2.lane0_data[0] === 1'b1;
+    assign arrive_bank[4] = dut.u_part2.lane0_data[3];
+    assign arrive[5] = dut.u_part2.lane1_valid === 1'b1 && dut.u_part2.lane1_data[0] === 1'b1;
+    assign arrive_bank[5] = dut.u_part2.lane1_data[3];
+    assign arrive[6] = dut.u_part3.lane0_valid === 1'b1 && dut.u_part3.lane0_data[0] === 1'b1;
+    assign arrive_bank[6] = dut.u_part3.lane0_data[3];
+    assign arrive[7] = dut.u_part3.lane1_valid === 1'b1 && dut.u_part3.lane1_data[0] === 1'b1;
+    assign arrive_bank[7] = dut.u_part3.lane1_data[3];
+
+    // Force the output register to follow the registers above; the register
+    // cells behind it no longer count.
     task take_over;
         begin
+`ifdef RTL_NAMES
+            force dut.u_front_end.u_window_hash.win0_valid = win0_valid;
+            force dut.u_front_end.u_window_hash.win1_valid = win1_valid;
+            force dut.u_front_end.u_window_hash.win1_insert = win1_insert;
+            force dut.u_front_end.u_window_hash.win_end = win_end;
+            force dut.u_front_end.u_window_hash.win0_hash = {4'd0, win0_hash};
+            force dut.u_front_end.u_window_hash.win1_hash = {4'd0, win1_hash};
+            force dut.u_front_end.u_window_hash.win_pair = win_pair;
+            force dut.u_front_end.u_window_hash.win_row = win_row;
+            force dut.u_front_end.u_window_hash.win_gen = win_gen;
+            force dut.u_front_end.u_window_hash.close_rows = close_rows;
+            force dut.u_front_end.u_window_hash.join_gap = join_gap;
+`else
             force dut.\u_front_end.u_window_hash.win0_valid  = win0_valid;
             force dut.\u_front_end.u_window_hash.win1_valid  = win1_valid;
             force dut.\u_front_end.u_window_hash.win1_insert  = win1_insert;
@@ -501,6 +537,7 @@ module mwd_lookup_trip_top_tb;
             force dut.\u_front_end.u_window_hash.join_gap[5]  = join_gap[5];
             force dut.\u_front_end.u_window_hash.join_gap[6]  = join_gap[6];
             force dut.\u_front_end.u_window_hash.join_gap[7]  = join_gap[7];
+`endif
         end
     endtask
 
@@ -512,12 +549,21 @@ module mwd_lookup_trip_top_tb;
         end
     endtask
 
-    // the request words' hash: tag, bucket, partition and bank
-    function [27:0] hash;
-        input [1:0] target;
-        input bank;
+    // Window hash of the i-th case: fold key W[13:11] and folded bank differ
+    // from case to case, so that every key and every bank is met on both lanes.
+    // The key also lands in the tag (W[13:12]) and bucket (W[11]).
+    function [2:0] fold_key;
+        input integer i;
         begin
-            hash = {TAG, BUCKET, target, bank};
+            fold_key = 3 * i + 5;
+        end
+    endfunction
+
+    function [27:0] hash;
+        input [2:0] bank;
+        input [2:0] key;
+        begin
+            hash = {TAG[15:2], key, BUCKET[7:0], bank ^ key};
         end
     endfunction
 
@@ -542,15 +588,14 @@ module mwd_lookup_trip_top_tb;
         end
     endtask
 
-    // Tile (47, 63) of frame 0 into both banks of a partition, on lane 1
+    // tile (47, 63) of frame 0, on lane 1
     task insert_tile;
-        input [1:0] target;
-        input bank;
+        input [27:0] word;
         begin
             present;
             win1_valid = 1'b1;
             win1_insert = 1'b1;
-            win1_hash = hash(target, bank);
+            win1_hash = word;
             win_pair = 10'd23;
             win_row = 11'd63;
             win_gen = 2'd0;
@@ -560,49 +605,73 @@ module mwd_lookup_trip_top_tb;
         end
     endtask
 
-    // Count the edges from the output register to the candidate in the tracker input
+    // Count the edges from the output register to the candidate in the
+    // tracker input of the partition that the fold names, and see where the
+    // lookup reached the partitions.
     task lookup_trip;
         input lane;
-        input [1:0] target;
-        input bank;
+        input [27:0] word;
         input [10:0] x;
         input [10:0] y;
         input [11:0] dx;
         input [11:0] dy;
+        reg [2:0] bank;
+        integer part;
         integer edges;
+        integer arrivals;
+        integer place;
+        reg found;
         begin
+            bank = word[2:0] ^ word[13:11];
+            part = bank[2:1];
             present;
-            part = target;
             if (lane) begin
                 win1_valid = 1'b1;
-                win1_hash = hash(target, bank);
+                win1_hash = word;
             end else begin
                 win0_valid = 1'b1;
-                win0_hash = hash(target, bank);
+                win0_hash = word;
             end
             win_pair = x[10:1];
             win_row = y;
             win_gen = 2'd1;
             edges = 0;
+            arrivals = 0;
             found = 1'b0;
             while (!found && edges < TIMEOUT) begin
                 @(posedge clk);
                 #1;
                 clear;
                 edges = edges + 1;
-                sample;
-                if (found && (found_dx !== dx || found_dy !== dy)) begin
-                    $display("ERROR partition %0d lane %0d candidate (%0d, %0d), expected (%0d, %0d)",
-                             target, lane, $signed(found_dx), $signed(found_dy), $signed(dx), $signed(dy));
+                for (place = 0; place < 8; place = place + 1) begin
+                    if (arrive[place]) begin
+                        arrivals = arrivals + 1;
+                        if (place / 2 != part || place % 2 != lane || arrive_bank[place] !== bank[0]) begin
+                            $display("ERROR W=%h lane %0d reached partition %0d lane %0d bank %b; the fold gives partition %0d bank %0d",
+                                     word, lane, place / 2, place % 2, arrive_bank[place], part, bank[0]);
+                            failures = failures + 1;
+                        end
+                    end
+                end
+                found = tracker_valid[part];
+                if (found && (tracker_dx[part] !== dx || tracker_dy[part] !== dy)) begin
+                    $display("ERROR W=%h partition %0d lane %0d candidate (%0d, %0d), expected (%0d, %0d)",
+                             word, part, lane, $signed(tracker_dx[part]), $signed(tracker_dy[part]),
+                             $signed(dx), $signed(dy));
                     failures = failures + 1;
                 end
             end
+            if (arrivals != 1) begin
+                $display("ERROR W=%h lane %0d reached the partitions %0d times", word, lane, arrivals);
+                failures = failures + 1;
+            end
             if (!found) begin
-                $display("ERROR partition %0d lane %0d no candidate within %0d cycles", target, lane, TIMEOUT);
+                $display("ERROR W=%h partition %0d lane %0d no candidate within %0d cycles", word, part, lane, TIMEOUT);
                 failures = failures + 1;
                 edges = TIMEOUT;
             end
-            $display("TRIP partition=%0d lane=%0d bank=%0d cycles=%0d", target, lane, bank, edges);
+            $display("TRIP W=%h W[13:11]=%0d bank=%0d partition=%0d lane=%0d cycles=%0d",
+                     word, word[13:11], bank, part, lane, edges);
             if (edges > worst) worst = edges;
         end
     endtask
@@ -610,7 +679,6 @@ module mwd_lookup_trip_top_tb;
     initial begin
         failures = 0;
         worst = 0;
-        part = 0;
         clear;
         win0_hash = 28'd0;
         win1_hash = 28'd0;
@@ -629,11 +697,9 @@ module mwd_lookup_trip_top_tb;
         rst_ctl_n = 1'b1;
         idle(8);
 
-        // frame 0: the tile in both banks of every partition, then the end marker
-        for (part = 0; part < 4; part = part + 1) begin
-            insert_tile(part, 1'b0);
-            insert_tile(part, 1'b1);
-        end
+        // frame 0: one tile in each of the eight banks, then the end marker
+        for (index = 0; index < 8; index = index + 1)
+            insert_tile(hash(index, fold_key(index)));
         present;
         win_end = 1'b1;
         @(posedge clk);
@@ -643,11 +709,11 @@ module mwd_lookup_trip_top_tb;
         // Let the next frame's scrub pass finish, so that nothing contends
         idle(3000);
 
-        // frame 1: 16 pixels right on lane 1, then one right and 16 down on lane 0
-        for (part = 0; part < 4; part = part + 1) begin
-            lookup_trip(1'b1, part, 1'b0, 11'd63, 11'd63, 12'd16, 12'd0);
+        // frame 1: each tile 16 pixels right on lane 1, then one right and 16 down on lane 0
+        for (index = 0; index < 8; index = index + 1) begin
+            lookup_trip(1'b1, hash(index, fold_key(index)), 11'd63, 11'd63, 12'd16, 12'd0);
             idle(16);
-            lookup_trip(1'b0, part, 1'b1, 11'd48, 11'd79, 12'd1, 12'd16);
+            lookup_trip(1'b0, hash(index, fold_key(index)), 11'd48, 11'd79, 12'd1, 12'd16);
             idle(16);
         end
 
