@@ -53,13 +53,15 @@ proc find_iterm {number inst pin} {
 }
 
 # A spare is free while every input is on its own cluster's ties and every
-# output is open.
+# output is open. The spare flop's clock pin is a leaf of the clock tree and
+# stays there.
 proc spare_free {inst cluster} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND}
+            || ([$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK")} {
             continue
         }
-        set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
             if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 return 0
