@@ -383,12 +383,26 @@ writes from the final DEF.
 A metal-only change
 ^^^^^^^^^^^^^^^^^^^
 
-Release 1.2 was made this way, and ``flow/eco/`` is the worked example. No
-tool computes the patch. We synthesize the corrected RTL, find in the
+Release 1.2 was made this way on release 1.1's top, and the method stays
+in the flow for the next change. A change is two files in ``eco/``, whose
+README says how to write them. The first is the change of the RTL, bench,
+model and cases as a unified diff. ``make eco-source`` applies it with
+``patch -p1`` to a copy of the released sources in the build folder, and
+the synthesis, bench and sign-off of the change read that copy. The
+second lists the netlist edits in order: the spare cells that the change
+takes and the function each gets, the new nets, and the pins that move
+from one net to another. ``flow/eco/eco.tcl`` makes these edits on the
+released top's final database and knows nothing of any particular change.
+It stops on an edit that does not fit the database, such as a spare that
+is no longer free or a pin that is not on the net the edit names.
+
+No tool computes the edits. We synthesize the changed RTL, find in the
 released netlist the pins whose function changes, and map the new logic
-onto free spares near those pins and their sources. A pin must leave its
-tie net before it can join a signal net, and the ``dont_touch`` of the tie
-net and of the spare must be cleared first.
+onto free spares near those pins and their sources. Equivalence of the
+changed layout with the synthesis of the changed RTL then shows that the
+edits are right. A pin must leave its tie net before it can join a signal
+net, and the ``dont_touch`` of the tie net and of the spare is cleared
+first.
 
 A router run on the routed database moves the wires of neighbouring nets
 and of the clock trunks, and it may use the top metals, whatever the
@@ -403,12 +417,23 @@ reaches the pin that left it. A net with wires on the top metals keeps
 them, less the branches that led only to its lost pins.
 
 Nothing is placed, moved or removed, and the fill stays where it is, so
-the base layers are unchanged. The sign-off configuration of the changed
-level gets a ``[frozen]`` table with the old final DEF as its start, and
-``files.synth`` names the resynthesized netlist, so that ``equiv`` compares
-the changed layout with the new RTL. The change writes the list of the
-spares it took, and ``scripts/spare_cells.py --taken-list`` counts them as
-used rather than as untied spares.
+the base layers are unchanged. ``make eco-config`` writes the changed
+top's sign-off configuration from the top's own. It names the changed
+layout, the synthesis of the changed RTL as ``files.synth`` (so that
+``equiv`` compares the layout with the new RTL) and the copy's design
+description, and it adds a ``[frozen]`` table that starts from the
+released final DEF and keeps the base layers, ports, pins, pin order,
+outline, clock tree and the wires of TopMetal1, TopMetal2 and their vias.
+The generator stops if the result differs from the top's configuration in
+anything else. The change writes the list of the spares it took, and
+``make eco-check-spares`` counts them as used rather than as untied spares.
+
+For release 1.3 the method was tried on release 1.2's change written in
+this form and applied to release 1.1's sources and final database. The
+changed top's final DEF came out equal to release 1.2's (SHA-256
+``240920a3``), and ``frozen`` passed with 51 nets rerouted and no cell
+added, removed, resized or moved (run record *Metal-only method: a change
+as a diff and an edit file*).
 
 Known weaknesses
 ----------------

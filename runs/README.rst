@@ -337,6 +337,17 @@ RTL.
      - 0
      - 721,972
      - 39,916
+   * - 2026-12-23
+     - 730de0a with release 1.2's change as a diff and an edit file
+     - ketch_mwd, changed top
+     - metal-only change replayed, ``frozen`` and ``equiv`` pass
+     - +0.318 (flow)
+     - 0.000
+     - +0.084 (flow, fast)
+     - not placed again
+     - 0 on changed nets
+     - 721,972
+     - 39,916
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -420,5 +431,8 @@ Records
 * ``2026-12-23-eco-timing-antenna.rst``, timing, clock arrivals,
   parasitics and antennas of the changed top;
 * ``2026-12-23-release-1.2.rst``, the release run of release 1.2.
+* ``2026-12-23-metal-method.rst``, the metal-only method as a diff and an
+  edit file, release 1.2's change replayed in it, and the lookup round trip
+  that sees the bank fold.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
