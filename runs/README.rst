@@ -359,6 +359,17 @@ RTL.
      - not routed
      - 684,437
      - 36,003
+   * - 2026-12-23
+     - 730de0a with release 1.2's change as a diff and an edit file
+     - ketch_mwd, changed top
+     - metal-only change replayed, ``frozen`` and ``equiv`` pass
+     - +0.318 (flow)
+     - 0.000
+     - +0.084 (flow, fast)
+     - not placed again
+     - 0 on changed nets
+     - 721,972
+     - 39,916
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -444,5 +455,8 @@ Records
 * ``2026-12-23-release-1.2.rst``, the release run of release 1.2.
 * ``2026-12-23-pins.rst``, both levels' pins placed from pin files of
   release 1.1's final DEFs and held to them by the floorplan check.
+* ``2026-12-23-metal-method.rst``, the metal-only method as a diff and an
+  edit file, release 1.2's change replayed in it, and the lookup round trip
+  that sees the bank fold.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
