@@ -458,5 +458,8 @@ Records
 * ``2026-12-23-metal-method.rst``, the metal-only method as a diff and an
   edit file, release 1.2's change replayed in it, and the lookup round trip
   that sees the bank fold.
+* ``2026-12-23-flat-hold-rec-tdata.rst``, why flat hold at ``rec_tdata[4]``
+  fell on release 1.2's changed top, and the dangling wiring of the routed
+  tops (``scripts/dangling_wires.py``).
 
 The tools' own log lines behind these records are in ``tools/logs/``.
