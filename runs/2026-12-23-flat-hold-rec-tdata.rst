@@ -211,7 +211,7 @@ release 1.3 top               3e6911b2    39,984        0               PASS
 partition of all three        ef7f4b5d    17,538        0               PASS
 ============================  ==========  ============  ==============  ======
 
-Release 1.3's top is a routed build of main's sources at 67563ab with the
+Release 1.3's top is a routed build of main's sources at e3bacda with the
 pins held.
 
 On the changed top the one end is the TopVia1 at the east end of the

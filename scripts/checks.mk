@@ -118,6 +118,20 @@ check-idle-gates:
 .PHONY: check-spares
 SPARE_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
+# dangling wiring: no routed end of a signal net, at either level, that
+# reaches no pin, wire or via of its net
+DANGLING_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+.PHONY: check-dangling
+check-dangling:
+	$(call need_files,$(PARTITION)/$(FINAL_STAGE)/mwd_partition.def $(TOP)/$(FINAL_STAGE)/ketch_mwd.def $(PARTITION)/views/mwd_partition.lef)
+	@mkdir -p $(PARTITION)/checks $(TOP)/checks
+	$(PYTHON_EXE) scripts/dangling_wires.py $(PARTITION)/$(FINAL_STAGE)/mwd_partition.def \
+	  $(addprefix --lef ,$(DANGLING_LEFS)) --report $(PARTITION)/checks/dangling.rpt
+	$(PYTHON_EXE) scripts/dangling_wires.py $(TOP)/$(FINAL_STAGE)/ketch_mwd.def \
+	  $(addprefix --lef ,$(DANGLING_LEFS) $(PARTITION)/views/mwd_partition.lef) --report $(TOP)/checks/dangling.rpt
+
 check-spares:
 	@mkdir -p $(PARTITION)/checks $(TOP)/checks
 	$(PYTHON_EXE) scripts/spare_cells.py --def $(PARTITION)/$(FINAL_STAGE)/mwd_partition.def --lef $(SPARE_LEF) \
