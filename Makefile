@@ -242,7 +242,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff
 PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x check-rate flat-timing \
 	flat-timing-capture check-handoff-sdc check-spares correlation check-idle-gates measure check-grid-selftest grid-power check-grid check-grid-partition check-liberty \
-	check-antenna-margin
+	check-antenna-margin check-hold-buffers
 SIGNOFF_ARGS ?=
 
 signoff: top-final partition-abstract

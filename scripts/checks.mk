@@ -118,3 +118,14 @@ check-spares:
 	  --mix flow/common/spares.tcl --clusters 13 --max-distance 225 --report $(PARTITION)/checks/spare_cells.rpt
 	$(PYTHON_EXE) scripts/spare_cells.py --def $(TOP)/$(FINAL_STAGE)/ketch_mwd.def --lef $(SPARE_LEF) \
 	  --mix flow/common/spares.tcl --clusters 33 --max-distance 350 --report $(TOP)/checks/spare_cells.rpt
+
+# hold buffers of the partition by what their chains end at (scan shift,
+# SRAM pins, functional), at most release 1.3's target
+.PHONY: check-hold-buffers
+PARTITION_HOLD_BUFFERS := 300
+
+check-hold-buffers:
+	@mkdir -p $(PARTITION)/checks
+	$(PYTHON_EXE) scripts/hold_buffers.py --netlist $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --max $(PARTITION_HOLD_BUFFERS) --report $(PARTITION)/checks/hold_buffers.rpt
