@@ -40,6 +40,9 @@ if {[llength [info procs after_clock_tree]]} {
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
+if {[llength [info procs before_hold_repair]]} {
+    before_hold_repair
+}
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

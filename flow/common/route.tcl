@@ -11,11 +11,7 @@ if {[llength [info procs before_global_route]]} {
     before_global_route
 }
 
-# Room on the lower layers, where the cells' pins crowd Metal2.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_adjustments
 global_route -congestion_report_file $results/route/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_antennas -iterations 5 -ratio_margin 30

@@ -16,6 +16,14 @@ proc block_settings {} {
     }
 }
 
+# Room on the lower layers, where the cells' pins crowd Metal2.
+proc routing_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
 proc load_stage {db mode} {
     read_db $db
     block_settings

@@ -31,3 +31,15 @@ proc before_eco_repair {} {
     source flow/mwd_partition/clock_balance.tcl
     balance_srams 0
 }
+
+# The clock stage repairs hold on global routes. The balancing step hangs
+# both SRAM clock pins, some 700 um away, on the tree's first net, and one of
+# its three branches shares their wire. The placement estimates put 0.12 ns
+# on that wire at the fast corner, where global routes and the extracted
+# wires put 0.04 ns, so the 1,415 registers of that branch came 0.13 ns after
+# the others instead of 0.03 ns, and the repair padded every path into them.
+proc before_hold_repair {} {
+    routing_adjustments
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
