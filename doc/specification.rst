@@ -832,6 +832,15 @@ SRAM clock pins          0.85 to 1.15 ns ahead of   0.35 to 0.50 ns ahead of
                          the registers' mean        the registers' mean
 =======================  =========================  =========================
 
+Both SRAM clock pins end on the tree's first net, some 700 um from its
+buffer, and one of the three branches below that net shares their wire.
+The placement estimates make that wire three times slower than the router
+does, so the clock stage repairs hold on global routes. On the estimates
+the 1,415 registers of that branch came 0.13 ns after the others at the
+fast corner, against 0.03 ns once routed, and the repair padded every
+scan and functional path into the branch (run record *Partition hold
+buffers*).
+
 Reset distribution
 ^^^^^^^^^^^^^^^^^^
 

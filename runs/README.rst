@@ -337,6 +337,17 @@ RTL.
      - 0
      - 721,972
      - 39,916
+   * - 2026-12-23
+     - 3411896, hold repair of the clock stage on global routes
+     - mwd_partition
+     - final, whole sign-off, every check passed but ``record`` (power)
+     - +1.144 (sign-off)
+     - 0.000
+     - +0.106 (sign-off)
+     - 0 (detailed route)
+     - 0
+     - 388,632
+     - 17,044
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -420,5 +431,8 @@ Records
 * ``2026-12-23-eco-timing-antenna.rst``, timing, clock arrivals,
   parasitics and antennas of the changed top;
 * ``2026-12-23-release-1.2.rst``, the release run of release 1.2.
+* ``2026-12-23-partition-hold.rst``, the partition's hold buffers by what
+  their chains end at, the SRAM clock wires on the placement estimates and
+  the clock stage's hold repair on global routes.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
