@@ -111,8 +111,11 @@ ECO, both rounds       35          0          123         158
    PASS hold buffers: 158 against at most 300
 
 The 35 scan shift buffers are one each on links whose capture clock is up
-to 0.04 ns later at the fast corner once routed. Of the functional ones,
-70 reach flop data inputs and 53 the outputs. On release 1.1's
+to 0.04 ns later at the fast corner once routed. Every functional buffer
+now stands on a port path: 53 on the outputs and 70 ahead of the input
+registers (``raster_y_q``, ``close_rows_q``, ``join_gap_q`` and lane data),
+whose inputs pass one buffer and have a least input delay of 0 at the mean
+arrival. On release 1.1's
 netlist the same check fails, and it fails as well when a netlist or LEF
 is missing or names a cell that no LEF given holds::
 
@@ -205,3 +208,9 @@ Open points
   global routes, finds no hold violation.
 - Sign-off's ``record`` check fails on power until a release run records
   the figures of the current sources.
+- The top, built to final on this partition for its scan check, misses one
+  clock target of ``make measure-clock-tree``: at the fast corner its
+  ``clk_ctl`` registers reach 1.206 ns against ``clk``'s latest 1.189 ns.
+  Built from the same sources on release 1.1's partition it misses the same
+  target at the slow corner instead (2.828 ns against ``clk``'s earliest
+  2.856 ns), so the target is missed with either partition.
