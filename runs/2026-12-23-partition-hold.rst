@@ -17,6 +17,9 @@ build is the before figure throughout.
 Paths before
 ------------
 
+Counts of release 1.1's build, on a netlist written from each stage's
+database:
+
 =====================  ==========  =========  ==========  =====
 stage                  scan shift  SRAM pins  functional  all
 =====================  ==========  =========  ==========  =====
@@ -72,7 +75,7 @@ from one register near the mean arrival, which is picked when the clock
 stage reads the constraints, right after the tree is built. It was
 ``u_bank0.access_bucket[1]``, a register of the south branch, so the
 ``out_data`` registers, which stay on the other branches, launched 0.11 ns
-early against it and took 146 buffers. This is what release 1.1 changed:
+earlier against it than before the balancing step and took 146 buffers. This is what release 1.1 changed:
 release 1.0 had no balancing step and its SRAM pins sat deep in their own
 branches.
 
@@ -92,7 +95,8 @@ Results
 -------
 
 ``make partition-final`` on this change, counted by
-``make check-hold-buffers``:
+``scripts/hold_buffers.py`` on a netlist written from each stage's
+database, and the final line of ``make check-hold-buffers``:
 
 =====================  ==========  =========  ==========  =====
 stage                  scan shift  SRAM pins  functional  all
