@@ -34,7 +34,8 @@ if {[info exists eco_setup_margin]} {
 
 # Gates that the repair leaves within its margin get a diode beside their
 # pin. The repair can't mend a gate at the end of a long TopMetal1 wire,
-# with no layer above for a jumper, and adds no diode there either.
+# with no layer above for a jumper, and adds no diode there either. SRAM
+# inputs count as gates here; a partition's pins have their own diodes.
 proc margin_diode_pins {margin report} {
     check_antennas -verbose -report_file $report
     set block [ord::get_db_block]
@@ -51,7 +52,11 @@ proc margin_diode_pins {margin report} {
         }
         if {$required > 0 && $ratio > $share * $required} {
             set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock] && $iterm ni $pins} {
+            if {$iterm eq "NULL" || $iterm in $pins} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] || [$master getName] eq $::sram} {
                 lappend pins $iterm
             }
         }
