@@ -1,13 +1,14 @@
 # Project measurements on the routed levels
 
-.PHONY: measure measure-idle measure-power-partition measure-power-top measure-clock-tree measure-utilization
+.PHONY: measure measure-idle measure-power-partition measure-power-top measure-power-level measure-power-classes \
+	measure-clock-tree measure-utilization
 
 MEASURE_OUT ?= $(BUILD)/signoff
 
 # the specification's limit on idle standard-cell power, in percent of the sustained run's
 IDLE_LIMIT_PCT := 15
 
-measure: measure-utilization measure-clock-tree measure-idle
+measure: measure-utilization measure-clock-tree measure-idle measure-power-classes
 
 # idle power
 
@@ -53,6 +54,27 @@ measure-idle: measure-power-partition measure-power-top
 	  --top ketch_mwd,$(MEASURE_OUT)/power_ketch_mwd,$(MEASURE_OUT)/idle_ketch_mwd \
 	  $(foreach instance,$(PARTITION_INSTANCES),--block mwd_partition:$(instance),$(MEASURE_OUT)/power_mwd_partition_$(instance),$(MEASURE_OUT)/idle_mwd_partition_$(instance)) \
 	  --report $(TOP)/checks/idle_ratio.rpt
+
+# The top's power run counts each partition at the power of a partition run
+# on the same GDS, found beside its own folder or in build/signoff. Only drc
+# and lvs read the GDS, so where no whole run of the partition stands beside
+# the top's, this gives one with lvs ahead of measure-power-top. Without it
+# the top's sign-off power leaves the partitions out.
+measure-power-level:
+	@mkdir -p $(MEASURE_OUT)
+	signoff run signoff/mwd_partition.toml --only power,lvs -j $(THREADS) -D build=$(BUILD) \
+	  --out $(MEASURE_OUT)/level_mwd_partition > $(MEASURE_OUT)/level_mwd_partition.log 2>&1 \
+	  || { tail -20 $(MEASURE_OUT)/level_mwd_partition.log; exit 1; }
+	tail -3 $(MEASURE_OUT)/level_mwd_partition.log
+
+# idle and sustained power of each level by class of cell, from the runs of
+# measure-idle
+measure-power-classes:
+	@mkdir -p $(TOP)/checks
+	python3 scripts/power_classes.py \
+	  --top ketch_mwd,$(MEASURE_OUT)/power_ketch_mwd,$(MEASURE_OUT)/idle_ketch_mwd \
+	  $(foreach instance,$(PARTITION_INSTANCES),--block mwd_partition:$(instance),$(MEASURE_OUT)/power_mwd_partition_$(instance),$(MEASURE_OUT)/idle_mwd_partition_$(instance)) \
+	  --report $(TOP)/checks/power_classes.rpt
 
 # clock tree, one session for each corner
 
