@@ -15,6 +15,7 @@ set ::spare_mix {
 set ::spare_tie sg13g2_tielo
 set ::spare_tie_fanout 8
 set ::spare_rows 4
+set ::spare_gate_cell sg13g2_slgcp_1
 
 proc spare_distance {x0 y0 x1 y1} {
     expr {abs($x0 - $x1) + abs($y0 - $y1)}
@@ -176,6 +177,73 @@ proc spare_centres {count length rows {starts 16}} {
     return $best
 }
 
+# Each spare flop's clock pin goes onto the branch of the root clock gate
+# (an mwd_clock_gate of the RTL, on clk) whose registers lie nearest, so
+# that the flops and their branches stand still while the level is idle. On
+# the free tree they drew clock power in every cycle, 0.21 mW of each
+# partition's 0.98 mW idle in release 1.1.
+proc hang_spare_flops {flops} {
+    set block [ord::get_db_block]
+    set clock [[$block findBTerm clk] getNet]
+
+    # registers behind each root gate, through leaf gates and buffers
+    set gates {}
+    foreach iterm [$clock getITerms] {
+        set gate [$iterm getInst]
+        if {[[$gate getMaster] getName] ne $::spare_gate_cell || ![string match *.u_cell [$gate getName]]} {
+            continue
+        }
+        set points {}
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {$master eq $::spare_gate_cell || [string match sg13g2_buf_* $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                } elseif {[[$load getMTerm] getName] eq "CLK"} {
+                    set box [$inst getBBox]
+                    lappend points [list [$box xCenter] [$box yCenter]]
+                }
+            }
+        }
+        if {[llength $points]} {
+            dict set gates $gate $points
+        }
+    }
+    if {![dict size $gates]} {
+        utl::error FLW 87 "Spares: no root clock gate on clk with registers behind it."
+    }
+
+    set counts {}
+    foreach flop $flops {
+        set box [$flop getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set nearest ""
+        dict for {gate points} $gates {
+            foreach point $points {
+                set distance [spare_distance $x $y {*}$point]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $gate
+                    set best $distance
+                }
+            }
+        }
+        [$flop findITerm CLK] connect [[$nearest findITerm GCLK] getNet]
+        dict incr counts [$nearest getName]
+    }
+    utl::info FLW 88 "Spares: flops behind root clock gates: [join [lmap {gate count} $counts {list $gate $count}] {, }]."
+}
+
 # Inserts count clusters of the spare mix, each named
 # spare_<cluster>_<kind>_<index> and tied by tie cells of its own. Every
 # input is tied low, the flop's reset too, so that it holds 0 from power-up,
@@ -188,7 +256,6 @@ proc place_spares {count} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set clock [[$block findBTerm clk] getNet]
     set tie_master [$db findMaster $::spare_tie]
     foreach mterm [$tie_master getMTerms] {
         if {[$mterm getIoType] eq "OUTPUT"} {
@@ -238,6 +305,7 @@ proc place_spares {count} {
     set segments [spare_segments $length $::spare_rows]
     set made 0
     set cluster 0
+    set flops {}
     foreach centre $centres {
         # Two centres can snap to the same spot, so each cluster takes the
         # free spot nearest its centre and then closes it to the others.
@@ -286,7 +354,7 @@ proc place_spares {count} {
                     continue
                 }
                 if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    $iterm connect $clock
+                    lappend flops $inst
                     continue
                 }
                 set tie_index [expr {$load / $::spare_tie_fanout}]
@@ -314,9 +382,30 @@ proc place_spares {count} {
         incr made [dict size $cells]
         incr cluster
     }
+    hang_spare_flops $flops
     global_connect
     utl::info FLW 82 "Spares: $cluster clusters, $made cells, every register within\
         [format %.1f [expr {double($radius) / $dbu}]] um of a cluster centre."
+}
+
+# The clock gate that drives a net through the tree's buffers, or "".
+proc gate_behind {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [iterm_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq $::spare_gate_cell} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 # Fails unless every cluster still holds the whole mix with its inputs tied,
@@ -367,8 +456,8 @@ proc check_spares {{count ""}} {
                         continue
                     }
                     if {$pin eq "CLK"} {
-                        if {$net eq "NULL" || [clock_port $iterm] ne "clk"} {
-                            lappend faults "$name/$pin is not on the tree of clk"
+                        if {$net eq "NULL" || [clock_port $iterm] ne "clk" || ![string match *.u_cell [gate_behind $net]]} {
+                            lappend faults "$name/$pin is not behind a root clock gate of clk"
                         }
                         continue
                     }
