@@ -177,22 +177,29 @@ proc spare_centres {count length rows {starts 16}} {
     return $best
 }
 
-# Each spare flop's clock pin goes onto the branch of the root clock gate
-# (an mwd_clock_gate of the RTL, on clk) whose registers lie nearest, so
-# that the flops and their branches stand still while the level is idle. On
-# the free tree they drew clock power in every cycle, 0.21 mW of each
-# partition's 0.98 mW idle in release 1.1.
+# Each spare flop's clock pin goes onto the branch of the clock gate behind
+# a root gate (an mwd_clock_gate of the RTL, on clk) whose registers lie
+# nearest, or of the root gate itself, so that the flops stand still while
+# the level is idle and take a place in an existing leaf of the tree. On the
+# free tree they and their branches drew clock power in every cycle, 0.21 mW
+# of each partition's 0.98 mW idle in release 1.1. Under the root gate alone
+# the partition's 13 flops stretched its tree, and its SRAMs came 5 ps short
+# of their offset.
 proc hang_spare_flops {flops} {
     set block [ord::get_db_block]
     set clock [[$block findBTerm clk] getNet]
 
-    # registers behind each root gate, through leaf gates and buffers
+    # registers on each gate's own branch, through buffers
     set gates {}
+    set todo {}
     foreach iterm [$clock getITerms] {
         set gate [$iterm getInst]
-        if {[[$gate getMaster] getName] ne $::spare_gate_cell || ![string match *.u_cell [$gate getName]]} {
-            continue
+        if {[[$gate getMaster] getName] eq $::spare_gate_cell && [string match *.u_cell [$gate getName]]} {
+            lappend todo $gate
         }
+    }
+    while {[llength $todo]} {
+        set todo [lassign $todo gate]
         set points {}
         set nets [list [[$gate findITerm GCLK] getNet]]
         while {[llength $nets]} {
@@ -203,7 +210,9 @@ proc hang_spare_flops {flops} {
                 }
                 set inst [$load getInst]
                 set master [[$inst getMaster] getName]
-                if {$master eq $::spare_gate_cell || [string match sg13g2_buf_* $master]} {
+                if {$master eq $::spare_gate_cell} {
+                    lappend todo $inst
+                } elseif {[string match sg13g2_buf_* $master]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend nets [$output getNet]
@@ -220,7 +229,7 @@ proc hang_spare_flops {flops} {
         }
     }
     if {![dict size $gates]} {
-        utl::error FLW 87 "Spares: no root clock gate on clk with registers behind it."
+        utl::error FLW 87 "Spares: no clock gate behind a root gate of clk with registers."
     }
 
     set counts {}
@@ -241,7 +250,7 @@ proc hang_spare_flops {flops} {
         [$flop findITerm CLK] connect [[$nearest findITerm GCLK] getNet]
         dict incr counts [$nearest getName]
     }
-    utl::info FLW 88 "Spares: flops behind root clock gates: [join [lmap {gate count} $counts {list $gate $count}] {, }]."
+    utl::info FLW 88 "Spares: [llength $flops] flops behind [dict size $counts] clock gates of clk, none free."
 }
 
 # Inserts count clusters of the spare mix, each named
@@ -388,24 +397,29 @@ proc place_spares {count} {
         [format %.1f [expr {double($radius) / $dbu}]] um of a cluster centre."
 }
 
-# The clock gate that drives a net through the tree's buffers, or "".
-proc gate_behind {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+# Whether a clock net lies behind a root clock gate, through buffers and
+# leaf gates.
+proc behind_root_gate {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [iterm_driver $net]
         if {$driver eq ""} {
-            return ""
+            return 0
         }
         set inst [$driver getInst]
         if {[[$inst getMaster] getName] eq $::spare_gate_cell} {
-            return [$inst getName]
+            if {[string match *.u_cell [$inst getName]]} {
+                return 1
+            }
+            set input [$inst findITerm CLK]
+        } else {
+            set input [$inst findITerm A]
         }
-        set input [$inst findITerm A]
         if {$input eq "NULL"} {
-            return ""
+            return 0
         }
         set net [$input getNet]
     }
-    return ""
+    return 0
 }
 
 # Fails unless every cluster still holds the whole mix with its inputs tied,
@@ -456,7 +470,7 @@ proc check_spares {{count ""}} {
                         continue
                     }
                     if {$pin eq "CLK"} {
-                        if {$net eq "NULL" || [clock_port $iterm] ne "clk" || ![string match *.u_cell [gate_behind $net]]} {
+                        if {$net eq "NULL" || [clock_port $iterm] ne "clk" || ![behind_root_gate $net]} {
                             lappend faults "$name/$pin is not behind a root clock gate of clk"
                         }
                         continue
