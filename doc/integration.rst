@@ -375,8 +375,11 @@ and the tie nets ``spare_<cluster>_low_<index>``, so that a script finds
 them with ``get_cells spare_7_*`` or by position. Every input is tied low,
 outputs are left open, and the gates, the ties and the tie nets are
 ``dont_touch``. The flop's reset is tied low as well, so it holds 0 from
-power-up, and its clock pin is a leaf of the level's ``clk`` tree. The flop
-is on no scan chain. The cluster centres and their distances are listed
+power-up. Its clock pin is a leaf behind the clock gate of ``clk`` whose
+registers lie nearest, so it is clocked only while that gate is open and
+never while the level is idle. A change that needs a register on the free
+clock moves the flop's clock pin onto a leaf net of the free tree nearby.
+The flop is on no scan chain. The cluster centres and their distances are listed
 in ``build/<level>/checks/spare_cells.rpt``, which ``scripts/spare_cells.py``
 writes from the final DEF.
 

@@ -381,6 +381,28 @@ RTL.
      - 0
      - 388,632
      - 17,044
+   * - 2026-12-24
+     - 65be2aa, spare flops behind clock gates
+     - mwd_partition
+     - final, power runs
+     - +1.177 (flow)
+     - 0.000
+     - +0.105 (flow)
+     - 0.099
+     - 0 (detailed route)
+     - 388,969
+     - 17,091
+   * - 2026-12-24
+     - 65be2aa, spare flops behind clock gates
+     - ketch_mwd
+     - final, power runs
+     - +0.687 (flow)
+     - 0.000
+     - +0.110 (flow)
+     - 0.099
+     - 0 (detailed route)
+     - 733,767
+     - 40,987
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -475,5 +497,7 @@ Records
 * ``2026-12-23-partition-hold.rst``, the partition's hold buffers by what
   their chains end at, the SRAM clock wires on the placement estimates and
   the clock stage's hold repair on global routes.
+* ``2026-12-24-idle-power.rst``, idle and sustained power by class of cell,
+  and the spare flops taken off the free clock tree.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
