@@ -11,26 +11,34 @@ instance is the same layout. Ports and registers are in *Ketch-MWD
 interface*, and the timing budgets of every port in *Ketch-MWD
 constraints*.
 
-Unless a row says otherwise, figures come from the final layouts of commit
-730de0a, the release 1.1 build that ``make signoff`` made in a clean clone
-(final DEF digests ``043e8658`` for the top and ``ef7f4b5d`` for the
-partition, first eight digits of their SHA-256). Release 1.2 changes only
-the wiring of 51 nets at the top (final DEF digest ``240920a3``, release
-run of commit 87fe6a7), and sign-off reads its mean clock arrivals equal to
-release 1.1's to the picosecond.
+Release 1.3 lays out both levels anew with release 1.2's function and
+keeps the outline, pins and supply taps of releases 1.1 and 1.2. Unless a
+row says otherwise, figures come from the final layouts of the build of
+commit 57b07a3, release 1.3, made with the project's flow (final DEF digests
+``484d61dd`` for the top and ``36338423`` for the partition, first eight hex
+digits of their SHA-256). A figure of an earlier release is named as such.
+Release 1.1 is commit 730de0a (final DEFs ``043e8658`` and ``ef7f4b5d``),
+and release 1.2, commit 87fe6a7, is release 1.1's layout with 51 nets of
+the top wired anew (top ``240920a3``).
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of each level into
-``build/handoff/<level>/``, with a manifest of their SHA-256 digests and
-the stages that made them. The top in ``build/handoff/ketch_mwd/`` is
-release 1.2's, the metal-only change of release 1.1's top, and its
-manifest says so. Release 1.1's top stays beside it in
-``build/handoff/ketch_mwd_1.1/`` for reference. The partition is the same
-in both releases. Release 1.2 keeps release 1.1's outline, pins, pin order,
-placement and clock tree, so a chip floorplan made for release 1.1 takes
-release 1.2 as it is.
+``build/handoff/<level>/``, that is ``build/handoff/ketch_mwd/`` and
+``build/handoff/mwd_partition/``, with a manifest of their SHA-256 digests,
+the commit and the stages that made them. Both manifests name release 1.3,
+and the hand-off holds no other release. Both levels were placed and routed
+again, so every view of release 1.2 must be replaced, the partition's
+included.
+
+The pins did not move. Each floorplan makes every signal pin from the
+level's pin file (``constraints/ketch_mwd.pins``,
+``constraints/mwd_partition.pins``), which holds the pins of release 1.1's
+final DEFs, and the supply taps come from the same power grid as before. In
+the build named above the ``PINS`` sections of both final DEFs equal those
+of release 1.1 byte for byte. A chip floorplan made for the pin map of
+release 1.1 or 1.2 therefore takes release 1.3 as it is.
 
 =================================  ==========================================================
 file                               use
@@ -50,6 +58,10 @@ file                               use
                                    shift (``shift``) and scan capture (``capture``) mode, one
                                    file for each corner
 ``<level>_pins.rst``               pin map (below)
+``*.rpt``, ``scan_chains.txt``     the project's reports on the final layout: clock tree,
+                                   utilization, scan shift, the stitched chains, the supply
+                                   grid and, with the top, the idle ratio
+``manifest.txt``, ``SHA256SUMS``   digests of every file, the commit and the stages
 =================================  ==========================================================
 
 Timing views and constraints
@@ -94,17 +106,23 @@ or left to the block's own runs (below, under scan and test).
   set.
 
 Under the hand-off SDC the output paths come out worse than under the
-project's own SDC, by up to 0.22 ns (hold of the control port at the top,
-slow corner). The project's SDC counts from a register of the block, and the
-timer then removes the pessimism of the clock path that an output's
+project's own SDC. The project's SDC counts from a register of the block,
+and the timer then removes the pessimism of the clock path that an output's
 launching register shares with that register. A chip register shares none
-of it, so the hand-off figures are the ones that apply at the chip. The
-worst hold slack of the top at the fast corner is 0.039 ns under the
-hand-off SDC, against 0.075 ns under the project's. ``make
+of it, so the hand-off figures are the ones that apply at the chip. ``make
 check-handoff-sdc`` compares the two forms at the slow and fast corners of
-both levels and every mode. With that pessimism removal switched off, every
-worst slack and the worst slack of every port group agreed within 0.1 ps
-(limit 5 ps), and with it on the input paths agreed as closely.
+both levels and every mode, with that pessimism removal switched off, and
+every worst slack and the worst slack of every port group must agree within
+5 ps. On release 1.1's build they agreed within 0.1 ps, and so did the input
+paths with the removal on. The outputs lost up to 0.22 ns under the
+hand-off SDC (hold of the control port at the top, slow corner), and the
+top's worst hold slack at the fast corner was 0.039 ns under the hand-off
+SDC against 0.075 ns under the project's.
+
+FIGURE FROM RELEASE RUN: ``make check-handoff-sdc`` of release 1.3, the
+largest difference between the two forms, how much the output paths lose
+under the hand-off SDC, and the top's worst hold slack at the fast corner
+under each SDC.
 
 The run record *Hand-off views of both levels* compares the top's view
 with flat timing of its port paths arc by arc. ``make check-liberty`` (part
@@ -115,6 +133,10 @@ flat timing in both modes, and every arc of the partition's within 2.3 ps.
 The partition's shift view differs from its functional one by a few
 picoseconds only, because its port registers see the same paths in both
 modes.
+
+FIGURE FROM RELEASE RUN: ``make check-liberty`` of release 1.3, the largest
+arc difference against flat timing of the top's views and of the
+partition's (limit 30 ps).
 
 Clocks
 ------
@@ -133,43 +155,49 @@ Clock insertion delay from the pin to the registers, in ns, with derates
 off. The flow's figures are the mean and the range over the registers,
 measured by ``scripts/clock_tree.tcl`` on the flow's extraction of each
 corner (``make measure-clock-tree`` for slow and fast, and the same script
-with ``CORNER=typ``). Sign-off's figure is the mean arrival that its clock
-check reports on its own extraction (``signoff run --only
-slack,clocks,electrical`` on the same layouts, and the same in the whole
-sign-off run of the build).
+with ``CORNER=typ``). The script has no balancing targets for the typical
+corner, so that run ends in FAIL after it has printed the arrivals.
+Sign-off's figure is the mean arrival that its clock check reports on its
+own extraction (``signoff run --only slack,clocks,electrical`` on the same
+layouts).
 
 ======  ====================  ====================  ===========  ===========
 corner  ``clk`` registers     ``clk_ctl``           ``clk``,     ``clk_ctl``,
         (6,234)               registers (230)       sign-off     sign-off
 ======  ====================  ====================  ===========  ===========
-slow    2.775 (2.629-3.010)   2.743 (2.681-2.779)   2.751        2.724
-typ     1.753 (1.644-1.894)   1.715 (1.669-1.748)   1.741        1.705
-fast    1.161 (1.083-1.245)   1.156 (1.128-1.179)   1.156        1.151
+slow    2.744 (2.648-2.950)   2.804 (2.754-2.830)   2.723        2.778
+typ     1.757 (1.676-1.902)   1.750 (1.710-1.777)   1.748        1.736
+fast    1.192 (1.132-1.295)   1.176 (1.148-1.194)   1.189        1.168
 ======  ====================  ====================  ===========  ===========
 
 The port budgets count from the mean arrival at the block's registers, so
 a chip register on the other side of a port should see its clock edge at
-about the block's pin arrival plus the figure in the table. Note that the
-``clk`` registers include the partitions' own. The top's tree reaches the
-four partition clock pins, and the partition's own tree adds its insertion
-delay from its ``clk`` pin to its 3,666 registers:
+about the block's pin arrival plus the figure in the table. The ``clk``
+registers of the table are the top's own, the 33 spare flops among them.
+The top's tree also reaches the four partition clock pins, and the
+partition's own tree adds its insertion delay from its ``clk`` pin to its
+3,679 registers (13 of them spare flops):
 
 ======  ======================  ======================  ===========
 corner  top, partition pins     partition registers     partition,
                                 from its pin            sign-off
 ======  ======================  ======================  ===========
-slow    1.124 (1.055-1.168)     1.708 (1.645-1.783)     1.696
-typ     0.715 (0.671-0.741)     1.090 (1.041-1.140)     1.083
-fast    0.478 (0.450-0.494)     0.731 (0.702-0.765)     0.728
+slow    0.954 (0.925-0.973)     1.799 (1.690-1.875)     1.781
+typ     0.609 (0.591-0.627)     1.145 (1.046-1.196)     1.135
+fast    0.413 (0.402-0.429)     0.768 (0.692-0.802)     0.763
 ======  ======================  ======================  ===========
 
-The ``clk`` registers include the 33 spare flops. The line-buffer SRAMs are
-clocked on purpose a little earlier (2.658 ns at the slow corner, 1.678 ns
-typical, 1.109 ns fast), which gives their read paths time back, and the
-partition's two SRAMs 0.89 ns ahead of its registers at the slow corner
-(0.37 ns fast) for the same reason (*Ketch-MWD specification*, section
-"Clock distribution"). In scan shift and capture both clocks run at 25 MHz
-with coinciding rising edges.
+At the slow corner a partition register thus sees its clock about
+0.954 + 1.799 = 2.753 ns after the block's pin, against 2.744 ns for the
+top's own registers. The typical and fast corners give 1.754 and 1.181 ns
+against 1.757 and 1.192 ns.
+
+The line-buffer SRAMs are clocked on purpose a little earlier (2.610 ns on
+average at the slow corner, 1.667 ns typical, 1.129 ns fast), which gives
+their read paths time back, and the partition's two SRAMs 0.977 ns ahead of
+its registers at the slow corner (0.411 ns fast) for the same reason
+(*Ketch-MWD specification*, section "Clock distribution"). In scan shift
+and capture both clocks run at 25 MHz with coinciding rising edges.
 
 Resets and the hash table clear
 -------------------------------
@@ -256,8 +284,9 @@ chains     registers                           clock        length (cells)
 20         the control registers               ``clk_ctl``  230
 =========  ==================================  ===========  ==============
 
-The lengths are those of the stitched chains of this build
-(``build/<level>/scan_chains.txt``), 21,095 scan cells in all. To shift:
+The lengths are those of the stitched chains of the build named above
+(``build/<level>/scan_chains.txt``), the same as in release 1.1, 21,095
+scan cells in all. To shift:
 
 #. Drive ``test_mode`` and ``scan_en`` high. In ``test_mode`` the reset
    synchronizers are bypassed and the SRAMs are disabled, and with
@@ -270,7 +299,8 @@ The lengths are those of the stitched chains of this build
 
 ``make check-scan-partition check-scan-top`` shifts a pattern through every
 chain of both levels in simulation and checks that every cell passes it in
-order, and passed for all 21 chains and 21,095 cells in this build. No test
+order, and passed for all 21 chains and 21,095 cells on the build named
+above. No test
 patterns were generated, so the chip's test flow must make its own. In
 functional mode ``scan_en`` and ``test_mode`` must be held low, and
 ``scan_out`` carries no meaning.
@@ -298,7 +328,9 @@ the ``scan_en`` pin and are reached through a single buffer while their
 clock arrives late. No repair of the flow saw these paths, because
 ``scan_en`` is held by case analysis in the functional and shift modes.
 The top's ECO now ends with a hold round in capture mode, which mends
-them; the figures of this release are in the table of the README.
+them. On the build named above sign-off's slack check reads capture at
++10.335 ns of setup slack (slow corner) and +0.082 ns of hold slack (fast
+corner) at the top, and at +17.152 ns and +0.109 ns in the partition.
 
 Physical and supply
 -------------------
@@ -309,7 +341,8 @@ port on the east edge (Metal3) and the memory port on the north edge
 (Metal4). The block routes signals up to TopMetal2. The position of every
 pin is in *ketch_mwd pin map*, and that of the partition's pins in
 *mwd_partition pin map*. ``scripts/pin_map.py`` writes both from the final
-DEF and checks every pin shape against the LEF abstract.
+DEF and checks every pin shape against the LEF abstract. The maps were
+written from release 1.1's build and hold for release 1.3 unchanged.
 
 Supply enters at ten TopMetal2 taps, five on the north edge and five on the
 south edge, each a shape of 20 x 5 um. The LEF's TopMetal2 obstruction
@@ -317,7 +350,8 @@ covers the taps too, so the chip grid must land on the tap shapes
 themselves.
 
 =====  =====  ===========  ===========  ===============
-net    edge   x (um)       y (um)       current (mA)
+net    edge   x (um)       y (um)       release 1.1
+                                        current (mA)
 =====  =====  ===========  ===========  ===============
 VDD    north  306          2433.76      27.60
 VSS    north  918          2440.76      40.34
@@ -331,18 +365,24 @@ VDD    south  2142         15.68        13.39
 VSS    south  2754         8.68         12.58
 =====  =====  ===========  ===========  ===============
 
-Positions are the centres of the tap shapes. The currents are those of the
-flat analysis of the whole block (``make grid-power check-grid``, described
-in *Ketch-MWD power grid*) at 1.25 times the power of the sustained run,
-117.56 mA a net at 1.2 V, with the block fed only at these taps and the taps
-held at the supply. Most of the current leaves through the north taps,
-because the top's own logic and the line-buffer SRAMs are in the north
-half. The block's own drop at that power is 14.11 mV on VDD and 14.99 mV on
-VSS (1.18% and 1.25% of 1.2 V), against the specification's 24 mV (2%) for
-the block and its feed together. If the chip keeps to the same limit, its
-grid may drop 9.9 mV on VDD and 9.0 mV on VSS up to the taps at the block's
-current. These figures come from the power runs of the build named above,
-analysed with ``scripts/grid/flat_grid.py`` as ``check-grid`` runs it.
+Positions are the centres of the tap shapes, which are the same in
+releases 1.1, 1.2 and 1.3. The currents come from the flat analysis of the
+whole block (``make grid-power check-grid``, described in *Ketch-MWD power
+grid*) at 1.25 times the power of the sustained run, with the block fed
+only at these taps and the taps held at the supply. Most of the current
+leaves through the north taps, because the top's own logic and the
+line-buffer SRAMs are in the north half. In release 1.1 the block drew
+117.56 mA a net at 1.2 V, and its own drop at that power was 14.11 mV on
+VDD and 14.99 mV on VSS (1.18% and 1.25% of 1.2 V), against the
+specification's 24 mV (2%) for the block and its feed together. A chip that
+keeps to the same limit could then drop 9.9 mV on VDD and 9.0 mV on VSS in
+its own grid up to the taps at the block's current. These figures come from
+the power runs of release 1.1's build, analysed with
+``scripts/grid/flat_grid.py`` as ``check-grid`` runs it.
+
+FIGURE FROM RELEASE RUN: ``make grid-power check-grid`` of release 1.3, the
+current of each tap, the current a net, the drop on VDD and VSS and what
+is left of the 24 mV for the chip's grid.
 
 Spare cells
 -----------
@@ -354,6 +394,9 @@ four rows of about 15 x 15 um. The partition has 13 clusters and the top
 33, so the spares are about 1% of each level's cells. The clusters are
 placed over the level's registers, and every register lies within 225 um
 (partition) or 350 um (top) of a cluster's centre, measured along x plus y.
+In the build named above the farthest register is 199.1 um from its
+cluster's centre in the partition and 343.0 um at the top, and every spare
+is free.
 
 =========  ===================  =====  ====================================
 kind       cell                 count  use
@@ -386,18 +429,18 @@ writes from the final DEF.
 A metal-only change
 ^^^^^^^^^^^^^^^^^^^
 
-Release 1.2 was made this way on release 1.1's top, and the method stays
-in the flow for the next change. A change is two files in ``eco/``, whose
-README says how to write them. The first is the change of the RTL, bench,
-model and cases as a unified diff. ``make eco-source`` applies it with
-``patch -p1`` to a copy of the released sources in the build folder, and
-the synthesis, bench and sign-off of the change read that copy. The
+Release 1.2 was made this way on release 1.1's top, and the method stays in
+the flow for a change on release 1.3. A change is two files in ``eco/``,
+whose README says how to write them. The first is the change of the RTL,
+bench, model and cases as a unified diff. ``make eco-source`` applies it
+with ``patch -p1`` to a copy of the released sources in the build folder,
+and the synthesis, bench and sign-off of the change read that copy. The
 second lists the netlist edits in order: the spare cells that the change
-takes and the function each gets, the new nets, and the pins that move
-from one net to another. ``flow/eco/eco.tcl`` makes these edits on the
-released top's final database and knows nothing of any particular change.
-It stops on an edit that does not fit the database, such as a spare that
-is no longer free or a pin that is not on the net the edit names.
+takes and the function each gets, the new nets, and the pins that move from
+one net to another. ``flow/eco/eco.tcl`` makes these edits on the released
+top's final database and knows nothing of any particular change. It stops
+on an edit that does not fit the database, such as a spare that is no
+longer free or a pin that is not on the net the edit names.
 
 No tool computes the edits. We synthesize the changed RTL, find in the
 released netlist the pins whose function changes, and map the new logic
@@ -446,28 +489,40 @@ is in *Ketch-MWD specification*, section "Known weaknesses", and in the
 project's README.
 
 * Hold margins are thin. The worst hold slack at the fast corner is
-  0.081 ns at the top and 0.109 ns in the partition (whole sign-off run of
-  the build named above, which passed at both levels). A chip clock that reaches the block's
-  pins with more skew between ``clk`` and ``clk_ctl`` than the 0.05 ns hold
-  uncertainty can cost that margin on the paths between the two.
+  0.082 ns at the top and 0.109 ns in the partition (sign-off's slack check
+  on the build named above), as in release 1.1 (0.081 and 0.109 ns). A chip
+  clock that reaches the block's pins with more skew between ``clk`` and
+  ``clk_ctl`` than the 0.05 ns hold uncertainty can cost that margin on the
+  paths between the two.
 * The timing views cover functional and shift mode. Capture has no view;
   it is timed flat and by the block's own sign-off.
 * The hand-off SDCs carry the mean clock arrival as numbers measured on the
   final layout, so they must be written again for every new layout. Output
-  paths time worse under them than under the project's own SDC, by up to
-  0.22 ns, and the hand-off figures are the ones that apply at the chip.
-* The pin placer orders the top's pins on their edges from the netlist of
-  each build, so the pin map of release 1.1 differs from that of release
-  1.0 (376 of 450 pin shapes moved along their edge, none changed edge or
-  layer). Take the pin map of the release that is integrated.
+  paths time worse under them than under the project's own SDC (section
+  "Timing views and constraints"), and the hand-off figures are the ones
+  that apply at the chip.
+* The pins are held from release 1.1's pin files and no longer follow the
+  netlist. A port keeps its pin even where its logic has moved away, and
+  its wire can then only be buffered. ``scan_out[12]`` is the known case: it
+  stays where release 1.1's pin placer put it, far from the partition output
+  that drives it (run record *Top setup margin and the flow against
+  sign-off*). Moving a pin needs new pin files, and the chip floorplan must
+  then follow. Release 1.0's pin map differs from the later ones (376 of
+  450 pin shapes moved along their edge in release 1.1).
 * The kit states its wire and via current limits for 105 C. The block's
   supply analysis holds 70% of them at 1.25 times the sustained power, but
   a chip that runs hotter for long must derate them itself.
 * Idle with clocks running, the block still draws part of its power in
-  its clock network. In the build named above the whole block drew 9.49%
-  of its sustained standard-cell power when idle (limit 15%) and the top's
-  own cells 6.26% of theirs (``make measure-idle``). Stopping ``clk`` and ``clk_ctl`` at the chip
-  removes that.
+  its clock network. In release 1.1 the whole block drew 9.49% of its
+  sustained standard-cell power when idle (limit 15%) and the top's own
+  cells 6.26% of theirs (``make measure-idle``). Release 1.3 clocks the
+  spare flops behind clock gates, which stops their branches of the tree
+  while idle (run record *Idle power: spare flops behind clock gates*).
+  Stopping ``clk`` and ``clk_ctl`` at the chip removes the rest.
+
+  FIGURE FROM RELEASE RUN: ``make measure-idle`` of release 1.3, idle
+  standard-cell power of the whole block and of the top's own cells in
+  percent of the sustained run's.
 * The SRAM Liberty's ``A_DOUT`` load limit reads as almost zero in some
   timers (a value in farads under a unit of pF). The flow reads a run-time
   copy with the value in pF, and a chip flow that reads the kit's file
