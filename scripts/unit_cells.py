@@ -16,7 +16,7 @@ LAYOUT_ROWS = [
     ("timing repair", ("rebuffer", "load_slew", "fanout", "max_cap", "max_length", "remap", "split", "wire")),
     ("hold repair", ("hold",)),
     ("tie cells", ("tie_shared_", "tie_port_")),
-    ("antenna diodes", ("partition_antenna_", "partition_output_antenna_", "ANTENNA_")),
+    ("antenna diodes", ("partition_antenna_", "partition_output_antenna_", "antenna_margin_", "ANTENNA_")),
     ("fill", ("FILLER_",)),
 ]
 # Spare clusters and their ties, counted apart from the design's cells
