@@ -43,6 +43,15 @@ early and late (0.95 and 1.05). Together with the setup uncertainty of
 0.25 ns, this is the margin the flow closes against at the slow corner
 (1.08 V, 125 C). The margins in the table are the clocks' uncertainties.
 
+On top of that, the top's layout keeps +0.6 ns of setup slack in sign-off
+at the slow corner, so that a later placement or a metal-only change has
+room. The ECO's repair rounds on the extracted wires work to 0.65 ns of
+setup slack at the top. The flow's extraction reads register paths on long
+coupled wires up to 0.1 ns slower than sign-off's, which covers the
+difference, and the SRAM read paths, whose slack is the SRAM's own clock to
+output, stay just above the margin so repair leaves them alone. The
+partition has more than a nanosecond and its repair stops at 0.05 ns.
+
 Before the clock tree is built the clocks are ideal. Once the flow sets the
 Tcl variable ``clock_tree_built`` to 1, the files propagate all clocks, and
 the port budgets are counted from the mean clock arrival at the registers

@@ -202,13 +202,13 @@ as built. Findings that both reached are merged.
      - The target counts cycles against beats over the window of the
        ``frame_cycles`` figure.
      - ``wide_*_stall_cycles`` figures of run ``full_rate`` on the RTL;
-       ``make eco-wide-netlist`` on the final netlist
+       ``make wide-netlist`` on the final netlist (``eco-wide-netlist`` in release 1.2)
    * - The spare check fails on a spare that drives logic ("not tied in its
        cluster") unless the taken spares are named.
      - moderate
      - The ECO writes the list of the spares that it took, the check reads
        it, and the record gives what remains of each kind.
-     - ``make eco-check-spares`` in the release run
+     - ``make eco-check-spares`` in release 1.2's release run
    * - Folds of bits an even distance apart fail on periodic content.
        Vertical stripes of period 2 with a rule every 8 rows give a W of
        period 2 bits (0x55555555, 0xAAAAAAAA), which release 1.1 never makes
@@ -222,4 +222,4 @@ as built. Findings that both reached are merged.
        stalls more than in release 1.1; the specification keeps periodic
        content as a weakness.
      - ``wide_stripes`` and ``wide_dots`` in run ``full_rate`` and in
-       ``make eco-wide-netlist``; the model study of periodic content
+       ``make wide-netlist`` (``eco-wide-netlist`` in release 1.2); the model study of periodic content

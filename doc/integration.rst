@@ -119,10 +119,11 @@ hand-off SDC (hold of the control port at the top, slow corner), and the
 top's worst hold slack at the fast corner was 0.039 ns under the hand-off
 SDC against 0.075 ns under the project's.
 
-FIGURE FROM RELEASE RUN: ``make check-handoff-sdc`` of release 1.3, the
-largest difference between the two forms, how much the output paths lose
-under the hand-off SDC, and the top's worst hold slack at the fast corner
-under each SDC.
+In the release 1.3 run (``make signoff`` at 57b07a3) every figure of the
+12 runs agreed within 0.1 ps with the removal off. With it on, the outputs
+lost up to 0.19 ns under the hand-off SDC (hold of the control port at the
+top, slow corner), and the top's worst hold slack at the fast corner was
+0.037 ns under the hand-off SDC against 0.082 ns under the project's.
 
 The run record *Hand-off views of both levels* compares the top's view
 with flat timing of its port paths arc by arc. ``make check-liberty`` (part
@@ -134,9 +135,8 @@ The partition's shift view differs from its functional one by a few
 picoseconds only, because its port registers see the same paths in both
 modes.
 
-FIGURE FROM RELEASE RUN: ``make check-liberty`` of release 1.3, the largest
-arc difference against flat timing of the top's views and of the
-partition's (limit 30 ps).
+In the release 1.3 run every arc of the top's views was within 12.0 ps of
+flat timing in both modes, and every arc of the partition's within 2.3 ps.
 
 Clocks
 ------
@@ -380,9 +380,25 @@ its own grid up to the taps at the block's current. These figures come from
 the power runs of release 1.1's build, analysed with
 ``scripts/grid/flat_grid.py`` as ``check-grid`` runs it.
 
-FIGURE FROM RELEASE RUN: ``make grid-power check-grid`` of release 1.3, the
-current of each tap, the current a net, the drop on VDD and VSS and what
-is left of the 24 mV for the chip's grid.
+In the release 1.3 run the block drew 111.15 mA a net at 1.25 times the
+sustained power, and its own drop was 13.50 mV on VDD and 14.41 mV on VSS
+(1.12% and 1.20%), which leaves the chip 10.5 mV on VDD and 9.6 mV on VSS
+up to the taps. Its tap currents were:
+
+=====  =====  ===========  ===========  ===============
+net    edge   x (um)       y (um)       current (mA)
+=====  =====  ===========  ===========  ===============
+VDD    north  306          2433.76      26.36
+VDD    north  1530         2433.76      30.92
+VDD    north  2754         2433.76      28.66
+VSS    north  918          2440.76      38.75
+VSS    north  2142         2440.76      39.73
+VDD    south  918          15.68        13.06
+VSS    south  306          8.68         8.97
+VSS    south  1530         8.68         12.15
+VDD    south  2142         15.68        12.15
+VSS    south  2754         8.68         11.55
+=====  =====  ===========  ===========  ===============
 
 Spare cells
 -----------
@@ -520,9 +536,8 @@ project's README.
   while idle (run record *Idle power: spare flops behind clock gates*).
   Stopping ``clk`` and ``clk_ctl`` at the chip removes the rest.
 
-  FIGURE FROM RELEASE RUN: ``make measure-idle`` of release 1.3, idle
-  standard-cell power of the whole block and of the top's own cells in
-  percent of the sustained run's.
+  In the release 1.3 run the whole block drew 7.22% of its sustained
+  standard-cell power when idle and the top's own cells 4.24% of theirs.
 * The SRAM Liberty's ``A_DOUT`` load limit reads as almost zero in some
   timers (a value in farads under a unit of pF). The flow reads a run-time
   copy with the value in pF, and a chip flow that reads the kit's file

@@ -536,6 +536,14 @@ the reset at a clock edge. The SRAMs are disabled when idle. Synthesis
 adds leaf gates. Every gate is the wrapper ``mwd_clock_gate`` around
 ``sg13g2_slgcp_1``, whose test enable is driven by ``scan_en``.
 
+The spare flip-flops that the layout adds for metal-only changes take their
+clock behind the gate, root or leaf, whose registers lie nearest, so they
+stand still in idle like their neighbours and the free tree does not reach
+the spare clusters. Hung on the free clock, as in release 1.1, they and
+their branches drew 1.49 mW of the design's 6.24 mW idle power. A change
+that needs a register on the free clock moves the flop's clock pin onto a
+free leaf net nearby.
+
 Scan and test
 ^^^^^^^^^^^^^
 
@@ -559,8 +567,8 @@ trials, so no value of ``RECORDS`` could reach the total. Even 8 records
 would have left the design near 85,000 placed cells.
 
 As built, the design is larger than the estimate. The counts below are
-standard cells without fill, from the release 1.1 build (``make signoff``
-at commit 730de0a in a clean clone). The final counts include the clock and
+standard cells without fill, from the release 1.3 build (``make signoff``
+at commit 57b07a3 in a clean clone). The final counts include the clock and
 reset trees, port buffers, repair, tie cells and antenna diodes. The spare
 cells for metal-only changes (169 in a partition and 429 at the top, with
 their ties) are counted apart, in the last column, and are in neither of
@@ -569,9 +577,9 @@ the others; the placed counts include them.
 ===================  ========  ===========  ======  =======  ======
 cells                estimate  synthesized  placed  final    spares
 ===================  ========  ===========  ======  =======  ======
-partition            15,000    13,082       15,388  17,227   169
-top's own            18,000    31,234       36,147  39,487   429
-design, in all       78,000    83,562       97,699  108,395  1,105
+partition            15,000    13,082       15,385  16,865   169
+top's own            18,000    31,323       36,188  39,918   429
+design, in all       78,000    83,651       97,728  107,378  1,105
 ===================  ========  ===========  ======  =======  ======
 
 A partition places within 3% of its estimate. The top's own cells are
@@ -940,7 +948,7 @@ the reference model and the first layouts.
   release 1.1 did not stall. The patterns and figures are in the run
   record "Window fields of release 1.2 in the model".
 * The design is larger than the plan's estimate. The top's own logic
-  routes to 39,487 cells, against 18,000 planned, a partition routes to
-  17,227 against 15,000, and the design holds 108,395 cells in all rather
+  routes to 39,918 cells, against 18,000 planned, a partition routes to
+  16,865 against 15,000, and the design holds 107,378 cells in all rather
   than 78,000, spare cells apart (section "Sizing"). ``RECORDS`` cannot
   close that gap, since 8 records would still leave about 85,000 placed.

@@ -442,13 +442,12 @@ Release 1.2
 -----------
 
 Release 1.2 folds the anchor and bank fields (*Ketch-MWD specification*,
-section "Column and window hashes"). Its bench is this one with the files
-of ``eco/`` laid over it in a copy in the build folder (``make
-eco-source``): the patched model and case generator, every case
-regenerated for the new fields, and a bench that can play several cases in
-one run. Each run reads the copy's cases through ``+case_root=``. Release
-1.1's bench and cases stay as they are and still sign off release 1.1's
-top.
+section "Column and window hashes"). In release 1.2 its bench, model, case
+generator and cases were a patch laid over release 1.1's in a copy; since
+release 1.3 they are the base sources, and the top-level bench and the
+bank probe are locked as release 1.2 signed them off. The bench can play
+several cases in one run, and each run reads its cases through
+``+case_root=`` (``tests/cases`` by default).
 
 The bench still has twelve runs. The gradient run became ``full_rate``,
 which plays the gradient, then three full-width cases and
@@ -472,10 +471,11 @@ Each full-width case prints ``FIGURE <case>_stall_cycles``, the cycles of
 the second frame's window less its beats and its start cycle, which must
 be 0 (two pixels a cycle), and ``FIGURE <case>_frame_cycles``. The bank
 load is read by a probe at the partitions' lane pins
-(``eco/tb/mwd_bank_probe.sv``), which sign-off's bench may not use, in
-``make eco-wide-rtl``, ``eco-wide-netlist`` (the changed top's final
-netlist) and ``eco-wide-before`` (release 1.1's RTL, the expected miss).
-``scripts/eco_wide.py`` holds the busiest bank of ``wide_text`` to 1.5
+(``tb/mwd_bank_probe.sv``), which sign-off's bench may not use, in
+``make wide-rtl`` and ``wide-netlist`` (the final netlists); in release
+1.2 these were ``eco-wide-rtl``, ``eco-wide-netlist`` and ``eco-wide-before``
+(release 1.1's RTL, the expected miss).
+``scripts/wide_cases.py`` holds the busiest bank of ``wide_text`` to 1.5
 times the mean and the probe's counts to the model's, bank by bank.
 
 The generator rebuilt the sub-cases of ``small`` for the new fields and
