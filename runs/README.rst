@@ -403,6 +403,28 @@ RTL.
      - 0 (detailed route)
      - 733,767
      - 40,987
+   * - 2026-12-24
+     - 57b07a3, release 1.3
+     - mwd_partition
+     - final, SIGNOFF PASS
+     - +1.259 (sign-off)
+     - 0.000
+     - +0.109 (sign-off)
+     - 0.099
+     - 0 (detailed route)
+     - 388,520
+     - 17,034
+   * - 2026-12-24
+     - 57b07a3, release 1.3
+     - ketch_mwd
+     - final, SIGNOFF PASS
+     - +0.826 (sign-off)
+     - 0.000
+     - +0.082 (sign-off)
+     - 0.099
+     - 0 (detailed route)
+     - 728,390
+     - 40,347
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -499,5 +521,8 @@ Records
   the clock stage's hold repair on global routes.
 * ``2026-12-24-idle-power.rst``, idle and sustained power by class of cell,
   and the spare flops taken off the free clock tree.
+* ``2026-12-23-top-setup.rst``, the top's setup margin and the flow's
+  timing against sign-off's.
+* ``2026-12-24-release-1.3.rst``, the release run of release 1.3.
 
 The tools' own log lines behind these records are in ``tools/logs/``.

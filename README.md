@@ -8,29 +8,128 @@ rectangle against both frames in memory, and sends the verified moves out as
 64-bit records. It is built in IHP SG13G2 at 120 MHz as one top,
 `ketch_mwd`, with four identical hardened partitions, `mwd_partition`.
 
-![routed top](doc/images/ketch_mwd_eco_final.png)
+![routed top](doc/images/ketch_mwd_final.png)
 
-The routed top of release 1.2, 3060 x 2449.44 um, with the 51 nets of its
-metal-only change drawn in green: the four partitions along the south edge,
-the eight line-buffer SRAMs under the north edge, and the changed nets in
-the band of the top's logic between them. The long green line over the
-second partition is the TopMetal wiring that `win1_hash[2]` keeps from
-release 1.1. A close-up is in `doc/images/ketch_mwd_eco_change.png`,
-release 1.1's top in `doc/images/ketch_mwd_final.png` and the routed
-partition in `doc/images/mwd_partition_final.png`.
+The routed top of release 1.3, 3060 x 2449.44 um: the four partitions
+along the south edge, the eight line-buffer SRAMs under the north edge, and
+the top's own logic in the band between them and in the north-east corner
+by the record and control ports. The routed partition is in
+`doc/images/mwd_partition_final.png`, and release 1.2's changed top in
+`doc/images/ketch_mwd_eco_final.png` and `doc/images/ketch_mwd_eco_change.png`.
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 rebuilds every layer with release 1.2's function. Release
+Release 1.3 is commit 57b07a3. It rebuilds every layer with release 1.2's
+function and wins back the margins that release 1.1 gave away. Release
 1.2's RTL, model, case generator, testbench, bank probe and cases are now
-the base sources, and its metal-only patch has left `eco/`. Release 1.2
-itself is built from its own commit, 87fe6a7, as described below. The
-figures in the sections below are those of releases 1.2, 1.1 and 1.0, not
-of this commit.
+the base sources, and the full-width goals are in the top's own sign-off
+configuration. No unit, memory, clock, mode, partition, interface or
+outline changed. Release 1.2 is built from its own commit, 87fe6a7, and
+release 1.1 from 730de0a.
+
+What changed, each with its run record:
+
+- Pins held. Both levels place every pin from a pin file that
+  `scripts/pin_file.py` wrote once from release 1.1's final DEFs, which
+  release 1.2 kept, and the floorplan check holds the placed pins to it.
+  Without it the pin placer would have moved 375 of the top's 450 pins
+  again (`runs/2026-12-23-pins.rst`).
+- Top setup margin. Release 1.1's placement had stretched a merge path to
+  1,911 um of cell-to-cell distance (734 um in release 1.0) with weak gates
+  on long wires, which the repair left because it stopped at +0.05 ns. The
+  top's ECO rounds now repair to 0.65 ns on the extracted wires
+  (`runs/2026-12-23-top-setup.rst`).
+- Flow against sign-off. Release 1.0's 20 worst setup endpoints were SRAM
+  read paths, on which both timers agree; release 1.1's were weak gates on
+  long coupled wires, which the flow's extraction reads some 3% heavier
+  than sign-off's, and a partition output that sign-off times from the
+  view (same record).
+- Partition hold buffers. The clock stage repaired hold on placement
+  estimates in which the SRAM clock wires made one branch of the tree
+  0.13 ns late, against 0.03 ns once routed; it now repairs on global
+  routes (`runs/2026-12-23-partition-hold.rst`).
+- Idle power. The spare flops hung on the free clock tree, which had to
+  reach every spare cluster; they now take their clock behind the nearest
+  clock gate (`runs/2026-12-24-idle-power.rst`).
+- ECO margin diodes now go beside SRAM inputs too, after a trial build left
+  an SRAM's BIST address pin on a shared tie net at 184.75 against the
+  antenna margin's 180.
+- The metal-only method stays, without release 1.2's netlist change: a
+  change is a unified diff and an edit file in `eco/`
+  (`runs/2026-12-23-metal-method.rst`). The lookup round-trip bench now
+  drives every bank through the fold.
+- `make check-dangling` finds no dangling wiring at either level; it finds
+  release 1.2's 1.35 mm stub on `win1_hash[2]`
+  (`runs/2026-12-23-flat-hold-rec-tdata.rst`, which also explains release
+  1.2's flat hold at `rec_tdata[4]`).
+
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran once at
+57b07a3 in a clean clone with an empty build folder and the locked files
+beside it, so that `lock` was judged (`runs/2026-12-24-release-1.3.rst`).
+Sign-off ended in **SIGNOFF PASS** for `mwd_partition` (29 checks) and
+`ketch_mwd` (30 checks, `lock` among them at both levels), and every project check passed in the same run (`make signoff` exited 0); `make handoff` then wrote both levels' views, each manifest naming release 1.3.
+`runs/signoff.csv` is the file that run wrote. The final DEFs of that run
+(SHA-256 `484d61dd` top, `36338423` partition) equal those of a build of
+the same commit made before it, on which `make check-antenna-strict-margin`
+was run. The commits after 57b07a3 change only documents, records, pictures, `runs/signoff.csv` and the generator of `doc/cell_counts.rst` (`scripts/unit_cells.py`, which did not yet know the names of the margin diodes). `signoff/pending` is empty.
+
+| target | limit | release 1.3 | release 1.2 | run |
+| --- | --- | --- | --- | --- |
+| pins held | every pin's layer, edge, position, shape and order as release 1.2's | met: 450 top and 224 partition pins from the pin files; `PINS` of both final DEFs equal release 1.1's and 1.2's | (release 1.1's map) | `make check check-partition` |
+| top setup, func, slow | at least +0.600 ns | met: +0.826 ns (an SRAM read path) | +0.400 ns | whole sign-off |
+| flow against sign-off, top | 20 worst setup endpoints within 0.05 ns | met: +0.007 to -0.015 ns, all SRAM read paths | +0.007 to -0.226 ns | `make correlation` |
+| partition hold buffers | at most 300 | met: 152 (scan shift 56, SRAM pins 7, functional 89) | 511 (243, 12, 256) | `make check-hold-buffers` |
+| idle standard-cell power | at most 7.5% of the sustained run | met: 7.22% (4.44 mW idle against 61.51 mW sustained); the top's own cells 4.24%, each partition 0.72 mW idle | 10.05% | `make measure-idle measure-power-classes` |
+| sign-off power, sustained | no higher than 105.19 mW | met: 89.60 mW (below) | 105.19 mW | whole sign-off |
+| clock, partition | 8.333 ns, slow and fast, func, shift and capture | met: +1.259 ns setup, +0.109 ns hold | +1.299, +0.109 | whole sign-off |
+| clock, top | as above | met: +0.826 ns setup, +0.082 ns hold | +0.400, +0.081 | whole sign-off |
+| scan capture, 25 MHz | no negative slack | met: top +10.335 ns, +0.082 ns; partition +17.152, +0.109 | +10.477, +0.087; +17.370, +0.109 | whole sign-off |
+| port skew, top | 500 ps window (func) | 0.209 ns | 0.224 ns | whole sign-off |
+| clock across the hierarchy | no negative slack, flat | met: func +0.826 ns setup, +0.080 ns hold; capture +10.187 ns, +0.080 ns | +0.342, +0.059; +5.992, +0.059 | `make flat-timing flat-timing-capture` |
+| clock balancing targets | as in the specification, slow and fast | met at both corners at both levels | met | `make measure-clock-tree` |
+| timing views and hand-off SDCs | views within 30 ps of flat; SDCs within 5 ps | met: top 12.0 ps, partition 2.3 ps, functional and shift views at three corners; 12 SDC runs within 5 ps | met | `make check-liberty check-handoff-sdc` |
+| routing, DRC, LVS, antennas | clean | clean at both levels | clean | whole sign-off |
+| antenna margin | every ratio at most 180 | met: worst 169.95 (top), 169.66 (partition) | 169.87 | `make check-antenna-margin` |
+| antennas across the partition boundary | strict deck, at most 180 | met: 0 of 1,205 gates over 180, worst 170.0 | 169.9 | `make check-antenna-strict-margin`, build of 57b07a3 |
+| dangling wiring | none | met: none at either level | 1.35 mm on `win1_hash[2]` | `make check-dangling` |
+| spare cells | near 1%; registers within 225 um (partition), 350 um (top) | 169 + 429 cells (0.99%, 1.06%); 199.1 um, 343.0 um | 169 + 429; 199.1, 325.0 um | `make check-spares` |
+| static IR drop per rail | 2% (24 mV) at 1.25 times peak | met: VDD 13.50 mV, VSS 14.41 mV, flat, fed only at the ten taps | 13.18, 14.44 mV | `make grid-power check-grid` |
+| supply current density | under 70% of the LEF's limits | met: worst wire 60.8% of the 70% share (Metal1), worst via 30.3% (TopVia2) | 61.6%, 30.3% | `make check-grid` |
+| full-width cases at two pixels a cycle | no stall cycle; no bank above 1.5 times the mean | met on the RTL (sign-off bench) and the final netlists: 0, 0 and 0 stall cycles in `wide_text`, `wide_stripes`, `wide_dots`; busiest bank 1.069 times the mean | 0, 0, 0; 1.069 times | whole sign-off; `make wide-rtl wide-netlist` |
+| pixel rate, scrolled 256x160 frame | at most 20,531 cycles | 20,481 on the RTL and the final netlists | 20,481 | `make check-rate` |
+| lookup round trip | at most 8 cycles, every bank through the fold | 6 cycles on the RTL and the final netlists, 16 trips over all eight banks | 6 (banks of W[2:0] only) | `make check-lookup-trip` |
+| scan chains, reset | every chain shifts; no unknown control output | 4 and 21 chains, every flop in order; no unknown output | same | `make check-scan-partition check-scan-top check-reset-x` |
+| bench, coverage, mutants | no lower than release 1.2 | 12 runs pass; lines 99.9%, branches 99.8%; mutants 28 of 30, 18 of 20 (top) | 99.9%, 99.8%; 28 of 30, 18 of 20 | whole sign-off |
+| IR drop in sign-off | within the limits | 0.66% | 0.80% | whole sign-off |
+
+Release 1.2's 105.19 mW counted each partition at 9.652 mW, from a
+partition run on release 1.1's workload. Under release 1.2's function and
+workload release 1.1's partition layout reads 5.94 mW, so the like-for-like
+release 1.2 figure is about 90.3 mW (66.58 mW of the top's own and 4 x
+5.94 mW). Release 1.3 reads 89.60 mW, with each partition at 5.73 mW.
+Sign-off counts `u_part0`'s activity four times, and under release 1.2's
+function `u_part0` is no longer the busiest partition (weaknesses).
+
+Idle and sustained standard-cell power by class of cell, from `make
+measure-power-classes` (mW, sustained / idle). Release 1.1's layout, which
+release 1.2 kept but for 51 nets, was measured under release 1.1's own
+workload (`runs/2026-12-24-idle-power.rst`):
+
+| class | top's own, 1.3 | top's own, 1.1 | each partition idle, 1.3 | each partition idle, 1.1 | whole design, 1.3 | whole design, 1.1 |
+| --- | --- | --- | --- | --- | --- | --- |
+| clock tree | 10.91 / 1.13 | 10.85 / 1.72 | 0.51 | 0.71 | 27.94 / 3.17 | 30.40 / 4.55 |
+| of it, branches to spare flops only | 0.004 / 0.000 | 0.50 / 0.50 | 0.000 | 0.142 | 0.004 / 0.000 | 1.07 / 1.07 |
+| registers | 22.62 / 0.40 | 22.87 / 0.40 | 0.21 | 0.21 | 29.89 / 1.24 | 31.21 / 1.24 |
+| spare cells | 0.11 / 0.0001 | 0.16 / 0.16 | 0.0004 | 0.065 | 0.15 / 0.002 | 0.42 / 0.42 |
+| hold buffers | 0.05 / 0.001 | 0.04 / 0.001 | 0.000 | 0.000 | 0.05 / 0.001 | 0.05 / 0.002 |
+| other logic | 2.83 / 0.02 | 2.92 / 0.02 | 0.002 | 0.002 | 3.48 / 0.03 | 3.72 / 0.03 |
+| all standard cells | 36.53 / 1.55 | 36.84 / 2.31 | 0.72 | 0.98 | 61.51 / 4.44 (7.22%) | 65.80 / 6.24 (9.49%) |
 
 ## Release 1.2
 
-Release 1.2 is commit 87fe6a7. It changes the top's function in metal
+This section and the next describe releases 1.2 and 1.1 as they were
+released; their builds come from their own commits, and the make targets
+they name are those of their commits. Release 1.2 is commit 87fe6a7. It changes the top's function in metal
 only, on release 1.1's layout. The window hash's anchor and bank fields
 are folded with bits 11 places lower (*Ketch-MWD specification*, section
 "Column and window hashes"), so that windows whose texture lies only in
@@ -241,66 +340,79 @@ check were run again on it.
 
 ## Known weaknesses
 
-- Size: the design holds 109,500 routed cells, 1,105 of them spare cells,
-  against the plan's 78,000, the top's own logic being about twice its
-  estimate. The specification gives the size as built, unit by unit, and
-  why. Sign-off's size check passes, because it counts the synthesized
+- Size: the design holds 108,483 routed cells, 1,105 of them spare
+  cells, against the plan's 78,000, the top's own logic being about twice
+  its estimate. The specification gives the size as built, unit by unit,
+  and why. Sign-off's size check passes, because it counts the synthesized
   logic cells. Function was neither padded nor cut.
-- Hold margins stay thin: +0.081 ns at the top and +0.109 ns in the
-  partition, at the fast corner. The top's setup margin fell from +0.650 to
-  +0.400 ns (a path inside `u_merge`); the top was placed again for the new
-  partition views and the spares, and that share of the change was not
-  separated from the rest.
-- The partition has 511 hold buffers against 268 in release 1.0, most of
-  the new ones on scan shift paths; the SRAM offset took them off the SRAM
-  inputs, but the partition's tree is left free and the shift paths were
-  not looked into.
-- For the partitions' scan outputs in functional mode sign-off reads about
-  0.2 ns more setup slack than flat timing (`scan_out[12]`: +0.548 ns with
-  the views, +0.342 ns flat), because the port budgets count from a
+- Hold margins stay thin: +0.082 ns at the top and +0.109 ns in the
+  partition, at the fast corner.
+- The top's hold buffers rose to 1,528 from release 1.2's 1,152, mostly on
+  inputs of `u_merge` and `u_verify`; none is between the two clocks any
+  more (9 in release 1.2). The cause was not found. They draw almost
+  nothing while idle.
+- The partition's setup slack fell from +1.299 to +1.259 ns. With the hold
+  repair on global routes the routing stage's setup repair starts from a
+  better figure and resizes less, and a leaf clock gate's enable path in
+  the tracker is no longer sped up. The partition keeps 35 scan shift hold
+  buffers, one a link with up to 0.04 ns of real skew, and its output
+  reference register is picked from arrivals without wires.
+- The flow's extraction reads nets over 200 ohm some 3% heavier than
+  sign-off's (median, 10% at the 95th percentile), mostly as coupling, so
+  the flow reads register paths on long wires about 0.08 ns slower than
+  sign-off. The top's 20 worst endpoints are SRAM read paths, on which the
+  two agree, and the ECO's 0.65 ns setup margin covers the rest; in the
+  partition the 20 worst read 0.017 to 0.078 ns pessimistic.
+- For the partitions' scan outputs in functional mode sign-off reads more
+  setup slack than flat timing, because the port budgets count from a
   register inside the block and the timer credits the clock path that it
   shares with the launching register. The hand-off SDCs carry no such
-  credit, so their output paths time up to 0.22 ns worse than the
-  project's. At the top the flow's timing now reads 0.07 to 0.1 ns more
-  pessimistic than sign-off's on its worst setup paths, where release 1.0
-  agreed within 8 ps; the cause was not looked into.
-- `clk_ctl`'s extra buffer for the fast corner rests on per-buffer figures
-  from one trial, and the window in which both corners meet `clk`'s spread
-  is narrow, so another layout can miss one side by a few picoseconds. The
-  clock targets of the top were set in this release: port and lane
-  registers within 0.2 ns of their clock's mean, other registers within
-  0.4 ns, partition clock pins within 0.15 ns (one buffer), and trials on
-  the way missed tighter ones (`runs/2026-12-23-clock-targets.rst`).
-- Idle power rose from 7.13% to 9.49% of the sustained run (the top's own
-  cells from 1.49 to 2.31 mW idle, each partition from 0.78 to 0.98 mW).
-  The spare flops and their clock branches run ungated, and the top's
-  bounded tree and balancing add clock buffers; how much each contributes
-  was not measured.
-- The top's pins keep their edges and layers, but the pin placer set their
-  order again from the resynthesized netlist: 376 of the 450 pin shapes of
-  the top moved along their edge against release 1.0, by up to 2,827 um
-  (`doc/pin_map_ketch_mwd.rst`; the partition's pins did not move). A chip
-  floorplan made for release 1.0 must take the new pin map, and the pins
-  are not yet frozen from one release to the next.
+  credit.
+- Flat timing at the top's ports depends on which register lies nearest
+  the mean clock arrival of all flat registers, partitions included, and
+  several lie within femtoseconds of it. Release 1.2's flat hold at
+  `rec_tdata[4]` fell from +0.071 to +0.059 ns only because that choice
+  changed (`runs/2026-12-23-flat-hold-rec-tdata.rst`).
+- Sign-off's power counts `u_part0`'s activity four times. Under release
+  1.2's function `u_part0` is the least busy partition in the sustained
+  run (4.94 mW of standard cells against up to 6.92 mW for `u_part2` in
+  the breakdown of `runs/2026-12-24-idle-power.rst`), so the sustained
+  figure is low by a few milliwatts and the idle ratio's partition share
+  is taken per instance.
+- The partition's free clock tree (31 buffers and 23 clock gates that
+  synthesis put on the free clock for 30 registers) is now the largest
+  idle item, some 0.38 mW an instance.
+- `clk_ctl`'s window against `clk`'s spread is narrow, so another layout
+  can miss one side by a few picoseconds. At the slow corner `clk_ctl`'s
+  mean now lies 0.055 ns after `clk`'s, where release 1.1's lay before it.
+- The top's spare distance is 343.0 um against its limit of 350 um.
 - The core reset passes two inverters that synthesis put after the
   test-mode bypass, so it is seven cells deep at every pin.
-- Spare cells: the top's stated distance is 350 um, set after the first
-  limit of 300 um was missed on the later layouts (325 and 336 um); the
-  centre search does not reach the grid figure of 230 um.
 - Capture has no timing view and no test patterns were made; the
   partition's shift view cannot be told from its functional one by the
   view check.
 - Mutation survivors: at the top 11 and 18 change only idle power and are
-  caught by `make check-idle-gates`, not by the mutation check. Partition
-  10 is caught by a partition bench that sign-off counts as an extra bench,
-  so at a release it still counts as a survivor. Partition 24 differs at
-  the top for one read of `STATUS` bit 16 at the edge where the core reset
-  asserts, which no bench checks; partition 16 and top 97 rest on
-  reasoning, their proofs failing or undecided
+  caught by `make check-idle-gates`, not by the mutation check; 97 and 108
+  rest on proofs and reasoning. Partition 10 is caught by a partition bench
+  that sign-off counts as an extra bench, so at a release it still counts
+  as a survivor. Partition 24 differs at the top for one read of `STATUS`
+  bit 16 at the edge where the core reset asserts, which no bench checks
   (`runs/2026-12-23-mutant-proofs.rst`).
-- The layout tool's extraction reads some 6% more capacitance on small
-  nets than sign-off's, so the partition's flow timing is pessimistic
-  against sign-off.
+- Periodic content still meets in one bank: in the model's study of 320
+  periodic patterns, 27 stall with release 1.2's fields, seven of them more
+  than with release 1.1's, the worst being vertical stripes of period 10
+  under a rule every 8 rows (specification, section "Known weaknesses").
+- `wide_stripes` and `wide_dots` make no lookups, so they guard against a
+  fold of an even distance but cannot tell the fields apart, and
+  `wide_text` compares no records, since most of them drop at the verify
+  queue.
+- The sustained workload is release 1.2's content, so power and the grid
+  analysis are on other pixels than release 1.1's, and the `full_rate`
+  run's 424,643 cycles lengthen gate simulation and the mutation check.
+- The metal-only method's checks (`make eco-checks`) cover spares, the
+  lookup round trip, reset and antennas, fewer than release 1.2's set (no
+  scan, rate, flat timing, grid, views or hand-off), and its sign-off
+  configuration is generated from the current top configuration.
 - Repeated code that remains: the two clock balancing scripts share the
   procedures that read arrivals and insert or move clock buffers; the
   partitions' and the top's floorplan and setup scripts repeat some lines;
@@ -333,6 +445,10 @@ ends in SIGNOFF PASS at every level signs the design off.
     make signoff             # both levels to GDS, a whole sign-off run of each, and the project's checks
     make handoff             # the hand-off views of both levels in build/handoff/
     make wide-rtl wide-netlist   # full-width cases on the RTL and on the final netlists, with the bank balance
+    make check-hold-buffers  # the partition's hold buffers by class, at most 300
+    make check-dangling      # no routed end of a signal net that reaches nothing, at both levels
+    make measure-power-classes   # idle and sustained power by class of cell, per level
+    make eco-source eco-top eco-config eco-checks   # a metal-only change from eco/ (see eco/README.rst)
     make partition-abstract  # the partition routed, its GDS, netlists, SPEF and timing views
     make top-final           # the top routed, with its GDS, netlists and SPEF
     make check               # floorplan and scan targets on the placed levels
