@@ -354,9 +354,10 @@ check were run again on it.
 - The partition's setup slack fell from +1.299 to +1.259 ns. With the hold
   repair on global routes the routing stage's setup repair starts from a
   better figure and resizes less, and a leaf clock gate's enable path in
-  the tracker is no longer sped up. The partition keeps 35 scan shift hold
-  buffers, one a link with up to 0.04 ns of real skew, and its output
-  reference register is picked from arrivals without wires.
+  the tracker is no longer sped up. The partition keeps 56 scan shift hold
+  buffers of its 152, on links with a few hundredths of a nanosecond of
+  real skew, and its output reference register is picked from arrivals
+  without wires.
 - The flow's extraction reads nets over 200 ohm some 3% heavier than
   sign-off's (median, 10% at the 95th percentile), mostly as coupling, so
   the flow reads register paths on long wires about 0.08 ns slower than
@@ -376,7 +377,7 @@ check were run again on it.
 - Sign-off's power counts `u_part0`'s activity four times. Under release
   1.2's function `u_part0` is the least busy partition in the sustained
   run (4.94 mW of standard cells against up to 6.92 mW for `u_part2` in
-  the breakdown of `runs/2026-12-24-idle-power.rst`), so the sustained
+  the release run's breakdown by class), so the sustained
   figure is low by a few milliwatts and the idle ratio's partition share
   is taken per instance.
 - The partition's free clock tree (31 buffers and 23 clock gates that
