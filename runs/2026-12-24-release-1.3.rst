@@ -162,3 +162,12 @@ on release 1.1's workload; on release 1.2's workload that partition layout
 reads 5.94 mW, about 90.3 mW for the whole, against release 1.3's 89.60 mW.
 The top's hold buffers rose, none of them between the two clocks (9 in
 release 1.2); the cause was not found and is listed in the README.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of b5f3a94 with an empty HOME passed in
+602 seconds. Of that, the top's ``signoff run --only
+lock,design,bench,coverage,mutants`` took 334 seconds to its mutation
+check (bench 21 s, coverage 25 s, with the 424,643-cycle ``full_rate`` run
+among the twelve) and the partition's 132 seconds.
