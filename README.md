@@ -71,7 +71,7 @@ Sign-off ended in **SIGNOFF PASS** for `mwd_partition` (29 checks) and
 `runs/signoff.csv` is the file that run wrote. The final DEFs of that run
 (SHA-256 `484d61dd` top, `36338423` partition) equal those of a build of
 the same commit made before it, on which `make check-antenna-strict-margin`
-was run. The commits after 57b07a3 change only documents, records, pictures, `runs/signoff.csv` and the generator of `doc/cell_counts.rst` (`scripts/unit_cells.py`, which did not yet know the names of the margin diodes). `signoff/pending` is empty.
+was run. The commits after 57b07a3 change only documents, records, pictures, `runs/signoff.csv` and the generator of `doc/cell_counts.rst` (`scripts/unit_cells.py`, which did not yet know the names of the margin diodes). `signoff/pending` is empty. CI (`.ci/run` in a clean clone with an empty HOME) passed on b5f3a94 in 602 seconds.
 
 | target | limit | release 1.3 | release 1.2 | run |
 | --- | --- | --- | --- | --- |
