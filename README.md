@@ -347,6 +347,10 @@ check were run again on it.
   logic cells. Function was neither padded nor cut.
 - Hold margins stay thin: +0.082 ns at the top and +0.109 ns in the
   partition, at the fast corner.
+- A few figures are below release 1.2's, though within their limits: the
+  top's capture setup (+10.335 against +10.477 ns) and hold (+0.082
+  against +0.087 ns), the partition's capture setup (+17.152 against
+  +17.370 ns) and its functional setup (below).
 - The top's hold buffers rose to 1,528 from release 1.2's 1,152, mostly on
   inputs of `u_merge` and `u_verify`; none is between the two clocks any
   more (9 in release 1.2). The cause was not found. They draw almost
