@@ -1,11 +1,20 @@
 # ketch_mwd, functional mode
 
+# grade
+# The layout is built at the 133.33 MHz grade's 7.5 ns. Each sign-off
+# configuration sets MWD_PERIOD_NS to its grade's period (8.333 for 120 MHz).
+if {[info exists ::env(MWD_PERIOD_NS)]} {
+    set period $::env(MWD_PERIOD_NS)
+} else {
+    set period 7.5
+}
+
 # clocks
 # clk_ctl is clk divided by two in the chip's clock generator. Its rising
 # edges coincide with every other rising edge of clk at the pins, so the two
 # are timed together as synchronous clocks.
-create_clock -name clk -period 8.333 [get_ports clk]
-create_clock -name clk_ctl -period 16.666 [get_ports clk_ctl]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name clk_ctl -period [expr {2 * $period}] [get_ports clk_ctl]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk clk_ctl}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk clk_ctl}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -1,6 +1,13 @@
 # mwd_partition, functional mode
 
-set period 8.333
+# grade
+# The layout is built at the 133.33 MHz grade's 7.5 ns. Each sign-off
+# configuration sets MWD_PERIOD_NS to its grade's period (8.333 for 120 MHz).
+if {[info exists ::env(MWD_PERIOD_NS)]} {
+    set period $::env(MWD_PERIOD_NS)
+} else {
+    set period 7.5
+}
 
 # clock
 create_clock -name clk -period $period [get_ports clk]

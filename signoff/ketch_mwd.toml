@@ -18,6 +18,7 @@ gds = "$build/ketch_mwd/final/ketch_mwd.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ketch_mwd.func.sdc"]
+vars = { MWD_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"

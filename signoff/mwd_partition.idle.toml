@@ -17,6 +17,7 @@ gds = "$build/mwd_partition/final/mwd_partition.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mwd_partition.func.sdc"]
+vars = { MWD_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"
