@@ -142,12 +142,12 @@ if {$claimed != [llength $register_pins]} {
 # The partition's SRAM offset is the registers' mean less the SRAM's arrival.
 set targets {
     ketch_mwd {
-        slow {register_spread 0.4 port_registers 0.2 lane_registers 0.2 control_spread {} control_mean 0.2 sram_early 0.2 partition_early 0.15}
-        fast {register_spread 0.4 port_registers 0.2 lane_registers 0.2 control_spread {} control_mean 0.2 sram_early 0.2 partition_early 0.15}
+        slow {register_spread 0.4 port_registers 0.2 lane_registers 0.2 control_spread {} control_mean 0.2 sram_offset {0.25 0.45 8} partition_early 0.15}
+        fast {register_spread 0.4 port_registers 0.2 lane_registers 0.2 control_spread {} control_mean 0.2 sram_offset {0.08 0.22 8} partition_early 0.15}
     }
     mwd_partition {
-        slow {sram_offset {0.85 1.15}}
-        fast {sram_offset {0.35 0.50}}
+        slow {sram_offset {0.85 1.15 2}}
+        fast {sram_offset {0.35 0.50 2}}
     }
 }
 
@@ -291,17 +291,6 @@ if {![dict exists $targets $design $corner]} {
                     [format "%+.3f ns (%.3f against %.3f)" $difference [mean_of $entries] $mean] \
                     [expr {abs($difference) <= $limit}]
             }
-            sram_early {
-                set entries [sinks_of clk sram]
-                if {[llength $entries] != 8} {
-                    judge "SRAMs at most $limit ns ahead of clk's mean" "[llength $entries] SRAM clock pins, 8 expected" 0
-                    continue
-                }
-                lassign [extreme $entries increasing] pin early
-                set ahead [expr {$mean - $early}]
-                judge "SRAMs at most $limit ns ahead of clk's mean" \
-                    [format "%.3f ns ahead at %s" $ahead $pin] [expr {$ahead <= $limit}]
-            }
             partition_early {
                 set entries [sinks_of clk partition]
                 if {[llength $entries] != 4} {
@@ -315,10 +304,10 @@ if {![dict exists $targets $design $corner]} {
                     [expr {$latest - $early <= $limit}]
             }
             sram_offset {
-                lassign $limit least most
+                lassign $limit least most count
                 set entries [sinks_of clk sram]
-                if {[llength $entries] != 2} {
-                    judge "SRAMs $least to $most ns ahead of the registers' mean" "[llength $entries] SRAM clock pins, 2 expected" 0
+                if {[llength $entries] != $count} {
+                    judge "SRAMs $least to $most ns ahead of the registers' mean" "[llength $entries] SRAM clock pins, $count expected" 0
                     continue
                 }
                 foreach entry $entries {

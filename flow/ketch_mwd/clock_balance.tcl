@@ -94,7 +94,7 @@ set ::clock_chain_cell sg13g2_buf_2
 set ::clock_chain_step 0.1
 set ::routed_chain_step 0.13
 set ::routed_chain_step_fast 0.055
-set ::sram_lead 0.12
+set ::sram_lead 0.3
 
 # Moves a clock pin from its net to the net that drives that net's buffer, or
 # further up where that one is at the fanout limit, and removes a buffer
@@ -256,17 +256,24 @@ proc balance_clocks {estimate} {
         utl::info FLW 68 "Clock balance: $extra more $::clock_chain_cell at clk_ctl's root for the fast corner, its registers now at [format %.3f [mean_arrival $control_flops]] ns."
     }
 
-    # SRAMs 0.12 ns ahead of the registers, within half a buffer
-    # An SRAM clocked early gives hold margin to its inputs. The bounded tree
-    # brought the eight to within 0.09 ns of the mean, and 679 of the top's
-    # 1,678 hold buffers then stood on the SRAM inputs.
+    # SRAMs 0.3 ns ahead of the registers, within half a buffer
+    # The read from an SRAM to its capture register needs about 7.4 ns of the
+    # 7.5 ns period, and an early SRAM clock gives it the lead back. An SRAM
+    # clocked early also gives hold margin to its inputs.
     foreach pin [register_pins clk sram] {
         while {$target - [pin_arrival $pin] < $::sram_lead && [advance_pin $pin]} {
             if {$estimate} {
                 estimate_parasitics -placement
             }
         }
-        delay_pin $pin [expr {$target - $::sram_lead}] $estimate
+        # On the extracted wires a new buffer reads short and comes out about
+        # 0.13 ns, so an SRAM is delayed there only while it would stay 0.3 ns
+        # ahead after a whole routed buffer.
+        set aim [expr {$target - $::sram_lead}]
+        if {!$estimate} {
+            set aim [expr {$aim - $::routed_chain_step / 2}]
+        }
+        delay_pin $pin $aim $estimate
     }
 
     # The tree gives each partition's clock pin the allowance of its view,

@@ -13,11 +13,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# die height from utilization
-# We size the core so that the standard cells, counted with their scan twins,
-# fill 52% of the rows left beside the SRAMs and their halos.
-set utilization 0.52
+# die
+# The outline was fixed at RTL freeze, when the standard cells, counted with
+# their scan twins, filled 52% of the rows left beside the SRAMs and their
+# halos. Synthesis at another port budget gives another cell area, so we keep
+# the outline and report the fill.
 set width 690.0
+set height 1440.18
 set halo 10.0
 set margin_x 4.8
 set margin_y 3.78
@@ -37,11 +39,9 @@ set macro [$db findMaster $sram]
 set macro_width [expr {double([$macro getHeight]) / $dbu}]
 set macro_height [expr {double([$macro getWidth]) / $dbu}]
 set blocked [expr {2 * ($macro_width + $halo) * ($macro_height + $halo)}]
-set core_width [expr {$width - 2 * $margin_x}]
-set core_height [expr {($cell_area / $utilization + $blocked) / $core_width}]
-set core_height [expr {max($core_height, $macro_height + 2 * $halo + 60.0)}]
-set height [expr {ceil(($core_height + 2 * $margin_y) / 3.78) * 3.78}]
-utl::info FLW 10 [format "Cell area %.0f um2 with scan, die %.2f x %.2f um." $cell_area $width $height]
+set rows [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $blocked}]
+utl::info FLW 10 [format "Cell area %.0f um2 with scan fills %.1f%% of the rows beside the SRAMs, die %.2f x %.2f um." \
+    $cell_area [expr {100.0 * $cell_area / $rows}] $width $height]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \
