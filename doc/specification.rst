@@ -7,9 +7,10 @@ since the previous frame, checks each one against both frames in memory
 and sends the verified moves out as 64-bit records. The encoder then sends
 a move instead of pixels.
 
-The block is built in IHP SG13G2 at 120 MHz as one top, ``ketch_mwd``, and
-four identical hardened partitions, ``mwd_partition`` (instances
-``u_part0`` to ``u_part3``). Ports, registers and record formats are in
+The block is built in IHP SG13G2 as one top, ``ketch_mwd``, and four
+identical hardened partitions, ``mwd_partition`` (instances ``u_part0`` to
+``u_part3``). One layout is sold in two speed grades, 120 MHz and
+133.33 MHz (section "Speed grades"). Ports, registers and record formats are in
 *Ketch-MWD interface*; this document explains how the block works, what it
 promises and how it is laid out.
 
@@ -472,13 +473,61 @@ frame's first beat. The next start of frame copies the reset values, in
 which ``ENABLE`` is clear, so frames are ignored until the registers are
 written again.
 
+Speed grades
+------------
+
+The block has one layout, closed at a core clock of 7.5 ns, and it is
+signed off as two speed grades with the same netlists, DEFs and GDS. Each
+grade has its own pair of sign-off configurations:
+
+==========  ========  ===========  ===================  ======================================
+grade       ``clk``   ``clk_ctl``  display              sign-off configurations
+==========  ========  ===========  ===================  ======================================
+120 MHz     8.333 ns  16.666 ns    1920x1200 at 60 Hz   ``signoff/ketch_mwd.toml``,
+                                                        ``signoff/mwd_partition.toml``
+133.33 MHz  7.5 ns    15.0 ns      1920x1080 at 120 Hz  ``signoff/ketch_mwd_133.toml``,
+                                                        ``signoff/mwd_partition_133.toml``
+==========  ========  ===========  ===================  ======================================
+
+The faster grade exists for 120 Hz displays. The pixel path takes a beat of
+two pixels every cycle (section "Throughput"), so a 1920x1080 frame is
+1,036,800 beats, and at 120 Hz a new frame starts every 8.33 ms. At 120 MHz
+the beats alone take 8.64 ms. At 133.33 MHz they take 7.78 ms, and of the
+1,111,111 cycles between two frame starts 74,311 (6.7%) are left for the
+frame's start and end cycles and for stalls. The 120 MHz grade stays the one
+for 1920x1200 at 60 Hz, whose 1,152,000 beats take 9.6 ms of a 16.67 ms
+frame period. A grade above 133.33 MHz is not offered, because the
+line-buffer SRAM read already needs about 7.45 ns (section "Clock
+distribution") and at 140 MHz it would have to take two cycles.
+
+The functional SDCs read the core period from the environment variable
+``MWD_PERIOD_NS``, and ``clk_ctl`` is always twice that. When the variable
+is unset the period is 7.5 ns, the grade that the layout is built to, and
+each sign-off configuration sets it in its functional mode. Placement, clock
+tree synthesis, routing and every repair run at 7.5 ns only.
+
+The external delays and the clock uncertainty are absolute. A partner that
+was built to deliver the memory port's read data 4.4 ns after the edge
+still takes 4.4 ns when our clock is faster, so both grades give the ports
+the same budgets (*Ketch-MWD constraints*, section "Grades"). At 120 MHz
+every path inside the block therefore has at least the time it has at
+7.5 ns: 0.833 ns more on a ``clk`` path, and 0.5 ns more through a
+partition port that is held to 40% of the period. Hold checks do not depend
+on the period, so a layout that meets 7.5 ns meets the 120 MHz grade.
+Scan shift and capture run at 25 MHz in both grades.
+
+The 133.33 MHz grade has less room for stalls than the 120 MHz grade, so it
+limits the content and the memory fabric that it can serve at 120 Hz
+(section "Known weaknesses").
+
 Clocks
 ------
 
-``clk`` is the core clock, 120 MHz (8.333 ns). ``clk_ctl`` clocks the
-control registers at 60 MHz. The chip's clock generator divides it from
-``clk``, and its rising edges coincide with every other rising edge of
-``clk`` at the block's pins. The two clocks are timed as one synchronous
+``clk`` is the core clock, 7.5 ns (133.33 MHz) or 8.333 ns (120 MHz) by
+grade. ``clk_ctl`` clocks the control registers at half that rate (15.0 or
+16.666 ns). The chip's clock generator divides it from ``clk``, and its
+rising edges coincide with every other rising edge of ``clk`` at the
+block's pins. The two clocks are timed as one synchronous
 system: a path from ``clk`` to ``clk_ctl`` and the reverse each get one
 ``clk`` period, and no path between them has a synchronizer. The core's
 configuration is copied from ``clk_ctl`` registers at a start of frame,
@@ -612,6 +661,10 @@ the reset tree, 942 antenna diodes, 400 port buffers and 264 tie cells),
 which is 28% of the routed top. No function was padded or cut to approach
 the estimate.
 
+Closing at 7.5 ns rather than 8.333 ns costs little. The build of commit
+524d808 ends at 39,643 of the top's own cells and 17,148 a partition, spare
+cells apart, against the 39,918 and 16,865 of the table.
+
 Throughput
 ----------
 
@@ -654,15 +707,22 @@ The partition is 690 um wide. Its two bank SRAMs (784.48 x 191.34 um each)
 stand along its west edge in R90, pins facing east, and along its east edge
 in R270, pins facing west, so both banks' pins face the logic between them.
 The bank logic is at the bottom and the tracker and queues near the ports
-on the north edge. The height follows from the starting utilization of 52%
-(standard-cell area after scan insertion over the row area left by the
-macros and their halos). With ``RECORDS`` = 15 the placed partition holds
+on the north edge. The height followed from the starting utilization of
+52% (standard-cell area after scan insertion over the row area left by the
+macros and their halos), and the outline was then fixed at RTL freeze. With ``RECORDS`` = 15 the placed partition holds
 about 354,000 um2 of cells, so it needs about 681,000 um2 of rows and is
 about 1440 um tall. As built, the macros and their halos leave 652,827 um2
 of rows, and the partition places 355,563 um2 of cells in them (54.5%) and
 ends at 386,928 um2 (59.3%) once routed, with its clock tree and repair.
 The top's own cells take 716,448 um2 once routed, 40.9% of its rows. These
 figures come from the build named in the Sizing section.
+
+The partition's floorplan keeps the outline of 690 x 1440.18 um rather than
+sizing the height from each synthesis. At the port budgets above, synthesis
+gives 340,973 um2 of cells with their scan twins against 340,140 um2 before.
+Sizing from that would have added a row (1443.96 um), and the pins would no
+longer have matched the pin file. The cells fill 52.1% of the rows beside
+the SRAMs.
 
 Four partitions in a row with channels of 40 um take 4 x 690 + 3 x 40 =
 2880 um, and they sit 60 um from the south and west edges. Above them the
@@ -675,11 +735,38 @@ um, is fixed at RTL freeze.
 
 Partition ports are on its north edge, facing the spine. Every partition
 input comes from a top register and every output goes to one, so each
-boundary path has a whole cycle less the wire. We give the partition 40%
-of the period (3.33 ns) for the inside of each boundary path and the top
-the rest; the derivation is in *Ketch-MWD constraints*. The lane registers
-sit in the middle of the spine, so that the farthest partition's lane bits
-arrive well within the top's share.
+boundary path is one clock period shared between the two levels. The
+partition registers each input next to its pin and drives each output
+straight from a register, so it needs little of the period. The top needs
+more: its lane bits cross the spine, and the records and ``req_ready`` pass
+the merge's arbitration or the crossbar before a top register, which can
+take more than half the period. A port's budget is the top's part of the path
+(the port's input or output delay). It is at least 40% of the period, and
+more where the top's own paths take more at 7.5 ns:
+
+==============================================  =========  ==========  ====================
+ports                                           direction  top's part  partition's part at
+                                                                       7.5 ns
+==============================================  =========  ==========  ====================
+``lane0_data``, ``lane1_data``, ``out_ready``   in         3.4 ns      3.85 ns
+``join_gap``                                    in         3.3 ns      3.95 ns
+``out_valid``                                   out        5.9 ns      1.35 ns
+``req_ready``                                   out        5.6 ns      1.65 ns
+``insert_drop``                                 out        5.3 ns      1.95 ns
+``out_end``                                     out        4.2 ns      3.05 ns
+``candidate_drop``                              out        3.9 ns      3.35 ns
+``out_data``                                    out        3.5 ns      3.75 ns
+every other port                                both       40% of the  4.25 ns
+                                                           period
+==============================================  =========  ==========  ====================
+
+The partition's part is the period less the top's part and the setup
+uncertainty of 0.25 ns. The budgets are absolute and stay the same at
+120 MHz, because the top's paths do not scale with the period, and only the
+40% floor grows from 3.0 to 3.333 ns. The top's paths that set them are
+derived in *Ketch-MWD constraints*, section "Partition budgets". The lane
+registers sit in the middle of the spine, so that the farthest partition's
+lane bits arrive within the top's part.
 
 Routing and power
 ^^^^^^^^^^^^^^^^^
@@ -725,7 +812,7 @@ at the start of the ECO:
   registers to within half a buffer (about 0.05 ns) of that mean, with up
   to two more buffers for the fast corner (below);
 * each line-buffer SRAM's clock pin is moved up the tree and delayed back
-  to 0.12 ns ahead of the mean;
+  to 0.3 ns ahead of the mean (below);
 * a buffer goes ahead of any partition's clock pin that is more than 50 ps
   ahead of the latest of the four, by more than half a buffer. A buffer
   ahead of a partition's heavy clock pin takes about 0.15 ns on the routed
@@ -739,11 +826,9 @@ clock check. The two clocks are timed as one synchronous system, so any
 difference between their insertion delays is skew on every path between
 them, which costs hold buffers on one side and setup on the other. Held
 within the spread of ``clk``'s own registers (about 0.26 ns at the slow
-corner), it costs no more than a path inside ``clk``. The clock check allows
-a macro's clock pin 500 ps from the mean arrival at the registers. An SRAM
-clocked a little early gives its read path, the longest one at the top,
-some time back, so up to 0.2 ns ahead is allowed, which leaves 0.3 ns of the
-window free. The top's tree gives each partition's clock pin the allowance
+corner), it costs no more than a path inside ``clk``. The line-buffer SRAMs
+are clocked well ahead of the mean, because their read is the longest path
+at the top (below). The top's tree gives each partition's clock pin the allowance
 that the partition's timing view states for its own tree (about 1.7 ns at
 the slow corner, the ``max_clock_tree_path`` of its ``clk`` pin), so that
 registers on both sides of a partition boundary see the clock at about the
@@ -761,8 +846,7 @@ port registers           within 0.2 ns of their clock's  within 0.2 ns of their 
 lane registers           within 0.2 ns of M              within 0.2 ns of M
 ``clk_ctl`` registers    within ``clk``'s spread, mean   within ``clk``'s spread, mean
                          within 0.2 ns of M              within 0.2 ns of M
-SRAM clock pins          aimed at M - 0.12 ns, no        no earlier than M - 0.2 ns
-                         earlier than M - 0.2 ns
+SRAM clock pins          0.25 to 0.45 ns ahead of M      0.08 to 0.22 ns ahead of M
 partition clock pins     within 0.15 ns of the latest    within 0.15 ns of the latest
                          pin                             pin
 =======================  ==============================  ==============================
@@ -804,9 +888,62 @@ wires a long gated branch still comes out late (the lanes by 0.13 to
 0.2 ns), so the balancing step moves a root gate whose registers are late on
 average up the tree, then delays it back to the mean.
 
-An SRAM clocked early also gives hold margin to its inputs. The balancing
-step therefore aims each line-buffer SRAM at 0.12 ns ahead of the mean, so
-that it stays within half a buffer of the 0.2 ns limit.
+SRAM leads
+""""""""""
+
+The read of a line-buffer SRAM at the top starts at its clock pin and ends at a capture
+register of the column partials. At the slow corner ``A_CLK`` to ``A_DOUT``
+takes 6.42 ns at the lightest entry of the SRAM's Liberty table, about
+6.52 ns at the build's clock slew and the heaviest output load (45 fF on
+``A_DOUT[54]`` of ``g_sram[2]``, whose capture register stood 220 um away),
+and 6.855 ns with the 5% late derate. The capture register
+(``sg13g2_sdfrbpq_1``) needs 0.35 ns of setup at a data slew of 0.13 ns, and
+the setup uncertainty is 0.25 ns, so the read needs about 7.45 ns of the
+7.5 ns period before any clock skew.
+
+The lead of an SRAM is the mean arrival at the registers of ``clk`` less the
+arrival at its ``A_CLK``, without derates. With the lead of 0.12 ns of
+release 1.3 the flow read +0.030 ns on the worst read at 7.5 ns: the launch
+clock arrived 2.565 ns late, the capture clock 2.387 ns early, and 0.167 ns
+of common path pessimism was removed, so the derates on the unshared part
+of the two clock paths took most of the lead. Each 0.1 ns of lead gives the
+read about 0.1 ns, so the read's slack is about the lead less 0.09 ns. We
+want +0.10 ns at sign-off and keep 0.05 ns for differences between builds
+and between the flow's extraction and sign-off's, so the lead must be at
+least 0.24 ns.
+
+The balancing step aims at 0.30 ns. At the clock stage it lands within half
+a buffer of the aim (0.25 to 0.35 ns). On the extracted wires a new buffer
+reads short in the estimate and comes out at about 0.13 ns once routed, so
+there the step delays an SRAM only while it would stay 0.3 ns ahead after a
+whole routed buffer, which leaves the lead between about 0.285 and
+0.415 ns. Without that rule the first build at the new aim ended with
+``g_sram[0]`` and ``g_sram[1]`` at 0.23 and 0.24 ns, and the flow read
++0.161 ns at 7.5 ns on ``A_DOUT[1]`` of ``g_sram[0]``, whose capture
+register is 340 um from its pin. With the rule the flow read +0.208 ns on
+the worst SRAM read.
+
+The address, control and write-data paths end at the same clock pin, so
+every 0.1 ns of lead is taken from their setup and given to their hold.
+Sign-off's clock check holds only the registers on port paths to its
+500 ps window around the mean, and the SRAMs are on no port path, so the
+window does not bound the lead. The upper target of 0.45 ns is set by the
+SRAM's own input paths instead. At the lead of the build of commit 524d808
+they had, in the flow at 7.5 ns:
+
+============  ======================  ===================  ===================
+SRAM pin      setup slack, slow (ns)  hold slack, slow     hold slack, fast
+============  ======================  ===================  ===================
+``A_DIN``     2.300                   0.294                0.096
+``A_MEN``     2.327
+``A_WEN``     3.009
+``A_REN``     3.240
+``A_ADDR``    3.731                   0.546                0.135
+============  ======================  ===================  ===================
+
+The branch to an SRAM scales to about 0.45 of its slow delay at the fast
+corner, so the fast targets (0.08 to 0.22 ns) are the slow ones scaled, with
+a little room.
 
 In the partition the two bank SRAMs are clocked ahead of its registers on
 purpose. The read path starts at an SRAM's clock pin: ``A_CLK`` to
@@ -824,10 +961,13 @@ an offset of about 0.35 ns at the fast corner: the hold time of 0.39 ns,
 derates, less the path's own 0.2 ns. The SRAM's branch
 scales with the registers' tree, so the offset at the fast corner is about
 0.42 of that at the slow corner, and at least 0.85 ns is needed there. At
-the other end, every 0.1 ns of offset is taken from the input paths. The
-tightest of them, an address input of bank 1, has 1.18 ns of setup at an
-offset of 0.94 ns, so at 1.15 ns it still keeps about 1 ns. The read path
-has 1.8 ns at 0.94 ns. The balancing step aims at 1.0 ns. It moves each
+the other end, every 0.1 ns of offset is taken from the input paths. At
+8.333 ns the tightest of them, an address input of bank 1, had 1.18 ns of
+setup at an offset of 0.94 ns, and the read path 1.8 ns. The partition keeps
+this offset at 7.5 ns. Its worst setup slack in the flow on the build of
+commit 524d808 is +0.688 ns, from a tracker register to a clock gate's
+enable, and no SRAM path is among its twenty worst. The balancing step aims
+at 1.0 ns. It moves each
 SRAM's clock pin up its branch until the pin is at least that early, then
 adds ``sg13g2_buf_2`` cells ahead of it until it is within half a buffer of
 the aim. The pin never moves onto the root gate's own net, because the gate
@@ -952,3 +1092,32 @@ the reference model and the first layouts.
   16,865 against 15,000, and the design holds 107,378 cells in all rather
   than 78,000, spare cells apart (section "Sizing"). ``RECORDS`` cannot
   close that gap, since 8 records would still leave about 85,000 placed.
+* The 133.33 MHz grade leaves 74,311 cycles (6.7%) of a 1920x1080 frame at
+  120 Hz for stalls (section "Speed grades"), and periodic content needs
+  more. Vertical stripes of period 10 under a rule every 8 rows stall
+  26,151 cycles for 92,160 beats in the model (28.4% slower), so a 1080-row
+  frame takes about 1,331,000 cycles, 9.98 ms against 8.33 ms. The 27
+  patterns that stall are 8.9% slower on average, so even a typical one
+  misses the frame. The full-width cases of the grade's sign-off
+  (``wide_text``, ``wide_stripes`` and ``wide_dots``) do not stall. The
+  bank mapping is unchanged, and the grade states the limit instead. The
+  model's periodic study was run again at 1080 rows (run record "Periodic
+  content at 1080 rows"), and these patterns take longer than 8.33 ms a
+  frame at 133.33 MHz:
+
+  TBD-FIGURE: the patterns of the 1080-row study whose frame time at
+  133.33 MHz exceeds 8.33 ms, with their frame times.
+* The 133.33 MHz grade needs a faster memory fabric than the 120 MHz grade.
+  A one-line scroll of 1920x1080 needs 1,021,440 verify beats a frame, 92%
+  of the ``mem_`` port's beats over the 1,111,111 cycles of a frame at
+  120 Hz, against 57% for the 120 MHz grade at 60 Hz. At 0.85 beats a
+  cycle the verify backlog grows by about 90,000 cycles a frame, until the
+  four frame contexts are in use and ``pix_tready`` holds a start of frame.
+  The fabric must sustain TBD-FIGURE beats a cycle on ``mem_`` for the
+  grade to keep up with a scroll at 120 Hz (run record "One-line scroll at
+  120 Hz").
+* The layout is closed at 7.5 ns, and the 120 MHz grade reads the same
+  layout at 8.333 ns. Its setup slack is that of a 7.5 ns layout with
+  0.833 ns added, and its cells, area and power are those of a layout
+  repaired for 7.5 ns. Its figures therefore do not compare like for like
+  with release 1.3's, which was closed at 8.333 ns.
