@@ -12,15 +12,17 @@ shift files, and the capture files are timed flat (below).
 Clocks
 ------
 
-The core clock ``clk`` runs at 120 MHz. The control clock ``clk_ctl`` exists
-at the top only and clocks the control registers.
+The core clock ``clk`` clocks both levels. The control clock ``clk_ctl``
+exists at the top only and clocks the control registers. Their functional
+periods depend on the speed grade (section "Grades").
 
-===========  =======  ===========  =========================  ============  ===========
-clock        level    func period  shift and capture period   setup margin  hold margin
-===========  =======  ===========  =========================  ============  ===========
-``clk``      both     8.333 ns     40 ns                      0.25 ns       0.05 ns
-``clk_ctl``  top      16.666 ns    40 ns                      0.25 ns       0.05 ns
-===========  =======  ===========  =========================  ============  ===========
+===========  =======  ============  ============  =================  ========  ========
+clock        level    func period,  func period,  shift and capture  setup     hold
+                      133.33 MHz    120 MHz       period             margin    margin
+===========  =======  ============  ============  =================  ========  ========
+``clk``      both     7.5 ns        8.333 ns      40 ns              0.25 ns   0.05 ns
+``clk_ctl``  top      15.0 ns       16.666 ns     40 ns              0.25 ns   0.05 ns
+===========  =======  ============  ============  =================  ========  ========
 
 The chip's clock generator makes ``clk_ctl`` by dividing ``clk`` by two, so
 the rising edges of ``clk_ctl`` coincide with every other rising edge of
@@ -43,14 +45,17 @@ early and late (0.95 and 1.05). Together with the setup uncertainty of
 0.25 ns, this is the margin the flow closes against at the slow corner
 (1.08 V, 125 C). The margins in the table are the clocks' uncertainties.
 
-On top of that, the top's layout keeps +0.6 ns of setup slack in sign-off
-at the slow corner, so that a later placement or a metal-only change has
-room. The ECO's repair rounds on the extracted wires work to 0.65 ns of
-setup slack at the top. The flow's extraction reads register paths on long
-coupled wires up to 0.1 ns slower than sign-off's, which covers the
-difference, and the SRAM read paths, whose slack is the SRAM's own clock to
-output, stay just above the margin so repair leaves them alone. The
-partition has more than a nanosecond and its repair stops at 0.05 ns.
+The ECO's repair rounds on the extracted wires work to 0.65 ns of setup
+slack at the top, at 7.5 ns like the rest of the flow. The margin was chosen
+at 8.333 ns for weak drivers on long coupled wires, which the flow's
+extraction reads up to 0.1 ns slower than sign-off's, and it is kept at
+7.5 ns for the same paths. The line-buffer SRAM reads now stay below it
+(+0.208 ns at worst in the flow on the build of commit 524d808). Their slack
+is the SRAM's own clock to output and the lead of its clock (*Ketch-MWD
+specification*, section "Clock distribution"), which repair can't change,
+so repair leaves them alone. The top's worst path in that build is a memory
+port input, ``mem_arready`` to the verifier's row registers, at +0.196 ns.
+The partition has +0.688 ns at 7.5 ns and its repair stops at 0.05 ns.
 
 Before the clock tree is built the clocks are ideal. Once the flow sets the
 Tcl variable ``clock_tree_built`` to 1, the files propagate all clocks, and
@@ -58,6 +63,49 @@ the port budgets are counted from the mean clock arrival at the registers
 (``at_mean_arrival``, from the sign-off helper ``/opt/signoff/sdc.tcl``). The
 flow must source the SDC again after clock tree synthesis, with the variable
 set, before repairing timing.
+
+Grades
+------
+
+The layout is built once, at the 133.33 MHz grade's 7.5 ns, and signed off
+at both grades. The functional SDCs of both levels read the period of
+``clk`` from the environment variable ``MWD_PERIOD_NS`` and give ``clk_ctl``
+twice that. Without the variable the period is 7.5 ns, so synthesis,
+placement, clock tree synthesis, routing and the ECO all time the design at
+7.5 ns. Each sign-off configuration sets the variable in its ``func`` mode:
+
+==========  =================  ==============================  ==================================
+grade       ``MWD_PERIOD_NS``  top                             partition
+==========  =================  ==============================  ==================================
+133.33 MHz  7.5                ``signoff/ketch_mwd_133.toml``  ``signoff/mwd_partition_133.toml``
+120 MHz     8.333              ``signoff/ketch_mwd.toml``      ``signoff/mwd_partition.toml``
+==========  =================  ==============================  ==================================
+
+The shift and capture SDCs do not read it, because scan runs at 25 MHz in
+both grades.
+
+The external port budgets and the clock uncertainty are absolute. They stand
+for what the chip's partners deliver and need, and a partner built to put
+read data on the memory port 4.4 ns after the edge still takes 4.4 ns when
+our clock is faster. Both grades therefore keep the same budgets (section
+"Top-level ports"), and only the periods change. The time left inside the
+block is the period less the budget and the setup uncertainty:
+
+============================  ==================  ================  ================
+interface                     budget              inside at 7.5 ns  inside at
+                                                                    8.333 ns
+============================  ==================  ================  ================
+pixel inputs                  3.8 ns              3.45 ns           4.283 ns
+record outputs                3.3 ns              3.95 ns           4.783 ns
+memory port, in and out       4.4 ns              2.85 ns           3.683 ns
+control port (``clk_ctl``)    7.5 ns              7.25 ns           8.916 ns
+partition ports, at least     40% of the period   4.25 ns           4.75 ns
+============================  ==================  ================  ================
+
+Every ``clk`` path inside the block thus has 0.833 ns more at 120 MHz, a
+partition port held to 40% of the period has 0.5 ns more, and hold checks
+do not depend on the period, so a layout that meets 7.5 ns meets the
+120 MHz grade.
 
 Modes
 -----
@@ -92,10 +140,10 @@ timed in both directions.
 Top-level ports
 ---------------
 
-The budgets below are those of the specification's limits. An input budget
-is the latest arrival after the mean clock arrival at the registers, and an
-output budget is the time that the outside needs before the next edge. All
-minimum delays are 0.
+The budgets below are those of the specification's limits, and they are
+the same in both grades. An input budget is the latest arrival after the
+mean clock arrival at the registers, and an output budget is the time that
+the outside needs before the next edge. All minimum delays are 0.
 
 ====================  ===========  =========  =========
 interface             clock        inputs     outputs
@@ -111,13 +159,15 @@ scan chain 20         ``clk_ctl``  6.7 ns     6.7 ns
 The ready signals have no budget of their own and are held to those of their
 streams (``pix_tready`` to the record output budget, ``rec_tready`` to the
 pixel input budget). The scan and test ports have no figure in the
-specification. We give them 40% of their clock's period, the share used for
-the partition below, because scan chains 0 to 15 pass through the partitions
-and chains 16 to 20 start and end at top flops on the same clocks. In shift
-and capture mode every top-level port gets 40% of the 40 ns cycle, which is
-when the tester drives and strobes its pins; the control port, ``rst_ctl_n``
-and chain 20 are counted against ``clk_ctl`` and all other ports against
-``clk``.
+specification. We give them 40% of the 120 MHz grade's periods (3.3 ns on
+``clk``, 6.7 ns on ``clk_ctl``), the share used for the partition below,
+because scan chains 0 to 15 pass through the partitions and chains 16 to 20
+start and end at top flops on the same clocks, and we keep the figures
+absolute like the others. In functional mode these ports carry no data. In
+shift and capture mode every top-level port gets 40% of the 40 ns cycle,
+which is when the tester drives and strobes its pins; the control port,
+``rst_ctl_n`` and chain 20 are counted against ``clk_ctl`` and all other
+ports against ``clk``.
 
 Every input is driven by an ``sg13g2_buf_4`` and every output carries 20 fF.
 
@@ -134,25 +184,65 @@ Partition budgets
 The partition sees only ``clk``. All its inputs come from top registers on the
 spine and all its outputs are registers that feed top registers, so every
 crossing of the partition boundary is one clock period shared between the top
-and the partition. We give the top 40% of the period (3.333 ns) on each side
-and leave 60% (5.0 ns, less uncertainty and setup) inside the partition:
+and the partition. A port's budget is the top's part: the input delay of an
+input, the output delay of an output. The partition registers each input next
+to its pin and drives each output straight from a register, so it needs far
+less than the top.
 
-* input: ``set_input_delay -max 3.333`` and ``-min 0``;
-* output: ``set_output_delay -max 3.333`` and ``-min 0``.
+Every crossing gets at least 40% of the period outside the partition (3.0 ns
+at 7.5 ns, 3.333 ns at 8.333 ns), and more where the top's own paths take
+more at 7.5 ns. We measured those paths on the top at 7.5 ns, at the slow
+corner and from the mean clock arrival at the top's registers, and set each
+budget 0.15 to 0.25 ns above the slowest path that it covers. For an input the path is its arrival
+at the partition's pin. For an output it is the time from the pin to the
+top's capture register, setup included, less the 0.25 ns of uncertainty that
+the timer adds to the output delay itself.
 
-The top's 40% covers the launching register's clock-to-output delay (about
+==================  =========  ======================  ========  =====
+port                direction  top's path at 7.5 ns    budget    spare
+==================  =========  ======================  ========  =====
+``lane0_data``      in         3.153 ns                3.4 ns    0.247
+``lane1_data``      in         3.076 ns                3.4 ns    0.324
+``join_gap``        in         3.065 ns                3.3 ns    0.235
+``out_ready``       in         3.199 ns                3.4 ns    0.201
+``raster_y``        in         2.784 ns                40%       0.216
+``rst_n``           in         2.711 ns                40%       0.289
+``close_rows``      in         2.257 ns                40%       0.743
+``lane1_valid``     in         2.182 ns                40%       0.818
+``lane0_valid``     in         1.328 ns                40%       1.672
+``out_valid``       out        5.712 ns                5.9 ns    0.188
+``req_ready``       out        5.419 ns                5.6 ns    0.181
+``insert_drop``     out        5.144 ns                5.3 ns    0.156
+``out_end``         out        3.996 ns                4.2 ns    0.204
+``candidate_drop``  out        3.714 ns                3.9 ns    0.186
+``out_data``        out        3.287 ns                3.5 ns    0.213
+==================  =========  ======================  ========  =====
+
+The spare is that at 7.5 ns, where 40% is 3.0 ns. The test ports
+(``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) also get 40% of the
+period. The lane bits, ``join_gap`` and ``out_ready`` come from the far end
+of the spine. The records and ``req_ready`` pass the merge's arbitration or
+the crossbar before a top register, which is why the top needs more than
+half the period on most outputs. The
+budgets are absolute, like the top's, and stay the same at 8.333 ns, because
+the top's paths do not scale with the period. Only the 40% floor grows, to
+3.333 ns. The partition's sign-off configurations hold every functional port
+to at least 3.0 ns (133.33 MHz) or 3.3 ns (120 MHz).
+
+The 40% floor covers the launching register's clock-to-output delay (about
 0.45 ns for ``sg13g2_sdfrbpq_2`` at the slow corner), the repeated wire from
 the spine to the partition's north edge and the skew between the top's clock
 tree and the partition's. Repeaters on Metal4 and Metal5 cost about 0.2 ns per
 100 um at the slow corner. The lanes are shared by all four partitions, so the
 lane registers must sit near the middle of the spine: from there the farthest
-lane pin is about 1.2 mm away, which gives 0.45 + 2.4 = 2.85 ns and leaves
-about 0.5 ns for clock skew. A lane register left at one end of the spine
-needs twice that wire and misses the budget. On the output side the
-partition's record and ready registers drive the pins, and the 40% pays for
-the wire to the merge's and the crossbar's input registers and their setup.
-Inside the partition the inputs are registered next to the pins, so the 60%
-is far more than the port registers need. The margin is meant for the
+lane pin is about 1.2 mm away, which gives 0.45 + 2.4 = 2.85 ns before clock
+skew. A lane register left at one end of the spine needs twice that wire and
+misses the budget.
+
+Inside the partition the inputs are registered next to the pins and the
+outputs leave from registers, so even the smallest part, 1.35 ns at 7.5 ns
+behind ``out_valid``, is enough. The flow reads +0.714 ns on ``out_valid`` at
+7.5 ns on the build of commit 524d808. The larger parts are meant for the
 request and reset fan-out inside the partition.
 
 ``rst_n`` of the partition is already synchronized at the top and is timed
@@ -169,7 +259,10 @@ therefore holds the lane registers to a region in the middle of the spine and
 puts a ``set_max_delay`` of 40% of the period on every partition input that a
 top register drives (lanes, raster row, tracking settings, ``out_ready`` and
 ``rst_n``) while it places and repairs. It takes the path delay off again
-before the reports, so neither the reports nor sign-off read it.
+before the reports, so neither the reports nor sign-off read it. The lane data,
+``join_gap`` and ``out_ready`` still arrive later than that path delay at
+7.5 ns (up to 3.199 ns against 3.0 ns), which is why their budgets are above
+the floor.
 
 The partition's timing views are written from the same SDC without the input
 drivers, because the timing model would otherwise add the driver of the clock
@@ -199,6 +292,12 @@ copies do the same. For example, at the slow corner of the top the register
 is reached at 2.553 ns early and 2.822 ns late, and the pixel inputs' 3.8 ns
 becomes ``-max [expr {3.8 + $core_late}]``, 6.622 ns after the edge at the
 pin.
+
+The copies are written at the period that ``MWD_PERIOD_NS`` gives, 7.5 ns
+when it is unset, so they are the 133.33 MHz grade's. For the 120 MHz grade
+only the periods in the two ``create_clock`` lines of the top's copies
+change, since every budget of the top is absolute. The partition's copies
+also hold its 40% floor as numbers (3.0 ns at 7.5 ns).
 
 We write one file per mode and corner rather than one file with a corner
 variable. A chip flow reads one SDC per analysis scenario anyway, and a
