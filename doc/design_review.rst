@@ -223,3 +223,71 @@ as built. Findings that both reached are merged.
        content as a weakness.
      - ``wide_stripes`` and ``wide_dots`` in run ``full_rate`` and in
        ``make wide-netlist`` (``eco-wide-netlist`` in release 1.2); the model study of periodic content
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, one layout closed at 7.5 ns and signed off as a
+120 MHz and a 133.33 MHz grade, was reviewed before the work started. The
+plan was then fixed as the table states. The changes are in *Ketch-MWD
+specification*, sections "Speed grades", "Clock distribution" and "Known
+weaknesses", and in *Ketch-MWD constraints*, section "Grades".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Periodic content at 120 Hz. Vertical stripes of period 10 under a
+       rule every 8 rows stall 26,151 cycles for 92,160 beats in the model
+       (28.4% slower), so a 1080-row frame needs about 1,331,000 cycles,
+       9.98 ms at 133.33 MHz against a frame period of 8.33 ms. The average
+       of the 27 stalling patterns (8.9% slower) misses too. The grade's
+       only throughput goal is the dense-text run, which does not stall.
+     - serious
+     - The grade states the limit. The model's periodic study is run at
+       1080 rows, and every pattern whose frame time at 133.33 MHz exceeds
+       8.33 ms is listed in the project's README and in *Integration
+       notes*. The bank mapping is unchanged.
+     - the model's study at 1080 rows (run record "Periodic content at
+       1080 rows")
+   * - Verify bandwidth at 120 Hz. A one-line scroll of 1920x1080 needs
+       1,021,440 verify beats a frame, 92% of the ``mem_`` port over the
+       1,111,111 cycles of a frame (57% for the 120 MHz grade at 60 Hz).
+       At 0.85 beats a cycle the backlog grows by about 90,000 cycles a
+       frame, the four frame contexts fill and ``pix_tready`` holds a start
+       of frame.
+     - serious
+     - The grade states the sustained fabric rate that it needs, and the
+       integration notes carry it.
+     - a 1080-row scroll at the 120 Hz frame cadence with the memory
+       model's rate as a parameter (run record "One-line scroll at 120 Hz")
+   * - The plan scaled the external port delays by 0.9 and kept the
+       uncertainty absolute. A partner built to 4.4 ns still delivers at
+       4.4 ns at 133.33 MHz, so the limits would accept a ``mem_`` input
+       path 0.44 ns longer than the partner leaves (0.38 ns on the pixels,
+       0.33 ns on the records).
+     - serious
+     - The grade keeps the absolute 3.8, 3.3, 4.4 and 7.5 ns, and only the
+       periods change.
+     - sign-off of ``ketch_mwd_133`` (``sdc`` and slack items)
+   * - The plan left 0.4 ns on the line-buffer SRAM read at 7.5 ns. With
+       the real slew and load, the derate, setup and uncertainty the read
+       needs 7.37 ns, which leaves 0.13 ns, and the top's SRAMs were capped
+       at 0.2 ns ahead of the registers' mean, which allows at most about
+       +0.07 ns.
+     - moderate
+     - The lead is derived again for 7.5 ns (about 0.25 to 0.3 ns at the
+       slow corner), the cap and its reason are revised, and the SRAM input
+       setup paths are checked at that lead.
+     - sign-off of both grades (setup and hold at the SRAM pins); ``make
+       measure-clock-tree`` with the revised targets
+
+The review also noted that the specification gave a partition port 40% of
+the period inside the partition, while the partition's SDC gave 40% outside
+and 60% inside. Both now give every crossing at least 40% of the period
+outside, and more where the top's paths need it (*Ketch-MWD constraints*,
+section "Partition budgets").
