@@ -11,15 +11,19 @@ instance is the same layout. Ports and registers are in *Ketch-MWD
 interface*, and the timing budgets of every port in *Ketch-MWD
 constraints*.
 
-Release 1.3 lays out both levels anew with release 1.2's function and
-keeps the outline, pins and supply taps of releases 1.1 and 1.2. Unless a
-row says otherwise, figures come from the final layouts of the build of
-commit 57b07a3, release 1.3, made with the project's flow (final DEF digests
-``484d61dd`` for the top and ``36338423`` for the partition, first eight hex
-digits of their SHA-256). A figure of an earlier release is named as such.
-Release 1.1 is commit 730de0a (final DEFs ``043e8658`` and ``ef7f4b5d``),
-and release 1.2, commit 87fe6a7, is release 1.1's layout with 51 nets of
-the top wired anew (top ``240920a3``).
+Release 1.4 keeps release 1.3's function, outline, pins and supply taps
+and closes both levels again, at a core clock of 7.5 ns. The one layout is
+sold as two speed grades, 120 MHz and 133.33 MHz, with the same views
+(*Ketch-MWD specification*, section "Speed grades"). Unless a row says
+otherwise, figures come from the final layouts of the build of commit
+524d808, made with the project's flow (final DEF digests ``9fc1ce22`` for
+the top and ``737c25e6`` for the partition, first eight hex digits of their
+SHA-256), and from the trial sign-off of commit 524d808 at both grades. A
+figure of an earlier release is named as such. Release 1.3 is commit
+57b07a3 (final DEFs ``484d61dd`` and ``36338423``), release 1.1 is commit
+730de0a (``043e8658`` and ``ef7f4b5d``), and release 1.2, commit 87fe6a7,
+is release 1.1's layout with 51 nets of the top wired anew (top
+``240920a3``).
 
 Hand-off views
 --------------
@@ -27,18 +31,19 @@ Hand-off views
 ``make handoff`` copies the views of each level into
 ``build/handoff/<level>/``, that is ``build/handoff/ketch_mwd/`` and
 ``build/handoff/mwd_partition/``, with a manifest of their SHA-256 digests,
-the commit and the stages that made them. Both manifests name release 1.3,
+the commit and the stages that made them. Both manifests name the release,
 and the hand-off holds no other release. Both levels were placed and routed
-again, so every view of release 1.2 must be replaced, the partition's
-included.
+again, so every view of release 1.3 must be replaced, the partition's
+included. One hand-off serves both grades.
 
 The pins did not move. Each floorplan makes every signal pin from the
 level's pin file (``constraints/ketch_mwd.pins``,
 ``constraints/mwd_partition.pins``), which holds the pins of release 1.1's
 final DEFs, and the supply taps come from the same power grid as before. In
 the build named above the ``PINS`` sections of both final DEFs equal those
-of release 1.1 byte for byte. A chip floorplan made for the pin map of
-release 1.1 or 1.2 therefore takes release 1.3 as it is.
+of release 1.3, and so those of release 1.1, byte for byte. A chip floorplan
+made for the pin map of release 1.1, 1.2 or 1.3 therefore takes release 1.4
+as it is.
 
 =================================  ==========================================================
 file                               use
@@ -56,7 +61,7 @@ file                               use
 ``<level>_<corner>.spef``          parasitics of each corner, for flat timing
 ``<level>.<mode>.<corner>.sdc``    the level's constraints in functional (``func``), scan
                                    shift (``shift``) and scan capture (``capture``) mode, one
-                                   file for each corner
+                                   file for each corner, at the 133.33 MHz grade's periods
 ``<level>_pins.rst``               pin map (below)
 ``*.rpt``, ``scan_chains.txt``     the project's reports on the final layout: clock tree,
                                    utilization, scan shift, the stitched chains, the supply
@@ -104,6 +109,13 @@ or left to the block's own runs (below, under scan and test).
   one SDC per scenario, and a file that picked its numbers by a variable
   would time every corner at the default's numbers if the variable were not
   set.
+* One set of views serves both grades. A view holds no clock period but the
+  block's minimum period (the ``minimum_period`` arc of ``clk``), which does
+  not depend on the grade. The hand-off SDCs are written at the 133.33 MHz
+  grade's periods (7.5 and 15.0 ns). For the 120 MHz grade the chip sets the
+  periods in the two ``create_clock`` lines of the top's SDC to 8.333 and
+  16.666 ns, and nothing else changes, because every port budget of the top
+  is absolute.
 
 Under the hand-off SDC the output paths come out worse than under the
 project's own SDC. The project's SDC counts from a register of the block,
@@ -141,33 +153,59 @@ flat timing in both modes, and every arc of the partition's within 2.3 ps.
 Clocks
 ------
 
-``clk`` (120 MHz) and ``clk_ctl`` (60 MHz) must come from one clock
-generator, with ``clk_ctl`` made by dividing ``clk`` by two, so that every
-rising edge of ``clk_ctl`` coincides with a rising edge of ``clk`` at the
-block's pins. The block times paths between the two domains as
-synchronous and has no synchronizer between them, so the chip's tree must
-deliver the two pins edge-aligned, within the clock uncertainty in
-*Ketch-MWD constraints* (0.25 ns setup, 0.05 ns hold). Inside the block the
-two trees are balanced against each other already, so the chip should not
-skew one pin to make up for the small difference left in the table.
+``clk`` and ``clk_ctl`` must come from one clock generator, with
+``clk_ctl`` made by dividing ``clk`` by two, so that every rising edge of
+``clk_ctl`` coincides with a rising edge of ``clk`` at the block's pins.
+The grade sets the periods:
+
+==========  ====================  ====================  ====================
+grade       ``clk``               ``clk_ctl``           display
+==========  ====================  ====================  ====================
+133.33 MHz  7.5 ns (133.33 MHz)   15.0 ns (66.67 MHz)   1920x1080 at 120 Hz
+120 MHz     8.333 ns (120 MHz)    16.666 ns (60 MHz)    1920x1200 at 60 Hz
+==========  ====================  ====================  ====================
+
+The block times paths between the two domains as synchronous and has no
+synchronizer between them, so the chip's tree must deliver the two pins
+edge-aligned, within the clock uncertainty in *Ketch-MWD constraints*
+(0.25 ns setup, 0.05 ns hold, at both grades). Inside the block the two
+trees are balanced against each other already, so the chip should not skew
+one pin to make up for the small difference left in the table below.
+
+The external budgets are absolute and the same at both grades. A partner
+must meet them at the block's pins, counted from the block's mean clock
+arrival (below):
+
+====================  ===========  ========================  ========================
+interface             clock        inputs, latest arrival    outputs, time needed
+                                                             before the next edge
+====================  ===========  ========================  ========================
+pixel stream          ``clk``      3.8 ns                    3.3 ns
+record stream         ``clk``      3.8 ns                    3.3 ns
+memory port           ``clk``      4.4 ns                    4.4 ns
+control port          ``clk_ctl``  7.5 ns                    7.5 ns
+====================  ===========  ========================  ========================
+
+A partner therefore has the same time at 133.33 MHz as at 120 MHz, and the
+shorter period is taken from the time inside the block.
 
 Clock insertion delay from the pin to the registers, in ns, with derates
 off. The flow's figures are the mean and the range over the registers,
 measured by ``scripts/clock_tree.tcl`` on the flow's extraction of each
-corner (``make measure-clock-tree`` for slow and fast, and the same script
-with ``CORNER=typ``). The script has no balancing targets for the typical
-corner, so that run ends in FAIL after it has printed the arrivals.
-Sign-off's figure is the mean arrival that its clock check reports on its
-own extraction (``signoff run --only slack,clocks,electrical`` on the same
-layouts).
+corner (``make measure-clock-tree`` runs it for slow and fast). The script
+has no balancing targets for the typical corner, so that run ends in FAIL
+after it has printed the arrivals. Sign-off's figure is the arrival at the
+register nearest the mean, which sign-off picks as the reference of the
+port budgets, on its own extraction in the trial sign-off. Insertion delays
+do not depend on the grade.
 
 ======  ====================  ====================  ===========  ===========
 corner  ``clk`` registers     ``clk_ctl``           ``clk``,     ``clk_ctl``,
         (6,234)               registers (230)       sign-off     sign-off
 ======  ====================  ====================  ===========  ===========
-slow    2.744 (2.648-2.950)   2.804 (2.754-2.830)   2.723        2.778
-typ     1.757 (1.676-1.902)   1.750 (1.710-1.777)   1.748        1.736
-fast    1.192 (1.132-1.295)   1.176 (1.148-1.194)   1.189        1.168
+slow    2.669 (2.567-2.831)   2.753 (2.737-2.783)   2.650        2.728
+typ     1.700 (1.629-1.780)   1.716 (1.698-1.745)   1.689        1.703
+fast    1.149 (1.097-1.209)   1.147 (1.136-1.167)   1.143        1.140
 ======  ====================  ====================  ===========  ===========
 
 The port budgets count from the mean arrival at the block's registers, so
@@ -182,22 +220,32 @@ partition's own tree adds its insertion delay from its ``clk`` pin to its
 corner  top, partition pins     partition registers     partition,
                                 from its pin            sign-off
 ======  ======================  ======================  ===========
-slow    0.954 (0.925-0.973)     1.799 (1.690-1.875)     1.781
-typ     0.609 (0.591-0.627)     1.145 (1.046-1.196)     1.135
-fast    0.413 (0.402-0.429)     0.768 (0.692-0.802)     0.763
+slow    0.930 (0.910-0.939)     1.727 (1.641-1.812)     1.717
+typ     0.601 (0.590-0.607)     1.100 (1.037-1.151)     1.095
+fast    0.413 (0.407-0.419)     0.740 (0.700-0.770)     0.737
 ======  ======================  ======================  ===========
 
 At the slow corner a partition register thus sees its clock about
-0.954 + 1.799 = 2.753 ns after the block's pin, against 2.744 ns for the
-top's own registers. The typical and fast corners give 1.754 and 1.181 ns
-against 1.757 and 1.192 ns.
+0.930 + 1.727 = 2.657 ns after the block's pin, against 2.669 ns for the
+top's own registers. The typical and fast corners give 1.701 and 1.153 ns
+against 1.700 and 1.149 ns.
 
-The line-buffer SRAMs are clocked on purpose a little earlier (2.610 ns on
-average at the slow corner, 1.667 ns typical, 1.129 ns fast), which gives
-their read paths time back, and the partition's two SRAMs 0.977 ns ahead of
-its registers at the slow corner (0.411 ns fast) for the same reason
-(*Ketch-MWD specification*, section "Clock distribution"). In scan shift
-and capture both clocks run at 25 MHz with coinciding rising edges.
+The SRAMs are clocked ahead of the registers on purpose, which gives their
+read paths time back (*Ketch-MWD specification*, section "Clock
+distribution"). The lead is the registers' mean arrival less the SRAM's:
+
+=====================  ==================  =======================  ==================  =======================
+SRAMs                  target, slow        build, slow              target, fast        build, fast
+=====================  ==================  =======================  ==================  =======================
+line buffer (8, top)   0.25 to 0.45 ns     0.314 to 0.364 ns        0.08 to 0.22 ns     0.137 to 0.147 ns
+banks (2, partition)   0.85 to 1.15 ns     0.951 and 0.952 ns       0.35 to 0.50 ns     0.397 ns
+=====================  ==================  =======================  ==================  =======================
+
+The line-buffer SRAMs' clock pins are reached at 2.324 ns on average at the
+slow corner, 1.483 ns typical and 1.004 ns fast, and the bank SRAMs' at
+0.775, 0.502 and 0.343 ns from the partition's pin. The leads are the same
+at both grades. In scan shift and capture both clocks run at 25 MHz with
+coinciding rising edges.
 
 Resets and the hash table clear
 -------------------------------
@@ -285,8 +333,8 @@ chains     registers                           clock        length (cells)
 =========  ==================================  ===========  ==============
 
 The lengths are those of the stitched chains of the build named above
-(``build/<level>/scan_chains.txt``), the same as in release 1.1, 21,095
-scan cells in all. To shift:
+(``build/<level>/scan_chains.txt``), the same as in releases 1.1 and 1.3,
+21,095 scan cells in all. Scan runs at 25 MHz in both grades. To shift:
 
 #. Drive ``test_mode`` and ``scan_en`` high. In ``test_mode`` the reset
    synchronizers are bypassed and the SRAMs are disabled, and with
@@ -299,11 +347,10 @@ scan cells in all. To shift:
 
 ``make check-scan-partition check-scan-top`` shifts a pattern through every
 chain of both levels in simulation and checks that every cell passes it in
-order, and passed for all 21 chains and 21,095 cells on the build named
-above. No test
-patterns were generated, so the chip's test flow must make its own. In
-functional mode ``scan_en`` and ``test_mode`` must be held low, and
-``scan_out`` carries no meaning.
+order, and passed for all 21 chains and 21,095 cells on release 1.3's
+build. No test patterns were generated, so the chip's test flow must make
+its own. In functional mode ``scan_en`` and ``test_mode`` must be held low,
+and ``scan_out`` carries no meaning.
 
 Capture
 ^^^^^^^
@@ -328,9 +375,10 @@ the ``scan_en`` pin and are reached through a single buffer while their
 clock arrives late. No repair of the flow saw these paths, because
 ``scan_en`` is held by case analysis in the functional and shift modes.
 The top's ECO now ends with a hold round in capture mode, which mends
-them. On the build named above sign-off's slack check reads capture at
-+10.335 ns of setup slack (slow corner) and +0.082 ns of hold slack (fast
-corner) at the top, and at +17.152 ns and +0.109 ns in the partition.
+them. The trial sign-off's slack check reads capture at +13.920 ns of
+setup slack (slow corner) and +0.089 ns of hold slack (fast corner) at the
+top, and at +17.746 ns and +0.105 ns in the partition, the same at both
+grades.
 
 Physical and supply
 -------------------
@@ -342,7 +390,7 @@ port on the east edge (Metal3) and the memory port on the north edge
 pin is in *ketch_mwd pin map*, and that of the partition's pins in
 *mwd_partition pin map*. ``scripts/pin_map.py`` writes both from the final
 DEF and checks every pin shape against the LEF abstract. The maps were
-written from release 1.1's build and hold for release 1.3 unchanged.
+written from release 1.1's build and hold for release 1.4 unchanged.
 
 Supply enters at ten TopMetal2 taps, five on the north edge and five on the
 south edge, each a shape of 20 x 5 um. The LEF's TopMetal2 obstruction
@@ -400,6 +448,18 @@ VDD    south  2142         15.68        12.15
 VSS    south  2754         8.68         11.55
 =====  =====  ===========  ===========  ===============
 
+The sustained power, and with it the supply current, grows with the clock,
+so release 1.4 gives the grid figures of each grade, from the same analysis
+at 1.25 times the sustained power of that grade.
+
+TBD-FIGURE: the 120 MHz grade's current a net, its own drop on VDD and VSS
+(in mV and % of 1.2 V), what it leaves the chip up to the taps, and the ten
+tap currents.
+
+TBD-FIGURE: the 133.33 MHz grade's current a net, its own drop on VDD and
+VSS (in mV and % of 1.2 V), what it leaves the chip up to the taps, and the
+ten tap currents.
+
 Spare cells
 -----------
 
@@ -410,9 +470,10 @@ four rows of about 15 x 15 um. The partition has 13 clusters and the top
 33, so the spares are about 1% of each level's cells. The clusters are
 placed over the level's registers, and every register lies within 225 um
 (partition) or 350 um (top) of a cluster's centre, measured along x plus y.
-In the build named above the farthest register is 199.1 um from its
-cluster's centre in the partition and 343.0 um at the top, and every spare
-is free.
+In the build named above the farthest register is 193.5 um from its
+cluster's centre in the partition and 253.2 um at the top, and every spare
+is free (``scripts/spare_cells.py`` on the final DEFs, as ``make
+check-spares`` runs it).
 
 =========  ===================  =====  ====================================
 kind       cell                 count  use
@@ -446,7 +507,7 @@ A metal-only change
 ^^^^^^^^^^^^^^^^^^^
 
 Release 1.2 was made this way on release 1.1's top, and the method stays in
-the flow for a change on release 1.3. A change is two files in ``eco/``,
+the flow for a change on release 1.4. A change is two files in ``eco/``,
 whose README says how to write them. The first is the change of the RTL,
 bench, model and cases as a unified diff. ``make eco-source`` applies it
 with ``patch -p1`` to a copy of the released sources in the build folder,
@@ -505,18 +566,37 @@ is in *Ketch-MWD specification*, section "Known weaknesses", and in the
 project's README.
 
 * Hold margins are thin. The worst hold slack at the fast corner is
-  0.082 ns at the top and 0.109 ns in the partition (sign-off's slack check
-  on the build named above), as in release 1.1 (0.081 and 0.109 ns). A chip
-  clock that reaches the block's pins with more skew between ``clk`` and
-  ``clk_ctl`` than the 0.05 ns hold uncertainty can cost that margin on the
-  paths between the two.
+  0.089 ns at the top and 0.105 ns in the partition (sign-off's slack check
+  in the trial sign-off, the same at both grades), against 0.082 and
+  0.109 ns in release 1.3. A chip clock that reaches the block's pins with
+  more skew between ``clk`` and ``clk_ctl`` than the 0.05 ns hold
+  uncertainty can cost that margin on the paths between the two.
 * The timing views cover functional and shift mode. Capture has no view;
   it is timed flat and by the block's own sign-off.
 * The hand-off SDCs carry the mean clock arrival as numbers measured on the
   final layout, so they must be written again for every new layout. Output
   paths time worse under them than under the project's own SDC (section
   "Timing views and constraints"), and the hand-off figures are the ones
-  that apply at the chip.
+  that apply at the chip. They are written at the 133.33 MHz grade's
+  periods, and a chip of the 120 MHz grade must set its own.
+* The 133.33 MHz grade does not keep up with every content at 120 Hz. A
+  1920x1080 frame leaves 74,311 cycles (6.7%) of the frame period for
+  stalls, and periodic content stalls more in the hash table's banks. The
+  model's study at 1080 rows (run record "Periodic content at 1080 rows")
+  finds these patterns slower than 8.33 ms a frame at 133.33 MHz:
+
+  TBD-FIGURE: the patterns of the 1080-row study whose frame time at
+  133.33 MHz exceeds 8.33 ms, with their frame times.
+
+  When such content arrives, the pixel input holds ``pix_tready`` low for
+  the stall cycles, and the capture path must wait for it.
+* The 133.33 MHz grade needs a memory fabric that sustains TBD-FIGURE beats
+  a cycle on ``mem_`` (run record "One-line scroll at 120 Hz"). A one-line
+  scroll of 1920x1080 needs 1,021,440 verify beats a frame, 92% of the
+  port's beats over a frame at 120 Hz, against 57% for the 120 MHz grade
+  at 60 Hz. A slower fabric lets the verification fall behind by frames,
+  until all four frame contexts are in use and ``pix_tready`` holds the
+  next start of frame.
 * The pins are held from release 1.1's pin files and no longer follow the
   netlist. A port keeps its pin even where its logic has moved away, and
   its wire can then only be buffered. ``scan_out[12]`` is the known case: it
@@ -538,6 +618,16 @@ project's README.
 
   In the release 1.3 run the whole block drew 7.22% of its sustained
   standard-cell power when idle and the top's own cells 4.24% of theirs.
+  Release 1.4 gives the figures of each grade, because both idle and
+  sustained power change with the clock:
+
+  TBD-FIGURE: the 120 MHz grade's idle power as a percentage of its
+  sustained standard-cell power, for the whole block and for the top's own
+  cells.
+
+  TBD-FIGURE: the 133.33 MHz grade's idle power as a percentage of its
+  sustained standard-cell power, for the whole block and for the top's own
+  cells.
 * The SRAM Liberty's ``A_DOUT`` load limit reads as almost zero in some
   timers (a value in farads under a unit of pF). The flow reads a run-time
   copy with the value in pF, and a chip flow that reads the kit's file
