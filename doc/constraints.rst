@@ -54,8 +54,11 @@ extraction reads up to 0.1 ns slower than sign-off's, and it is kept at
 is the SRAM's own clock to output and the lead of its clock (*Ketch-MWD
 specification*, section "Clock distribution"), which repair can't change,
 so repair leaves them alone. The top's worst path in that build is a memory
-port input, ``mem_arready`` to the verifier's row registers, at +0.196 ns.
-The partition has +0.688 ns at 7.5 ns and its repair stops at 0.05 ns.
+port input, ``mem_arready`` to the verifier's row registers, at +0.196 ns
+(+0.138 ns in the trial sign-off of commit 524d808). At 8.333 ns the same
+layout keeps +0.660 ns in that sign-off, above the +0.6 ns that release 1.3
+held the top to. The partition has +0.688 ns at 7.5 ns and its repair stops
+at 0.05 ns.
 
 Before the clock tree is built the clocks are ideal. Once the flow sets the
 Tcl variable ``clock_tree_built`` to 1, the files propagate all clocks, and
@@ -193,10 +196,10 @@ Every crossing gets at least 40% of the period outside the partition (3.0 ns
 at 7.5 ns, 3.333 ns at 8.333 ns), and more where the top's own paths take
 more at 7.5 ns. We measured those paths on the top at 7.5 ns, at the slow
 corner and from the mean clock arrival at the top's registers, and set each
-budget 0.15 to 0.25 ns above the slowest path that it covers. For an input the path is its arrival
-at the partition's pin. For an output it is the time from the pin to the
-top's capture register, setup included, less the 0.25 ns of uncertainty that
-the timer adds to the output delay itself.
+budget 0.15 to 0.25 ns above the slowest path that it covers. For an input
+the path is its arrival at the partition's pin. For an output it is the time
+from the pin to the top's capture register, setup included, less the 0.25 ns
+of uncertainty that the timer adds to the output delay itself.
 
 ==================  =========  ======================  ========  =====
 port                direction  top's path at 7.5 ns    budget    spare

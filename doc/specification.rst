@@ -10,9 +10,9 @@ a move instead of pixels.
 The block is built in IHP SG13G2 as one top, ``ketch_mwd``, and four
 identical hardened partitions, ``mwd_partition`` (instances ``u_part0`` to
 ``u_part3``). One layout is sold in two speed grades, 120 MHz and
-133.33 MHz (section "Speed grades"). Ports, registers and record formats are in
-*Ketch-MWD interface*; this document explains how the block works, what it
-promises and how it is laid out.
+133.33 MHz (section "Speed grades"). Ports, registers and record formats
+are in *Ketch-MWD interface*; this document explains how the block works,
+what it promises and how it is laid out.
 
 How a move is found
 -------------------
@@ -526,13 +526,13 @@ Clocks
 ``clk`` is the core clock, 7.5 ns (133.33 MHz) or 8.333 ns (120 MHz) by
 grade. ``clk_ctl`` clocks the control registers at half that rate (15.0 or
 16.666 ns). The chip's clock generator divides it from ``clk``, and its
-rising edges coincide with every other rising edge of ``clk`` at the
-block's pins. The two clocks are timed as one synchronous
-system: a path from ``clk`` to ``clk_ctl`` and the reverse each get one
-``clk`` period, and no path between them has a synchronizer. The core's
-configuration is copied from ``clk_ctl`` registers at a start of frame,
-and the control port reads the core's counters directly; both are
-ordinary timed paths. No signal is passed between the domains as a pulse.
+rising edges coincide with every other rising edge of ``clk`` at the block's
+pins. The two clocks are timed as one synchronous system: a path from
+``clk`` to ``clk_ctl`` and the reverse each get one ``clk`` period, and no
+path between them has a synchronizer. The core's configuration is copied
+from ``clk_ctl`` registers at a start of frame, and the control port reads
+the core's counters directly; both are ordinary timed paths. No signal is
+passed between the domains as a pulse.
 
 In scan shift and capture both clocks run at 25 MHz (40 ns) with
 coinciding rising edges. ``test_mode`` is high in both, and ``scan_en`` is
@@ -661,9 +661,9 @@ the reset tree, 942 antenna diodes, 400 port buffers and 264 tie cells),
 which is 28% of the routed top. No function was padded or cut to approach
 the estimate.
 
-Closing at 7.5 ns rather than 8.333 ns costs little. The build of commit
-524d808 ends at 39,643 of the top's own cells and 17,148 a partition, spare
-cells apart, against the 39,918 and 16,865 of the table.
+The layout of release 1.4, closed at 7.5 ns, ends at 39,643 of the top's
+own cells and 17,148 a partition, spare cells apart (build of commit
+524d808), against the 39,918 and 16,865 of the table.
 
 Throughput
 ----------
@@ -706,19 +706,20 @@ Sizes
 The partition is 690 um wide. Its two bank SRAMs (784.48 x 191.34 um each)
 stand along its west edge in R90, pins facing east, and along its east edge
 in R270, pins facing west, so both banks' pins face the logic between them.
-The bank logic is at the bottom and the tracker and queues near the ports
-on the north edge. The height followed from the starting utilization of
-52% (standard-cell area after scan insertion over the row area left by the
-macros and their halos), and the outline was then fixed at RTL freeze. With ``RECORDS`` = 15 the placed partition holds
-about 354,000 um2 of cells, so it needs about 681,000 um2 of rows and is
-about 1440 um tall. As built, the macros and their halos leave 652,827 um2
-of rows, and the partition places 355,563 um2 of cells in them (54.5%) and
-ends at 386,928 um2 (59.3%) once routed, with its clock tree and repair.
-The top's own cells take 716,448 um2 once routed, 40.9% of its rows. These
-figures come from the build named in the Sizing section.
+The bank logic is at the bottom and the tracker and queues near the ports on
+the north edge. The height followed from the starting utilization of 52%
+(standard-cell area after scan insertion over the row area left by the
+macros and their halos), and the outline was then fixed at RTL freeze. With
+``RECORDS`` = 15 the placed partition holds about 354,000 um2 of cells, so
+it needs about 681,000 um2 of rows and is about 1440 um tall. As built, the
+macros and their halos leave 652,827 um2 of rows, and the partition places
+355,563 um2 of cells in them (54.5%) and ends at 386,928 um2 (59.3%) once
+routed, with its clock tree and repair. The top's own cells take 716,448 um2
+once routed, 40.9% of its rows. These figures come from the build named in
+the Sizing section.
 
 The partition's floorplan keeps the outline of 690 x 1440.18 um rather than
-sizing the height from each synthesis. At the port budgets above, synthesis
+sizing the height from each synthesis. At the port budgets below, synthesis
 gives 340,973 um2 of cells with their scan twins against 340,140 um2 before.
 Sizing from that would have added a row (1443.96 um), and the pins would no
 longer have matched the pin file. The cells fill 52.1% of the rows beside
@@ -740,8 +741,8 @@ partition registers each input next to its pin and drives each output
 straight from a register, so it needs little of the period. The top needs
 more: its lane bits cross the spine, and the records and ``req_ready`` pass
 the merge's arbitration or the crossbar before a top register, which can
-take more than half the period. A port's budget is the top's part of the path
-(the port's input or output delay). It is at least 40% of the period, and
+take more than half the period. A port's budget is the top's part of the
+path (the port's input or output delay). It is at least 40% of the period, and
 more where the top's own paths take more at 7.5 ns:
 
 ==============================================  =========  ==========  ====================
@@ -828,13 +829,13 @@ them, which costs hold buffers on one side and setup on the other. Held
 within the spread of ``clk``'s own registers (about 0.26 ns at the slow
 corner), it costs no more than a path inside ``clk``. The line-buffer SRAMs
 are clocked well ahead of the mean, because their read is the longest path
-at the top (below). The top's tree gives each partition's clock pin the allowance
-that the partition's timing view states for its own tree (about 1.7 ns at
-the slow corner, the ``max_clock_tree_path`` of its ``clk`` pin), so that
-registers on both sides of a partition boundary see the clock at about the
-same time. The tree builder placed the four pins up to 0.17 ns apart, and
-evening them to the latest keeps the partitions' output paths from needing
-hold buffers at the top.
+at the top (below). The top's tree gives each partition's clock pin the
+allowance that the partition's timing view states for its own tree (about
+1.7 ns at the slow corner, the ``max_clock_tree_path`` of its ``clk`` pin),
+so that registers on both sides of a partition boundary see the clock at
+about the same time. The tree builder placed the four pins up to 0.17 ns
+apart, and evening them to the latest keeps the partitions' output paths
+from needing hold buffers at the top.
 
 =======================  ==============================  ==============================
 sinks                    target at the slow corner       target at the fast corner
@@ -921,7 +922,7 @@ whole routed buffer, which leaves the lead between about 0.285 and
 ``g_sram[0]`` and ``g_sram[1]`` at 0.23 and 0.24 ns, and the flow read
 +0.161 ns at 7.5 ns on ``A_DOUT[1]`` of ``g_sram[0]``, whose capture
 register is 340 um from its pin. With the rule the flow read +0.208 ns on
-the worst SRAM read.
+the worst SRAM read, and the trial sign-off of commit 524d808 +0.207 ns.
 
 The address, control and write-data paths end at the same clock pin, so
 every 0.1 ns of lead is taken from their setup and given to their hold.
@@ -1099,7 +1100,8 @@ the reference model and the first layouts.
   frame takes about 1,331,000 cycles, 9.98 ms against 8.33 ms. The 27
   patterns that stall are 8.9% slower on average, so even a typical one
   misses the frame. The full-width cases of the grade's sign-off
-  (``wide_text``, ``wide_stripes`` and ``wide_dots``) do not stall. The
+  (``wide_text``, ``wide_stripes`` and ``wide_dots``) do not stall (0 stall
+  cycles each in the trial sign-off's bench). The
   bank mapping is unchanged, and the grade states the limit instead. The
   model's periodic study was run again at 1080 rows (run record "Periodic
   content at 1080 rows"), and these patterns take longer than 8.33 ms a
@@ -1117,7 +1119,13 @@ the reference model and the first layouts.
   grade to keep up with a scroll at 120 Hz (run record "One-line scroll at
   120 Hz").
 * The layout is closed at 7.5 ns, and the 120 MHz grade reads the same
-  layout at 8.333 ns. Its setup slack is that of a 7.5 ns layout with
-  0.833 ns added, and its cells, area and power are those of a layout
-  repaired for 7.5 ns. Its figures therefore do not compare like for like
-  with release 1.3's, which was closed at 8.333 ns.
+  layout at 8.333 ns. Its cells, area and power are those of a layout
+  repaired for 7.5 ns, and its setup slack is that of the 7.5 ns layout with
+  up to 0.833 ns added. Its worst setup path can therefore be one that does
+  not scale with the period: in the trial sign-off of commit 524d808 the top
+  reads +0.138 ns at 7.5 ns (``mem_arready`` to the verifier's row
+  registers) and +0.660 ns at 8.333 ns, where the worst path is ``rst_n``
+  under its 2.0 ns bound and the worst register path has +0.971 ns. The
+  partition reads +0.748 and +1.446 ns. The 120 MHz grade's figures
+  therefore do not compare like for like with release 1.3's, which was
+  closed at 8.333 ns.
