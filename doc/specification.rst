@@ -892,8 +892,8 @@ average up the tree, then delays it back to the mean.
 SRAM leads
 """"""""""
 
-The read of a line-buffer SRAM at the top starts at its clock pin and ends at a capture
-register of the column partials. At the slow corner ``A_CLK`` to ``A_DOUT``
+The read of a line-buffer SRAM at the top starts at its clock pin and ends
+at a capture register of the column partials. At the slow corner ``A_CLK`` to ``A_DOUT``
 takes 6.42 ns at the lightest entry of the SRAM's Liberty table, about
 6.52 ns at the build's clock slew and the heaviest output load (45 fF on
 ``A_DOUT[54]`` of ``g_sram[2]``, whose capture register stood 220 um away),
@@ -928,9 +928,10 @@ The address, control and write-data paths end at the same clock pin, so
 every 0.1 ns of lead is taken from their setup and given to their hold.
 Sign-off's clock check holds only the registers on port paths to its
 500 ps window around the mean, and the SRAMs are on no port path, so the
-window does not bound the lead. The upper target of 0.45 ns is set by the
-SRAM's own input paths instead. At the lead of the build of commit 524d808
-they had, in the flow at 7.5 ns:
+window does not bound the lead, and the targets come from the SRAM's own
+paths instead. At the lead of the build of commit 524d808 (0.314 to
+0.364 ns at the slow corner, 0.137 to 0.147 ns at the fast corner) the
+input paths had, in the flow at 7.5 ns:
 
 ============  ======================  ===================  ===================
 SRAM pin      setup slack, slow (ns)  hold slack, slow     hold slack, fast
@@ -942,9 +943,15 @@ SRAM pin      setup slack, slow (ns)  hold slack, slow     hold slack, fast
 ``A_ADDR``    3.731                   0.546                0.135
 ============  ======================  ===================  ===================
 
+The trial sign-off of that commit reads ``A_DIN`` at 2.373 ns of setup and
+0.092 ns of hold at the fast corner, and ``A_ADDR`` at 3.751 and 0.131 ns.
+The setup of the inputs is ample, and at the upper target of 0.45 ns, about
+0.1 ns beyond the largest lead that the balancing step leaves, they would
+still keep more than 2.1 ns. Their hold is thinnest at the fast corner, and
+the lead is what gives it, so the fast target has a lower bound as well.
 The branch to an SRAM scales to about 0.45 of its slow delay at the fast
-corner, so the fast targets (0.08 to 0.22 ns) are the slow ones scaled, with
-a little room.
+corner, so the fast targets (0.08 to 0.22 ns) are the slow ones scaled,
+with a little room.
 
 In the partition the two bank SRAMs are clocked ahead of its registers on
 purpose. The read path starts at an SRAM's clock pin: ``A_CLK`` to
@@ -1098,14 +1105,14 @@ the reference model and the first layouts.
   more. Vertical stripes of period 10 under a rule every 8 rows stall
   26,151 cycles for 92,160 beats in the model (28.4% slower), so a 1080-row
   frame takes about 1,331,000 cycles, 9.98 ms against 8.33 ms. The 27
-  patterns that stall are 8.9% slower on average, so even a typical one
-  misses the frame. The full-width cases of the grade's sign-off
+  patterns that stall are 8.9% slower on average, so their average misses
+  the frame too. The full-width cases of the grade's sign-off
   (``wide_text``, ``wide_stripes`` and ``wide_dots``) do not stall (0 stall
-  cycles each in the trial sign-off's bench). The
-  bank mapping is unchanged, and the grade states the limit instead. The
-  model's periodic study was run again at 1080 rows (run record "Periodic
-  content at 1080 rows"), and these patterns take longer than 8.33 ms a
-  frame at 133.33 MHz:
+  cycles each in the trial sign-off's bench). The bank mapping is
+  unchanged, and the grade states the limit instead. The model's periodic
+  study was run again at 1080 rows (run record "Periodic content at 1080
+  rows"), and these patterns take longer than 8.33 ms a frame at
+  133.33 MHz:
 
   TBD-FIGURE: the patterns of the 1080-row study whose frame time at
   133.33 MHz exceeds 8.33 ms, with their frame times.
