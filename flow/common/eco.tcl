@@ -22,7 +22,13 @@ file mkdir $results/eco
 set slew_margin 6
 set cap_margin 6
 set setup_margin 0.05
-set hold_margin 0.05
+
+# Hold is repaired to 0.065 ns over the uncertainty. At 0.05 ns the fast
+# corner's worst hold came out 0.105 ns in the partition and 0.090 ns at the
+# top's record outputs, and flat timing, whose port reference is a register
+# inside a partition with less common clock path, read those outputs 0.02 ns
+# lower still.
+set hold_margin 0.065
 
 # A level whose timing target asks for more setup slack than the repair
 # leaves on its own sets eco_setup_margin in its setup. Without it the
