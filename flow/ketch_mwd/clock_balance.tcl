@@ -256,6 +256,32 @@ proc balance_clocks {estimate} {
         utl::info FLW 68 "Clock balance: $extra more $::clock_chain_cell at clk_ctl's root for the fast corner, its registers now at [format %.3f [mean_arrival $control_flops]] ns."
     }
 
+    # Where a whole buffer would take clk_ctl past clk's latest register at
+    # slow, a finer step: a chain buffer whose load is the next buffer of the
+    # chain goes to buf_4, whose input then loads the buffer before it. On
+    # the routed wires of a trial each such step came out 0.025 ns at slow and
+    # 0.010 ns at fast.
+    set fine 0
+    set grown_slow [expr {$grown + $extra * $::routed_chain_step}]
+    set grown_fast [expr {0.43 * $grown + $extra * $::routed_chain_step_fast}]
+    foreach buffer [get_cells -quiet clk_ctl_delay*] {
+        if {$estimate || $early_control + $grown_fast + $fine * 0.010 >= $early_clock
+            || $late_control + $grown_slow + ($fine + 1) * 0.025 > $late_clock} {
+            break
+        }
+        set output [get_pins -of_objects $buffer -filter "direction == output"]
+        set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        if {[llength $loads] != 1 || [get_property $buffer ref_name] ne $::clock_chain_cell
+            || ![string match clk_ctl_delay* [get_full_name [get_cells -of_objects $loads]]]} {
+            continue
+        }
+        replace_cell $buffer sg13g2_buf_4
+        incr fine
+    }
+    if {$fine} {
+        utl::info FLW 70 "Clock balance: $fine chain buffers at clk_ctl's root upsized for the fast corner."
+    }
+
     # SRAMs 0.3 ns ahead of the registers, within half a buffer
     # The read from an SRAM to its capture register needs about 7.4 ns of the
     # 7.5 ns period, and an early SRAM clock gives it the lead back. An SRAM
