@@ -21,6 +21,7 @@ endif
 
 PARTITION := $(BUILD)/mwd_partition
 TOP := $(BUILD)/ketch_mwd
+include scripts/grades.mk
 COMMON := $(filter-out $(addprefix flow/common/,image.tcl clock.tcl route.tcl eco.tcl final.tcl),$(sort $(wildcard flow/common/*.tcl)))
 VIEWS := $(PARTITION)/views/mwd_partition_slow.lib $(PARTITION)/views/mwd_partition.lef \
 	$(PARTITION)/views/mwd_partition_typ.lib $(PARTITION)/views/mwd_partition_fast.lib
@@ -235,46 +236,91 @@ check: $(PARTITION)/place/stamp $(TOP)/place/stamp
 	DESIGN_NAME=ketch_mwd DEF=$(TOP)/place/ketch_mwd.def BLOCK_LEF=$(PARTITION)/views/mwd_partition.lef \
 	  PINS=constraints/ketch_mwd.pins openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# continuous integration: the checks that run on every landing
-SIGNOFF_OUT := $(BUILD)/signoff
+# whole sign-off: every level from a clean checkout to GDS, then a whole
+# sign-off run of each level at each grade and the project's own checks;
+# every step runs, and any failure fails
 
-# every level from a clean checkout to GDS, then a whole sign-off run of each
-# level and the project's own checks; every step runs, and any failure fails
-.PHONY: signoff
-PROJECT_CHECKS ?= check-scan-partition check-scan-top check-lookup-trip check-reset-x check-rate flat-timing \
-	flat-timing-capture check-handoff-sdc check-spares correlation check-idle-gates measure check-grid-selftest grid-power check-grid check-grid-partition check-liberty \
-	check-antenna-margin check-dangling check-hold-buffers
+.PHONY: signoff check-levels
 SIGNOFF_ARGS ?=
 
+# checks whose results do not depend on the core clock period, run once
+PROJECT_CHECKS ?= check-grades check-scan-partition check-scan-top check-lookup-trip check-reset-x check-rate \
+	flat-timing-capture check-spares check-idle-gates measure-utilization measure-clock-tree check-grid-selftest \
+	check-antenna-margin check-dangling check-hold-buffers
+
+# checks of functional timing and of power, run at each grade
+GRADE_CHECKS ?= check-levels flat-timing correlation check-handoff-sdc check-liberty measure-idle \
+	measure-power-classes grid-power-tail check-grid check-grid-partition
+
+# The two grades' runs go side by side, each on its own threads.
 signoff: top-final partition-abstract
-	@failed=""; \
-	signoff run signoff/mwd_partition.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/mwd_partition \
-	  || failed="$$failed mwd_partition"; \
-	signoff run signoff/ketch_mwd.toml $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd \
-	  || failed="$$failed ketch_mwd"; \
+	@failed=""; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j2 -Otarget $(addprefix signoff-grade-,$(GRADES)) BUILD=$(BUILD) \
+	  || failed=" sign-off"; \
+	echo "sign-off runs of both grades: $$(( $$(date +%s) - start )) s"; \
 	for check in $(PROJECT_CHECKS) wide-rtl wide-netlist; do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) FLAT_PARASITICS=signoff || failed="$$failed $$check"; \
 	done; \
+	for grade in $(GRADES); do \
+	  for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check BUILD=$(BUILD) GRADE=$$grade FLAT_PARASITICS=signoff \
+	      || failed="$$failed $$check($$grade)"; \
+	  done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-.PHONY: ci model-test function partition-early top-early check-partition
+# A grade's top must follow its partition, whose power it counts. Both
+# runs go ahead even where the first fails.
+signoff-grade-%:
+	@mkdir -p $(SIGNOFF_ROOT)/grade_$*
+	@status=0; \
+	for level in mwd_partition ketch_mwd; do \
+	  signoff run signoff/$${level}$(GRADE_SUFFIX_$*).toml $(SIGNOFF_ARGS) -j $(THREADS) -D build=$(BUILD) \
+	    --out $(SIGNOFF_ROOT)/grade_$*/$$level || status=1; \
+	done; \
+	exit $$status
 
-ci: model-test function check-idle-gates partition-place partition-equivalence partition-early top-early check-partition
+check-levels:
+	@mkdir -p $(TOP_GRADE)/checks
+	$(PYTHON_EXE) scripts/signoff_levels.py --top $(SIGNOFF_OUT)/ketch_mwd/report.json \
+	  --block mwd_partition=$(SIGNOFF_OUT)/mwd_partition/report.json --report $(TOP_GRADE)/checks/levels.rpt
+
+# continuous integration: the checks that run on every landing
+
+.PHONY: ci model-test function configurations partition-early top-early check-partition
+
+ci: model-test function configurations check-idle-gates partition-place partition-equivalence partition-early \
+	top-early check-partition
 
 model-test:
 	python3 model/test_model.py
 
 function:
-	signoff run signoff/ketch_mwd.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_ketch_mwd
-	signoff run signoff/mwd_partition.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_mwd_partition
+	signoff run signoff/ketch_mwd.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) \
+	  --out $(SIGNOFF_ROOT)/grade_120/ci_ketch_mwd
+	signoff run signoff/mwd_partition.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) \
+	  --out $(SIGNOFF_ROOT)/grade_120/ci_mwd_partition
+
+# the 133.33 MHz grade's configurations, which function does not read
+configurations:
+	for level in mwd_partition ketch_mwd; do \
+	  signoff run signoff/$${level}$(GRADE_SUFFIX_133).toml --only lock,design -D build=$(BUILD) \
+	    --out $(SIGNOFF_ROOT)/grade_133/ci_$$level || exit 1; \
+	done
 
 partition-early: $(PARTITION)/place/stamp
-	signoff run signoff/mwd_partition.toml --early $(PARTITION)/place/mwd_partition.def -D build=$(BUILD) \
-	  --out $(SIGNOFF_OUT)/early_mwd_partition
+	for run in $(GRADE_RUNS); do \
+	  grade=$${run%%:*}; suffix=$${run#*:}; \
+	  signoff run signoff/mwd_partition$$suffix.toml --early $(PARTITION)/place/mwd_partition.def -D build=$(BUILD) \
+	    --out $(SIGNOFF_ROOT)/grade_$$grade/early_mwd_partition || exit 1; \
+	done
 
 top-early: $(TOP)/synth/stamp
-	signoff run signoff/ketch_mwd.toml --early $(TOP)/synth/ketch_mwd.v \
-	  -D build=$(BUILD) --out $(SIGNOFF_OUT)/early_ketch_mwd
+	for run in $(GRADE_RUNS); do \
+	  grade=$${run%%:*}; suffix=$${run#*:}; \
+	  signoff run signoff/ketch_mwd$$suffix.toml --early $(TOP)/synth/ketch_mwd.v -D build=$(BUILD) \
+	    --out $(SIGNOFF_ROOT)/grade_$$grade/early_ketch_mwd || exit 1; \
+	done
 
 check-partition: $(PARTITION)/place/stamp
 	DESIGN_NAME=mwd_partition DEF=$(PARTITION)/place/mwd_partition.def PINS=constraints/mwd_partition.pins \

@@ -2,8 +2,6 @@
 
 .PHONY: correlation correlation-partition correlation-top correlation-extract
 
-SIGNOFF_OUT ?= $(BUILD)/signoff
-
 # corner: the flow's SPEF of each corner. nominal: its single SPEF for both
 # corners. extracted: the SPEFs of correlation-extract, made from the final
 # databases as sign-off makes its own. signoff: sign-off's own SPEFs, which
@@ -14,6 +12,9 @@ CORRELATION_MODE ?= func
 # sign-off's names of the corners
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+# the grade's results of each level
+correlation_dir = $(1)/$(GRADE_DIR)/checks
 
 # $(call correlation_spef,LEVEL_DIR,DESIGN,CORNER)
 correlation_spef = $(strip \
@@ -26,21 +27,21 @@ correlation_spef = $(strip \
 # $(call time_corner,LEVEL_DIR,DESIGN,BLOCK_VIEWS,CORNER): one corner in the router
 time_corner = test -s $(call correlation_spef,$(1),$(2),$(4)) \
 	  || { echo "correlation: $(call correlation_spef,$(1),$(2),$(4)) is missing"; exit 1; }; \
-	DESIGN_NAME=$(2) RESULTS_DIR=$(1) $(if $(3),BLOCK_DIR=$(3)) CORRELATION_STEP=time \
+	$(GRADE_ENV) DESIGN_NAME=$(2) RESULTS_DIR=$(1) $(if $(3),BLOCK_DIR=$(3)) CORRELATION_STEP=time \
 	  MODE=$(CORRELATION_MODE) CORNER=$(4) CORRELATION_SPEF=$(call correlation_spef,$(1),$(2),$(4)) \
-	  CORRELATION_OUT=$(1)/checks/correlation/flow_$(4).tsv \
-	  $(call layout,scripts/correlation.tcl,$(1)/checks/correlation/$(4).log)
+	  CORRELATION_OUT=$(call correlation_dir,$(1))/correlation/flow_$(4).tsv \
+	  $(call layout,scripts/correlation.tcl,$(call correlation_dir,$(1))/correlation/$(4).log)
 
 # $(call loads,LEVEL_DIR,DESIGN,BLOCK_VIEWS,SPEF,NAME): loads and slews at the slow corner
 loads = test -s $(4) || { echo "correlation: $(4) is missing"; exit 1; }; \
-	DESIGN_NAME=$(2) RESULTS_DIR=$(1) $(if $(3),BLOCK_DIR=$(3)) CORRELATION_STEP=loads \
+	$(GRADE_ENV) DESIGN_NAME=$(2) RESULTS_DIR=$(1) $(if $(3),BLOCK_DIR=$(3)) CORRELATION_STEP=loads \
 	  MODE=$(CORRELATION_MODE) CORNER=slow CORRELATION_SPEF=$(4) \
-	  CORRELATION_OUT=$(1)/checks/correlation/$(5).tsv \
-	  $(call layout,scripts/correlation.tcl,$(1)/checks/correlation/$(5).log)
+	  CORRELATION_OUT=$(call correlation_dir,$(1))/correlation/$(5).tsv \
+	  $(call layout,scripts/correlation.tcl,$(call correlation_dir,$(1))/correlation/$(5).log)
 
 # $(call correlate,LEVEL_DIR,DESIGN[,BLOCK_VIEWS]): both corners and the loads, then the report
-correlate = rm -f $(1)/checks/correlation.rpt $(1)/checks/correlation/*.tsv && \
-	mkdir -p $(1)/checks/correlation && \
+correlate = rm -f $(call correlation_dir,$(1))/correlation.rpt $(call correlation_dir,$(1))/correlation/*.tsv && \
+	mkdir -p $(call correlation_dir,$(1))/correlation && \
 	{ test -s $(1)/final/$(2).odb || { echo "correlation: $(1)/final/$(2).odb is missing"; exit 1; }; } && \
 	{ $(call time_corner,$(1),$(2),$(3),slow); } && \
 	{ $(call time_corner,$(1),$(2),$(3),fast); } && \
@@ -49,10 +50,13 @@ correlate = rm -f $(1)/checks/correlation.rpt $(1)/checks/correlation/*.tsv && \
 	$(PYTHON_EXE) scripts/correlation.py --level $(2) --mode $(CORRELATION_MODE) \
 	  --signoff-setup $(SIGNOFF_OUT)/$(2)/timing/$(CORRELATION_MODE)/$(SIGNOFF_CORNER_slow)/sta.tsv \
 	  --signoff-hold $(SIGNOFF_OUT)/$(2)/timing/$(CORRELATION_MODE)/$(SIGNOFF_CORNER_fast)/sta.tsv \
-	  --flow-setup $(1)/checks/correlation/flow_slow.tsv --flow-hold $(1)/checks/correlation/flow_fast.tsv \
-	  --loads $(1)/checks/correlation/flow_loads.tsv --reference-loads $(1)/checks/correlation/signoff_loads.tsv \
-	  --report $(1)/checks/correlation.rpt > /dev/null; \
-	status=$$?; test -s $(1)/checks/correlation.rpt && tail -1 $(1)/checks/correlation.rpt; exit $$status
+	  --flow-setup $(call correlation_dir,$(1))/correlation/flow_slow.tsv \
+	  --flow-hold $(call correlation_dir,$(1))/correlation/flow_fast.tsv \
+	  --loads $(call correlation_dir,$(1))/correlation/flow_loads.tsv \
+	  --reference-loads $(call correlation_dir,$(1))/correlation/signoff_loads.tsv \
+	  --report $(call correlation_dir,$(1))/correlation.rpt > /dev/null; \
+	status=$$?; test -s $(call correlation_dir,$(1))/correlation.rpt && tail -1 $(call correlation_dir,$(1))/correlation.rpt; \
+	exit $$status
 
 # Both levels run even where the first fails, and either failure fails.
 correlation:

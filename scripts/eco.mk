@@ -85,12 +85,17 @@ $(ECO_CONFIG): FORCE
 	  --keep $(ECO_KEEP) --layers $(subst $(comma), ,$(ECO_FROZEN)) --reason "$(ECO_REASON)" \
 	  $(if $(filter $(BUILD),$(ECO_BASE)),,--partition $(ECO_BASE_PARTITION)) --out $@
 
+# The changed top is signed off at the 120 MHz grade only, whose
+# configuration and design file it copies, so its runs stand beside that
+# grade's partition run, which its power counts.
+ECO_SIGNOFF_OUT := $(SIGNOFF_ROOT)/grade_120
+
 # the changed RTL's bench on the copy, and the whole sign-off run
 eco-bench: eco-source $(ECO_CONFIG)
-	signoff run $(ECO_CONFIG) --only lock,design,bench -D build=$(BUILD) --out $(SIGNOFF_OUT)/ci_bench_ketch_mwd_eco
+	signoff run $(ECO_CONFIG) --only lock,design,bench -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)/ci_bench_ketch_mwd_eco
 
 eco-signoff: eco-synth eco-top $(ECO_CONFIG)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/ketch_mwd_eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)/ketch_mwd_eco
 
 # project checks of the changed top against the released partition
 eco-checks:

@@ -5,14 +5,14 @@
 # final: the routed top and its extracted SPEF. place: the placed top, with
 # wires estimated from its DEF and ideal clocks, for estimates only.
 FLAT_TOP_STAGE ?= final
-FLAT_DIR := $(TOP)/checks/flat
-FLAT_SIGNOFF ?= $(wildcard $(BUILD)/signoff/*/report.json)
+FLAT_DIR := $(TOP_GRADE)/checks/flat
+FLAT_SIGNOFF ?= $(wildcard $(SIGNOFF_OUT)/*/report.json)
 
 # flow: the flow's own extraction, one for every corner. signoff: the layouts
 # and the extraction of each corner from sign-off runs of both levels.
 FLAT_PARASITICS ?= flow
-FLAT_SIGNOFF_TOP ?= $(BUILD)/signoff/ketch_mwd
-FLAT_SIGNOFF_PARTITION ?= $(BUILD)/signoff/mwd_partition
+FLAT_SIGNOFF_TOP ?= $(SIGNOFF_OUT)/ketch_mwd
+FLAT_SIGNOFF_PARTITION ?= $(SIGNOFF_OUT)/mwd_partition
 
 ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_INPUTS := TOP_NETLIST=$(FLAT_SIGNOFF_TOP)/layout/final.v \
@@ -29,8 +29,13 @@ endif
 
 FLAT_ENV := FLAT_STAGE=$(FLAT_TOP_STAGE) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_OUT=$(FLAT_DIR) $(FLAT_INPUTS)
 
+# The levels' own final reports are timed at the layout's grade, so at the
+# other grade the report leaves their columns empty.
+FLAT_LEVEL_REPORTS := $(if $(filter $(LAYOUT_GRADE),$(GRADE)), \
+	PARTITION_REPORTS=$(PARTITION)/final TOP_REPORTS=$(TOP)/$(FLAT_TOP_STAGE))
+
 flat-timing:
-	rm -rf $(FLAT_DIR) $(TOP)/checks/flat_timing.rpt
+	rm -rf $(FLAT_DIR) $(TOP_GRADE)/checks/flat_timing.rpt
 	@mkdir -p $(FLAT_DIR)
 ifeq ($(FLAT_PARASITICS)$(FLAT_TOP_STAGE),flowplace)
 	FLAT_STEP=estimate TOP_DEF=$(TOP)/$(FLAT_TOP_STAGE)/ketch_mwd.def \
@@ -41,14 +46,13 @@ endif
 	for mode in func shift; do \
 	  for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	    corner=$${pair%%:*}; extraction=$${pair#*:}; \
-	    ( FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) \
+	    ( $(GRADE_ENV) FLAT_STEP=time FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) \
 	      $(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$${mode}_$$corner.log) ) \
 	      || echo "flat timing: $$mode $$corner failed"; \
 	  done; \
 	done
-	corner=CORNER; extraction=CORNER; FLAT_STEP=summary $(FLAT_ENV) FLAT_REPORT=$(TOP)/checks/flat_timing.rpt \
-	  PARTITION_REPORTS=$(PARTITION)/final TOP_REPORTS=$(TOP)/$(FLAT_TOP_STAGE) \
-	  PARTITION_DEF=$(PARTITION)/final/mwd_partition.def TOP_DEF=$(TOP)/$(FLAT_TOP_STAGE)/ketch_mwd.def \
+	corner=CORNER; extraction=CORNER; FLAT_STEP=summary $(FLAT_ENV) FLAT_REPORT=$(TOP_GRADE)/checks/flat_timing.rpt \
+	  $(FLAT_LEVEL_REPORTS) PARTITION_DEF=$(PARTITION)/final/mwd_partition.def TOP_DEF=$(TOP)/$(FLAT_TOP_STAGE)/ketch_mwd.def \
 	  SIGNOFF_REPORTS="$(FLAT_SIGNOFF)" tclsh scripts/flat_timing.tcl
 
 # Scan capture at the shift rate, test_mode high and scan_en free, with a

@@ -3,7 +3,9 @@
 .PHONY: measure measure-idle measure-power-partition measure-power-top measure-power-level measure-power-classes \
 	measure-clock-tree measure-utilization
 
-MEASURE_OUT ?= $(BUILD)/signoff
+# power runs go beside the grade's sign-off runs, whose partition run the
+# top's power runs count
+MEASURE_OUT ?= $(SIGNOFF_OUT)
 
 # the specification's limit on idle standard-cell power, in percent of the sustained run's
 IDLE_LIMIT_PCT := 15
@@ -20,11 +22,11 @@ power_run = signoff run $(1) --only power -j $(THREADS) -D build=$(BUILD) --out 
 
 # The idle configuration repeats its level's own, so any other difference
 # between the two stops the measurement.
-# $(call in_step,LEVEL)
+# $(call in_step,CONFIG)
 define in_step
 	python3 -c 'import sys, tomllib; a, b = (tomllib.load(open(f, "rb")) for f in sys.argv[1:]); \
-	  [d.pop("power") for d in (a, b)]; sys.exit(a != b)' signoff/$(1).toml signoff/$(1).idle.toml \
-	  || { echo "signoff/$(1).idle.toml differs from signoff/$(1).toml outside [power]"; exit 1; }
+	  [d.pop("power") for d in (a, b)]; sys.exit(a != b)' $(1).toml $(1).idle.toml \
+	  || { echo "$(1).idle.toml differs from $(1).toml outside [power]"; exit 1; }
 endef
 
 # The partition's power run takes its activity from the one instance that
@@ -33,27 +35,27 @@ PARTITION_INSTANCES := u_part0 u_part1 u_part2 u_part3
 MEASURE_CONFIGS := $(MEASURE_OUT)/configs
 
 measure-power-partition:
-	$(call in_step,mwd_partition)
+	$(call in_step,$(PARTITION_CONFIG))
 	@mkdir -p $(MEASURE_CONFIGS)
 	for instance in $(PARTITION_INSTANCES); do \
-	  python3 scripts/idle_ratio.py configure signoff/mwd_partition.toml $$instance $(MEASURE_CONFIGS) || exit 1; \
-	  python3 scripts/idle_ratio.py configure signoff/mwd_partition.idle.toml $$instance $(MEASURE_CONFIGS) || exit 1; \
-	  $(call power_run,$(MEASURE_CONFIGS)/mwd_partition.$$instance.toml,power_mwd_partition_$$instance); \
-	  $(call power_run,$(MEASURE_CONFIGS)/mwd_partition.idle.$$instance.toml,idle_mwd_partition_$$instance); \
+	  python3 scripts/idle_ratio.py configure $(PARTITION_CONFIG).toml $$instance $(MEASURE_CONFIGS) || exit 1; \
+	  python3 scripts/idle_ratio.py configure $(PARTITION_CONFIG).idle.toml $$instance $(MEASURE_CONFIGS) || exit 1; \
+	  $(call power_run,$(MEASURE_CONFIGS)/$(notdir $(PARTITION_CONFIG)).$$instance.toml,power_mwd_partition_$$instance); \
+	  $(call power_run,$(MEASURE_CONFIGS)/$(notdir $(PARTITION_CONFIG)).idle.$$instance.toml,idle_mwd_partition_$$instance); \
 	done
 
 measure-power-top:
-	$(call in_step,ketch_mwd)
+	$(call in_step,$(TOP_CONFIG))
 	@mkdir -p $(MEASURE_OUT)
-	$(call power_run,signoff/ketch_mwd.toml,power_ketch_mwd)
-	$(call power_run,signoff/ketch_mwd.idle.toml,idle_ketch_mwd)
+	$(call power_run,$(TOP_CONFIG).toml,power_ketch_mwd)
+	$(call power_run,$(TOP_CONFIG).idle.toml,idle_ketch_mwd)
 
 measure-idle: measure-power-partition measure-power-top
-	@mkdir -p $(TOP)/checks
+	@mkdir -p $(TOP_GRADE)/checks
 	python3 scripts/idle_ratio.py ratio --limit-pct $(IDLE_LIMIT_PCT) \
 	  --top ketch_mwd,$(MEASURE_OUT)/power_ketch_mwd,$(MEASURE_OUT)/idle_ketch_mwd \
 	  $(foreach instance,$(PARTITION_INSTANCES),--block mwd_partition:$(instance),$(MEASURE_OUT)/power_mwd_partition_$(instance),$(MEASURE_OUT)/idle_mwd_partition_$(instance)) \
-	  --report $(TOP)/checks/idle_ratio.rpt
+	  --report $(TOP_GRADE)/checks/idle_ratio.rpt
 
 # The top's power run counts each partition at the power of a partition run
 # on the same GDS, found beside its own folder or in build/signoff. Only drc
@@ -62,7 +64,7 @@ measure-idle: measure-power-partition measure-power-top
 # the top's sign-off power leaves the partitions out.
 measure-power-level:
 	@mkdir -p $(MEASURE_OUT)
-	signoff run signoff/mwd_partition.toml --only power,lvs -j $(THREADS) -D build=$(BUILD) \
+	signoff run $(PARTITION_CONFIG).toml --only power,lvs -j $(THREADS) -D build=$(BUILD) \
 	  --out $(MEASURE_OUT)/level_mwd_partition > $(MEASURE_OUT)/level_mwd_partition.log 2>&1 \
 	  || { tail -20 $(MEASURE_OUT)/level_mwd_partition.log; exit 1; }
 	tail -3 $(MEASURE_OUT)/level_mwd_partition.log
@@ -70,11 +72,11 @@ measure-power-level:
 # idle and sustained power of each level by class of cell, from the runs of
 # measure-idle
 measure-power-classes:
-	@mkdir -p $(TOP)/checks
+	@mkdir -p $(TOP_GRADE)/checks
 	python3 scripts/power_classes.py \
 	  --top ketch_mwd,$(MEASURE_OUT)/power_ketch_mwd,$(MEASURE_OUT)/idle_ketch_mwd \
 	  $(foreach instance,$(PARTITION_INSTANCES),--block mwd_partition:$(instance),$(MEASURE_OUT)/power_mwd_partition_$(instance),$(MEASURE_OUT)/idle_mwd_partition_$(instance)) \
-	  --report $(TOP)/checks/power_classes.rpt
+	  --report $(TOP_GRADE)/checks/power_classes.rpt
 
 # clock tree, one session for each corner
 
