@@ -139,13 +139,33 @@ check-spares:
 	$(PYTHON_EXE) scripts/spare_cells.py --def $(TOP)/$(FINAL_STAGE)/ketch_mwd.def --lef $(SPARE_LEF) \
 	  --mix flow/common/spares.tcl --clusters 33 --max-distance 350 --report $(TOP)/checks/spare_cells.rpt
 
-# hold buffers of the partition by what their chains end at (scan shift,
-# SRAM pins, functional), at most release 1.3's target
-.PHONY: check-hold-buffers
+# hold buffers of each level by what their chains end at (scan shift, SRAM
+# pins, functional), and at the top also by the clocks of the shortest path
+# through each, at most release 1.3's counts
+.PHONY: check-hold-buffers check-hold-buffers-partition check-hold-buffers-top
 PARTITION_HOLD_BUFFERS := 300
+TOP_HOLD_BUFFERS := 1528
+HOLD_LEFS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 check-hold-buffers:
+	@status=0; \
+	$(MAKE) --no-print-directory check-hold-buffers-partition || status=1; \
+	$(MAKE) --no-print-directory check-hold-buffers-top || status=1; \
+	exit $$status
+
+check-hold-buffers-partition:
 	@mkdir -p $(PARTITION)/checks
-	$(PYTHON_EXE) scripts/hold_buffers.py --netlist $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(PYTHON_EXE) scripts/hold_buffers.py --netlist $(PARTITION)/$(FINAL_STAGE)/mwd_partition.v $(HOLD_LEFS) \
 	  --max $(PARTITION_HOLD_BUFFERS) --report $(PARTITION)/checks/hold_buffers.rpt
+
+# Hold is timed at the fast corner, where it binds, and it does not depend
+# on the grade.
+check-hold-buffers-top:
+	@mkdir -p $(TOP)/checks
+	rm -f $(TOP)/checks/hold_paths.tsv
+	RESULTS_DIR=$(TOP) BLOCK_DIR=$(PARTITION)/views DESIGN_NAME=ketch_mwd CORNER=fast \
+	  HOLD_PATHS=$(TOP)/checks/hold_paths.tsv $(call layout,scripts/hold_paths.tcl,$(TOP)/checks/hold_paths.log) \
+	  || echo "check-hold-buffers-top: the timing run failed"
+	$(PYTHON_EXE) scripts/hold_buffers.py --netlist $(TOP)/$(FINAL_STAGE)/ketch_mwd.v $(HOLD_LEFS) \
+	  --block-lef $(PARTITION)/views/mwd_partition.lef --paths $(TOP)/checks/hold_paths.tsv \
+	  --max $(TOP_HOLD_BUFFERS) --report $(TOP)/checks/hold_buffers.rpt

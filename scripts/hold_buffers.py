@@ -5,6 +5,9 @@ Repair names its hold buffers holdN. Each one is followed forward through
 buffers to the pins that its chain delays, and is put in one class:
 'SRAM pins' if a chain end is a macro pin, 'scan shift' if it is a scan
 flop's scan data input or a scan output port, and 'functional' otherwise.
+A hardened block's pins count as ports do. With the timer's shortest path
+through each buffer (--paths), a buffer on a path from clk to clk_ctl or
+back is put in the class 'clk and clk_ctl' ahead of the others.
 """
 
 import argparse
@@ -13,7 +16,10 @@ import re
 import sys
 
 HOLD_NAME = re.compile(r"hold\d+$")
-CLASSES = ("scan shift", "SRAM pins", "functional")
+CROSSING = "clk and clk_ctl"
+CLASSES = (CROSSING, "scan shift", "SRAM pins", "functional")
+PRECEDENCE = (CROSSING, "SRAM pins", "scan shift", "functional")
+PATH_HEADER = ["buffer", "start_clock", "end_clock", "slack_ns", "startpoint", "endpoint"]
 
 
 class CheckError(Exception):
@@ -132,10 +138,12 @@ def chain_ends(start, cells, output_net, loads, outputs, buffer_cells):
     return ends
 
 
-def end_class(end, macros):
+def end_class(end, macros, blocks):
     kind, name, pin = end
     if kind == "port":
         return "scan shift" if name.startswith("scan_out") else "functional"
+    if kind in blocks:
+        return "scan shift" if pin.startswith("scan_in") else "functional"
     if kind in macros:
         return "SRAM pins"
     if pin == "SCD":
@@ -143,67 +151,112 @@ def end_class(end, macros):
     return "functional"
 
 
-def end_label(end, macros):
+def end_label(end, macros, blocks):
     kind, name, pin = end
     if kind == "port":
         return "port " + re.sub(r"\[\d+\]$", "", name)
-    if kind in macros:
+    if kind in macros or kind in blocks:
         return kind + "/" + pin.split("[")[0]
     return f"{kind}/{pin}"
+
+
+def read_paths(path, buffers):
+    """Start and end clock of each hold buffer's shortest path, from scripts/hold_paths.tcl."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != PATH_HEADER:
+        raise CheckError(f"{path} does not start with the header {' '.join(PATH_HEADER)}")
+    clocks = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(PATH_HEADER) or fields[0] in clocks:
+            raise CheckError(f"{path}:{number}: unreadable or repeated row")
+        clocks[fields[0]] = (fields[1], fields[2], fields[4], fields[5])
+    if clocks.keys() != set(buffers):
+        missing = sorted(set(buffers) - clocks.keys())
+        extra = sorted(clocks.keys() - set(buffers))
+        raise CheckError(f"{path} is not of this netlist: {len(missing)} hold buffers without a row"
+                         f"{' (' + ', '.join(missing[:3]) + ')' if missing else ''}, "
+                         f"{len(extra)} rows of no hold buffer{' (' + ', '.join(extra[:3]) + ')' if extra else ''}")
+    for name, (start, end, _, _) in clocks.items():
+        if start != end and "-" not in (start, end) and {start, end} != {"clk", "clk_ctl"}:
+            raise CheckError(f"{name} is on a path from {start} to {end}, where only clk and clk_ctl are known")
+    return clocks
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True, help="flat final netlist")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, for pin directions")
+    parser.add_argument("--block-lef", action="append", default=[], help="LEF of a hardened block in the netlist")
+    parser.add_argument("--paths", help="shortest path through each hold buffer, from scripts/hold_paths.tcl")
     parser.add_argument("--buffers", default=r"sg13g2_buf_\d+$", help="cells that a chain passes through")
     parser.add_argument("--max", type=int, help="most hold buffers allowed")
     parser.add_argument("--report", help="report file")
     args = parser.parse_args()
 
+    classes = CLASSES if args.paths else CLASSES[1:]
+    precedence = PRECEDENCE if args.paths else PRECEDENCE[1:]
     lines = []
     try:
         directions, macros = read_lef(args.lef)
+        blocks = set()
+        if args.block_lef:
+            block_directions, blocks = read_lef(args.block_lef)
+            directions.update(block_directions)
         cells, output_net, loads, outputs = read_netlist(args.netlist, directions)
         buffer_cells = re.compile(args.buffers)
+        names = sorted((name for name in cells if HOLD_NAME.match(name)), key=lambda n: int(n[4:]))
+        paths = read_paths(args.paths, names) if args.paths else {}
         counts = collections.Counter()
         mixed = 0
         by_end = collections.Counter()
         listing = []
-        for name in sorted((name for name in cells if HOLD_NAME.match(name)), key=lambda n: int(n[4:])):
+        for name in names:
             ends = chain_ends(name, cells, output_net, loads, outputs, buffer_cells)
-            classes = {end_class(end, macros) for end in ends}
-            kind = next(label for label in ("SRAM pins", "scan shift", "functional") if label in classes)
+            found = {end_class(end, macros, blocks) for end in ends}
+            start, end, startpoint, endpoint = paths.get(name, ("-", "-", "-", "-"))
+            if start != end and "-" not in (start, end):
+                found.add(CROSSING)
+                by_end[(CROSSING, f"{start} to {end}")] += 1
+            kind = next(label for label in precedence if label in found)
             counts[kind] += 1
-            mixed += len(classes) > 1
-            for label in {(end_class(end, macros), end_label(end, macros)) for end in ends}:
+            mixed += len(found) > 1
+            for label in {(end_class(end, macros, blocks), end_label(end, macros, blocks)) for end in ends}:
                 by_end[label] += 1
-            listing.append(f"  {name:12s} {cells[name]:14s} {kind:10s} "
-                           + " ".join(f"{end[1]}/{end[2]}" if end[2] else end[1] for end in ends))
+            path = f" path {start} to {end}, {startpoint} to {endpoint}" if name in paths else ""
+            listing.append(f"  {name:12s} {cells[name]:14s} {kind:15s} "
+                           + " ".join(f"{end[1]}/{end[2]}" if end[2] else end[1] for end in ends) + path)
     except CheckError as error:
         lines.append(f"FAIL hold buffers: {error}")
         finish(lines, args.report)
         return 1
 
     total = sum(counts.values())
+    width = max(len(kind) for kind in classes)
     lines.append(f"hold buffers of {args.netlist}, by what their chains end at")
-    lines.append(f"{'class':12s} {'count':>6s}")
-    for kind in CLASSES:
-        lines.append(f"{kind:12s} {counts[kind]:6d}")
-    lines.append(f"{'all':12s} {total:6d}")
-    lines.append(f"{mixed} reach ends of more than one class, and each counts once, in the first of "
-                 "SRAM pins, scan shift, functional")
+    if args.paths:
+        lines.append(f"and by the clocks of the shortest path through each, from {args.paths}")
+    lines.append(f"{'class':{width}s} {'count':>6s}")
+    for kind in classes:
+        lines.append(f"{kind:{width}s} {counts[kind]:6d}")
+    lines.append(f"{'all':{width}s} {total:6d}")
+    lines.append(f"{mixed} fall in more than one class, and each counts once, in the first of "
+                 + ", ".join(precedence))
     lines.append("")
-    lines.append("chain ends: class of the end, cell and pin or port, buffers whose chain reaches one")
+    lines.append("chain ends: class of the end, cell and pin or port (or the path's clocks), buffers whose chain reaches one")
     for (kind, label), count in sorted(by_end.items(), key=lambda item: (CLASSES.index(item[0][0]), -item[1])):
-        lines.append(f"  {kind:10s} {label:40s} {count:5d}")
+        lines.append(f"  {kind:{width}s} {label:40s} {count:5d}")
     lines.append("")
     failed = args.max is not None and total > args.max
     if args.max is None:
         lines.append(f"hold buffers: {total}")
     else:
         verdict = "FAIL" if failed else "PASS"
-        lines.append(f"{verdict} hold buffers: {total} against at most {args.max}")
+        lines.append(f"{verdict} hold buffers: {total} against at most {args.max} ("
+                     + ", ".join(f"{kind} {counts[kind]}" for kind in classes) + ")")
     finish(lines, args.report, ["", "buffers: name, cell, class, chain ends"] + listing)
     return 1 if failed else 0
 
