@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 
 MUTANT_PROOFS_DIR := $(BUILD)/mutant_proofs
 MUTANT_BUDGET_S ?= 900
-MUTANTS_CSV = $(BUILD)/signoff/$(1)/mutants/mutants.csv
+MUTANTS_CSV = $(or $(SIGNOFF_OUT),$(BUILD)/signoff/grade_133)/$(1)/mutants/mutants.csv
 MUTANT_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
