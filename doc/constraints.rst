@@ -87,6 +87,14 @@ grade       ``MWD_PERIOD_NS``  top                             partition
 The shift and capture SDCs do not read it, because scan runs at 25 MHz in
 both grades.
 
+The project's own timing checks (flat timing, correlation, the views, the
+hand-off SDCs, idle power and the grid) take the grade from the make
+variable ``GRADE``, 120 or 133 (133 by default), and ``make signoff`` runs
+them at both. The Makefile keeps ``MWD_PERIOD_NS`` out of every recipe and
+gives it only to a grade's timing runs, because no stage stamp records the
+environment. A variable left set in the shell would otherwise build a
+layout at another period than its stamps say.
+
 The external port budgets and the clock uncertainty are absolute. They stand
 for what the chip's partners deliver and need, and a partner built to put
 read data on the memory port 4.4 ns after the edge still takes 4.4 ns when
@@ -296,11 +304,13 @@ is reached at 2.553 ns early and 2.822 ns late, and the pixel inputs' 3.8 ns
 becomes ``-max [expr {3.8 + $core_late}]``, 6.622 ns after the edge at the
 pin.
 
-The copies are written at the period that ``MWD_PERIOD_NS`` gives, 7.5 ns
-when it is unset, so they are the 133.33 MHz grade's. For the 120 MHz grade
-only the periods in the two ``create_clock`` lines of the top's copies
-change, since every budget of the top is absolute. The partition's copies
-also hold its 40% floor as numbers (3.0 ns at 7.5 ns).
+Each grade gets its own copies, written with the grade's ``MWD_PERIOD_NS``.
+A chip flow does not set that variable, so the copies hold the grade's
+period as a number in place of the test on it. A plain copy would time the
+120 MHz grade at 7.5 ns. ``make check-handoff-sdc`` reads the copies without
+the variable to catch that. The top's budgets are the same in both grades'
+copies, and the partition's hold its 40% floor as numbers (3.0 ns or
+3.333 ns).
 
 We write one file per mode and corner rather than one file with a corner
 variable. A chip flow reads one SDC per analysis scenario anyway, and a

@@ -31,10 +31,14 @@ Hand-off views
 ``make handoff`` copies the views of each level into
 ``build/handoff/<level>/``, that is ``build/handoff/ketch_mwd/`` and
 ``build/handoff/mwd_partition/``, with a manifest of their SHA-256 digests,
-the commit and the stages that made them. Both manifests name the release,
-and the hand-off holds no other release. Both levels were placed and routed
-again, so every view of release 1.3 must be replaced, the partition's
-included. One hand-off serves both grades.
+the commit and the stages that made them. The layout's own files (GDS, LEF,
+netlists, parasitics, pin map and the reports on the layout) are there
+once. Each grade's timing views, hand-off SDCs and reports of power and
+timing are in a folder of their own, ``grade_120/`` and ``grade_133/``,
+because they are written under the grade's periods. Both manifests name
+release 1.4 and the grade of every file that belongs to one, and the
+hand-off holds no other release. Both levels were placed and routed again,
+so every view of release 1.3 must be replaced, the partition's included.
 
 The pins did not move. Each floorplan makes every signal pin from the
 level's pin file (``constraints/ketch_mwd.pins``,
@@ -45,36 +49,42 @@ of release 1.3, and so those of release 1.1, byte for byte. A chip floorplan
 made for the pin map of release 1.1, 1.2 or 1.3 therefore takes release 1.4
 as it is.
 
-=================================  ==========================================================
-file                               use
-=================================  ==========================================================
-``<level>.gds``                    layout; the top's includes the partition
-``<level>.lef``                    abstract with the pins, the supply taps and one obstruction
-                                   over the whole block on every layer from Metal1 to
-                                   TopMetal2
-``<level>_<corner>.lib``           timing view of functional mode at the slow (1.08 V,
-                                   125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-                                   corner
-``<level>_shift_<corner>.lib``     timing view of scan shift at the same three corners
-``<level>.v``                      final netlist, for flat timing and simulation
-``<level>_pg.v``                   final netlist with supply and physical cells, for LVS
-``<level>_<corner>.spef``          parasitics of each corner, for flat timing
-``<level>.<mode>.<corner>.sdc``    the level's constraints in functional (``func``), scan
-                                   shift (``shift``) and scan capture (``capture``) mode, one
-                                   file for each corner, at the 133.33 MHz grade's periods
-``<level>_pins.rst``               pin map (below)
-``*.rpt``, ``scan_chains.txt``     the project's reports on the final layout: clock tree,
-                                   utilization, scan shift, the stitched chains, the supply
-                                   grid and, with the top, the idle ratio
-``manifest.txt``, ``SHA256SUMS``   digests of every file, the commit and the stages
-=================================  ==========================================================
+=============================================  ==========================================================
+file                                           use
+=============================================  ==========================================================
+``<level>.gds``                                layout; the top's includes the partition
+``<level>.lef``                                abstract with the pins, the supply taps and one
+                                               obstruction over the whole block on every layer from
+                                               Metal1 to TopMetal2
+``<level>.v``                                  final netlist, for flat timing and simulation
+``<level>_pg.v``                               final netlist with supply and physical cells, for LVS
+``<level>_<corner>.spef``                      parasitics of each corner, for flat timing
+``<level>_pins.rst``                           pin map (below)
+``*.rpt``, ``scan_chains.txt``                 the project's reports on the final layout: clock tree,
+                                               utilization, scan shift and the stitched chains
+``grade_<grade>/<level>_<corner>.lib``         the grade's timing view of functional mode at the slow
+                                               (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+                                               (1.32 V, -40 C) corner
+``grade_<grade>/<level>_shift_<corner>.lib``   the grade's timing view of scan shift at the same three
+                                               corners
+``grade_<grade>/<level>.<mode>.<corner>.sdc``  the level's constraints in functional (``func``), scan
+                                               shift (``shift``) and scan capture (``capture``) mode,
+                                               one file for each corner, with the grade's periods as
+                                               numbers
+``grade_<grade>/*.rpt``                        the grade's reports: the supply grid, the checks of its
+                                               views and, with the top, the idle ratio and the check of
+                                               its hand-off SDCs
+``manifest.txt``, ``SHA256SUMS``               digests of every file, the commit, the stages and the
+                                               grade of each graded file
+=============================================  ==========================================================
 
 Timing views and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each timing view was written from the project's SDC of its mode without the
 ``set_driving_cell`` line, so the chip's own drivers apply, and each SDC
-goes with the views and SPEF of its own corner:
+goes with the views of its own grade and corner and the SPEF of that
+corner:
 
 ==============================  =======  ==========================  ================================
 view                            mode     ``scan_en``, ``test_mode``  constraints
@@ -109,13 +119,13 @@ or left to the block's own runs (below, under scan and test).
   one SDC per scenario, and a file that picked its numbers by a variable
   would time every corner at the default's numbers if the variable were not
   set.
-* One set of views serves both grades. A view holds no clock period but the
-  block's minimum period (the ``minimum_period`` arc of ``clk``), which does
-  not depend on the grade. The hand-off SDCs are written at the 133.33 MHz
-  grade's periods (7.5 and 15.0 ns). For the 120 MHz grade the chip sets the
-  periods in the two ``create_clock`` lines of the top's SDC to 8.333 and
-  16.666 ns, and nothing else changes, because every port budget of the top
-  is absolute.
+* Each grade's views and SDCs are written under that grade's periods, and
+  a chip takes those of its own grade. The project's functional SDCs read
+  the period from ``MWD_PERIOD_NS``, which a chip flow does not set, so the
+  hand-off SDCs hold the grade's period as a number instead (8.333 and
+  16.666 ns, or 7.5 and 15.0 ns). A copy of the project's SDC would time the
+  120 MHz grade at 7.5 ns. The port budgets of the top are the same in both
+  grades' SDCs.
 
 Under the hand-off SDC the output paths come out worse than under the
 project's own SDC. The project's SDC counts from a register of the block,
@@ -577,8 +587,8 @@ project's README.
   final layout, so they must be written again for every new layout. Output
   paths time worse under them than under the project's own SDC (section
   "Timing views and constraints"), and the hand-off figures are the ones
-  that apply at the chip. They are written at the 133.33 MHz grade's
-  periods, and a chip of the 120 MHz grade must set its own.
+  that apply at the chip. Each grade has its own views and SDCs, and a
+  chip must take those of its grade.
 * The 133.33 MHz grade does not keep up with every content at 120 Hz. A
   1920x1080 frame leaves 74,311 cycles (6.7%) of the frame period for
   stalls, and periodic content stalls more in the hash table's banks. The

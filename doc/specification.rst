@@ -859,9 +859,12 @@ trunk, so with the means equal at slow ``clk_ctl`` comes out 30 to 50 ps
 early at fast, below the earliest register of ``clk``. On the extracted
 wires the balancing step therefore adds one more buffer (two at most) while
 ``clk_ctl``'s earliest register would still be ahead of ``clk``'s at the fast
-corner and its latest stays within ``clk``'s spread at slow. The mean can
-then stand about one buffer after M at slow, which is why its target is the
-0.2 ns that every register of ``clk`` is held to.
+corner and its latest stays within ``clk``'s spread at slow. Where a whole
+buffer would take ``clk_ctl``'s latest register past ``clk``'s at slow, the
+step upsizes a chain buffer to ``sg13g2_buf_4`` instead, which adds about
+0.025 ns at slow and 0.010 ns at fast. The mean can then stand about one
+buffer after M at slow, which is why its target is the 0.2 ns that every
+register of ``clk`` is held to.
 
 The clock tree report of each level (``make measure-clock-tree``) checks
 each of these targets at the slow and fast corners. It prints a PASS or
@@ -957,29 +960,29 @@ In the partition the two bank SRAMs are clocked ahead of its registers on
 purpose. The read path starts at an SRAM's clock pin: ``A_CLK`` to
 ``A_DOUT`` takes 6.4 to 6.7 ns at the slow corner, and the bucket compare
 registers (``read_word``) then take the word. The address, control and
-write-data paths end at the same pin. An offset of d ns (the mean arrival
-at the partition's registers less the SRAM's arrival) therefore gives the
-read path d ns of setup and takes d ns from the inputs. The inputs have
-long hold times: 0.99 ns at ``A_DIN`` and 0.68 ns at ``A_ADDR`` at the slow
-corner, and 0.39 and 0.29 ns at the fast corner, at the build's slews. The
+write-data paths end at the same pin. An offset of d ns (the mean arrival at
+the partition's registers less the SRAM's arrival) therefore gives the read
+path d ns of setup and takes d ns from the inputs. The inputs have long hold
+times: 0.99 ns at ``A_DIN`` and 0.68 ns at ``A_ADDR`` at the slow corner,
+and 0.39 and 0.29 ns at the fast corner, at the build's slews. The
 read-modify-write path from ``read_word`` through two gates to ``A_DIN``
 takes about 0.2 ns at the fast corner. To go without hold buffers it needs
 an offset of about 0.35 ns at the fast corner: the hold time of 0.39 ns,
-0.05 ns of uncertainty, the ECO's hold margin of 0.05 ns and 0.06 ns of
-derates, less the path's own 0.2 ns. The SRAM's branch
-scales with the registers' tree, so the offset at the fast corner is about
-0.42 of that at the slow corner, and at least 0.85 ns is needed there. At
-the other end, every 0.1 ns of offset is taken from the input paths. At
+0.05 ns of uncertainty, the ECO's hold margin of 0.05 ns (0.065 ns since
+release 1.4) and 0.06 ns of derates, less the path's own 0.2 ns. The SRAM's
+branch scales with the registers' tree, so the offset at the fast corner is
+about 0.42 of that at the slow corner, and at least 0.85 ns is needed there.
+At the other end, every 0.1 ns of offset is taken from the input paths. At
 8.333 ns the tightest of them, an address input of bank 1, had 1.18 ns of
 setup at an offset of 0.94 ns, and the read path 1.8 ns. The partition keeps
 this offset at 7.5 ns. Its worst setup slack in the flow on the build of
 commit 524d808 is +0.688 ns, from a tracker register to a clock gate's
 enable, and no SRAM path is among its twenty worst. The balancing step aims
-at 1.0 ns. It moves each
-SRAM's clock pin up its branch until the pin is at least that early, then
-adds ``sg13g2_buf_2`` cells ahead of it until it is within half a buffer of
-the aim. The pin never moves onto the root gate's own net, because the gate
-drives that net weakly and a load there comes later rather than earlier.
+at 1.0 ns. It moves each SRAM's clock pin up its branch until the pin is at
+least that early, then adds ``sg13g2_buf_2`` cells ahead of it until it is
+within half a buffer of the aim. The pin never moves onto the root gate's
+own net, because the gate drives that net weakly and a load there comes
+later rather than earlier.
 
 =======================  =========================  =========================
 sinks                    target at the slow corner  target at the fast corner
