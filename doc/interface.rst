@@ -15,9 +15,9 @@ Clocks, resets and test
 =================  =====  ======  ========  ===================================
 port               dir    width   edge      meaning
 =================  =====  ======  ========  ===================================
-``clk``            in     1       west      core clock, 120 MHz
+``clk``            in     1       west      core clock, 120 or 133.33 MHz
 ``rst_n``          in     1       west      core reset, active low
-``clk_ctl``        in     1       east      control clock, 60 MHz, ``clk``/2
+``clk_ctl``        in     1       east      control clock, ``clk``/2
 ``rst_ctl_n``      in     1       east      control reset, active low
 ``scan_en``        in     1       west      scan shift enable
 ``test_mode``      in     1       west      test mode: reset bypass, SRAMs off

@@ -10,7 +10,8 @@ reaches into the design nor overrides a parameter.
 
 Each run is selected with ``+test=NAME`` and reads ``tests/cases/NAME/``
 (or the folder given by ``+case_dir=``). The clock period comes from
-``+period_ns`` (8.333 by default). A run ends with one ``BENCH PASS`` line, or
+``+period_ns`` (8.333 by default; sign-off passes each grade's period,
+8.333 or 7.5). A run ends with one ``BENCH PASS`` line, or
 with ``BENCH FAIL:`` and the reason at the first failed check. Before either,
 it prints a ``SUMMARY`` line with the number of checks, records, pixels
 compared, bursts and control port accesses.
