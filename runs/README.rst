@@ -425,6 +425,72 @@ RTL.
      - 0 (detailed route)
      - 728,390
      - 40,347
+   * - 2026-12-24
+     - f103c45, release 1.3's flow at 7.5 ns
+     - mwd_partition
+     - final
+     - +0.671 (flow)
+     - 0.000
+     - +0.101 (flow)
+     - not kept
+     - 0 (detailed route)
+     - 391,045
+     - 17,116
+   * - 2026-12-24
+     - f103c45, release 1.3's flow at 7.5 ns
+     - ketch_mwd
+     - final
+     - +0.030 (flow)
+     - 0.000
+     - +0.087 (flow)
+     - 0.099
+     - 0 (detailed route)
+     - 722,255
+     - 40,014
+   * - 2026-12-24
+     - 524d808, SRAM lead 0.3 ns, partition budgets
+     - mwd_partition
+     - final, sign-off at both grades
+     - +0.748 (sign-off, 7.5 ns)
+     - 0.000
+     - +0.105 (sign-off)
+     - 0.098
+     - 0 (detailed route)
+     - 387,146
+     - 17,317
+   * - 2026-12-24
+     - 524d808, SRAM lead 0.3 ns, partition budgets
+     - ketch_mwd
+     - final
+     - +0.196 (flow, 7.5 ns)
+     - 0.000
+     - +0.090 (flow)
+     - 0.099
+     - 0 (detailed route)
+     - 722,164
+     - 40,072
+   * - 2026-12-24
+     - 2eb8dc0, ECO hold margin 0.065 ns
+     - mwd_partition
+     - final, sign-off timing at both grades
+     - +0.673 (sign-off, 7.5 ns)
+     - 0.000
+     - +0.116 (sign-off)
+     - 0.098
+     - 0 (detailed route)
+     - 387,866
+     - 17,414
+   * - 2026-12-24
+     - 2eb8dc0, ECO hold margin 0.065 ns
+     - ketch_mwd
+     - final, sign-off timing at both grades
+     - +0.260 (sign-off, 7.5 ns)
+     - 0.000
+     - +0.096 (sign-off)
+     - 0.099
+     - 0 (detailed route)
+     - 720,701
+     - 39,384
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -524,5 +590,8 @@ Records
 * ``2026-12-23-top-setup.rst``, the top's setup margin and the flow's
   timing against sign-off's.
 * ``2026-12-24-release-1.3.rst``, the release run of release 1.3.
+* ``2026-12-24-closure-7.5ns.rst``, the layout closed at 7.5 ns: the
+  line-buffer SRAMs' lead, the partition's port budgets from the top's
+  paths, the hold margin and the finer step of the ``clk_ctl`` chain.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
