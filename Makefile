@@ -297,3 +297,4 @@ documents:
 
 include scripts/wide.mk
 include scripts/eco.mk
+include scripts/scroll.mk

@@ -446,6 +446,18 @@ def test_odd_move_hits_across_lanes():
     assert any((box.dx, box.dy) == (17, 16) for box in model.results[1].sent)
 
 
+def test_frame_time_of_a_grade():
+    import field_study
+    import periodic_rate
+    assert periodic_rate.budget_cycles(7.5, 120) == 1111111
+    plain = periodic_rate.frame_requests(block(grey(90), 64, 32))
+    assert mwd.stall_estimate([plain]) == 0
+    assert periodic_rate.frame_cycles(64, 32, 0) == 64 * 32 // 2 + 1
+    # the field study's worst pattern, back to back as the study counts it
+    description = dict(field_study.patterns())["stripes p10 r8 c3"]
+    row = periodic_rate.pattern_run(("stripes p10 r8 c3", description, 48, True))
+    assert row["pair_stall"] == 26151 and max(row["stall"]) == 14083
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
