@@ -214,7 +214,7 @@ module mwd_scroll_tb;
 
     // Glyphs are drawn from up to 22 strokes between nodes three columns and
     // two rows apart, in columns 0 to 6 and rows 3 to 11 of an 8x16 cell, so
-    // that a glyph reaches the column where the next one starts but one.
+    // one blank column separates two glyphs.
     function automatic void build_font();
         for (int y = 0; y < 9; y++)
             for (int x = 0; x < 7; x++) begin
