@@ -524,5 +524,9 @@ Records
 * ``2026-12-23-top-setup.rst``, the top's setup margin and the flow's
   timing against sign-off's.
 * ``2026-12-24-release-1.3.rst``, the release run of release 1.3.
+* ``2026-12-24-periodic-1080.rst``, the periodic patterns at 1920x1080
+  against the 120 Hz frame of the 133.33 MHz grade.
+* ``2026-12-24-scroll-120hz.rst``, a one-line scroll of 1080 rows at the
+  120 Hz cadence on the RTL, and the memory rate that the grade needs.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
