@@ -96,5 +96,5 @@ RTL, and none of these patterns was run at 1080 rows on the RTL or a
 netlist. The wide cases of the bench run 48-row frames of period-2 stripes
 and 8-pixel dots, which do not stall. Only the 320 patterns of the study
 were run, each scrolled by 4 rows, with the tracking settings of the
-study; other colours, periods, scroll distances and mixes of periodic and
+study. Other colours, periods, scroll distances and mixes of periodic and
 other content were not tried.
