@@ -21,8 +21,8 @@ The target runs ``model/periodic_rate.py``, which draws each pattern of
 ``model/field_study.py`` 1084 rows tall and takes rows 0 to 1079 and rows 4
 to 1083 as the frame pair, as the study does with its 48-row frames. The
 model's ``stall_estimate()`` is run on each frame alone, with the bank
-queues empty and the whole scrub pass ahead, because at 120 Hz the 74,311
-idle cycles between frames drain the queues and finish the scrub pass. A
+queues empty and the whole scrub pass ahead, because at 120 Hz some
+74,000 idle cycles between frames drain the queues and finish the scrub pass. A
 frame's time is its beats, the worse of the two stalls and the start cycle,
 times 7.5 ns. The table goes to ``build/periodic/periodic_1080.txt`` and
 every pattern's figures to ``periodic_1080.csv``. The run took 81 s on four
@@ -30,8 +30,8 @@ processes.
 
 ``--pairs`` also gives the stall of both frames back to back, which is the
 figure the field study prints. Run with ``--height 48`` it gives the
-study's figures again (26,151, 19,616 and 2,526 cycles for the three worst
-of its record), and the same 27 patterns stall at 48 and at 1080 rows. Per
+study's figures again (26,151, 19,616 and 2,526 cycles for stripes p10 r8
+c3, stripes p10 r8 c7 and dots p7 c6, as in its record), and the same 27 patterns stall at 48 and at 1080 rows. Per
 row that holds windows the worst pattern stalls 426.8 cycles at 48 rows and
 400.1 at 1080, so the short frames told the rate well, but only the full
 height gives the frame's time.
