@@ -593,5 +593,9 @@ Records
 * ``2026-12-24-closure-7.5ns.rst``, the layout closed at 7.5 ns: the
   line-buffer SRAMs' lead, the partition's port budgets from the top's
   paths, the hold margin and the finer step of the ``clk_ctl`` chain.
+* ``2026-12-24-periodic-1080.rst``, the periodic patterns at 1920x1080
+  against the 120 Hz frame of the 133.33 MHz grade.
+* ``2026-12-24-scroll-120hz.rst``, a one-line scroll of 1080 rows at the
+  120 Hz cadence on the RTL, and the memory rate that the grade needs.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
