@@ -253,7 +253,7 @@ weaknesses", and in *Ketch-MWD constraints*, section "Grades".
        8.33 ms is listed in the project's README and in *Integration
        notes*. The bank mapping is unchanged.
      - the model's study at 1080 rows (run record "Periodic content at
-       1080 rows")
+       1080 rows in the 133.33 MHz grade"): 15 of 320 patterns miss
    * - Verify bandwidth at 120 Hz. A one-line scroll of 1920x1080 needs
        1,021,440 verify beats a frame, 92% of the ``mem_`` port over the
        1,111,111 cycles of a frame (57% for the 120 MHz grade at 60 Hz).
@@ -264,7 +264,10 @@ weaknesses", and in *Ketch-MWD constraints*, section "Grades".
      - The grade states the sustained fabric rate that it needs, and the
        integration notes carry it.
      - a 1080-row scroll at the 120 Hz frame cadence with the memory
-       model's rate as a parameter (run record "One-line scroll at 120 Hz")
+       model's rate as a parameter (run record "Memory rate of the
+       133.33 MHz grade on a one-line scroll at 1080 rows"): no start of
+       frame held at 1.0 beats a cycle, one held at 0.5; records drop at
+       the verify queue from 1.0 down
    * - The plan scaled the external port delays by 0.9 and kept the
        uncertainty absolute. A partner built to 4.4 ns still delivers at
        4.4 ns at 133.33 MHz, so the limits would accept a ``mem_`` input

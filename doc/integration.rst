@@ -592,21 +592,45 @@ project's README.
 * The 133.33 MHz grade does not keep up with every content at 120 Hz. A
   1920x1080 frame leaves 74,311 cycles (6.7%) of the frame period for
   stalls, and periodic content stalls more in the hash table's banks. The
-  model's study at 1080 rows (run record "Periodic content at 1080 rows")
+  model's study at 1080 rows (run record "Periodic content at 1080 rows in the 133.33 MHz grade")
   finds these patterns slower than 8.33 ms a frame at 133.33 MHz:
 
-  TBD-FIGURE: the patterns of the 1080-row study whose frame time at
-  133.33 MHz exceeds 8.33 ms, with their frame times.
+  ====================  =========  =========
+  pattern               frame, ms  over, %
+  ====================  =========  =========
+  stripes p10 r8 c3     10.97      31.7
+  stripes p4 r16 c3     10.79      29.5
+  dots p16 c3           10.76      29.1
+  stripes p10 r8 c7     10.22      22.7
+  dots p12 c3           9.41       12.9
+  dots p16 c1           9.40       12.8
+  stripes p10 r8 c0     9.28       11.4
+  stripes p4 r32 c3     9.27       11.2
+  stripes p6 r8 c0      9.03       8.3
+  stripes p10 r8 c6     9.01       8.1
+  stripes p2 r16 c6     8.89       6.7
+  stripes p2 r16 c7     8.72       4.6
+  dots p10 c3           8.57       2.8
+  dots p12 c1           8.46       1.5
+  stripes p10 r8 c4     8.34       0.05
+  ====================  =========  =========
+
+  Fifteen of the 320 patterns miss the frame and twelve more stall within
+  it. Stripes of period p under a one-pixel rule every r rows and dot grids
+  of pitch p are named as in the field study, with their colour set c.
 
   When such content arrives, the pixel input holds ``pix_tready`` low for
   the stall cycles, and the capture path must wait for it.
-* The 133.33 MHz grade needs a memory fabric that sustains TBD-FIGURE beats
-  a cycle on ``mem_`` (run record "One-line scroll at 120 Hz"). A one-line
-  scroll of 1920x1080 needs 1,021,440 verify beats a frame, 92% of the
-  port's beats over a frame at 120 Hz, against 57% for the 120 MHz grade
-  at 60 Hz. A slower fabric lets the verification fall behind by frames,
-  until all four frame contexts are in use and ``pix_tready`` holds the
-  next start of frame.
+* The 133.33 MHz grade needs the fabric to give ``mem_`` its full rate, one
+  16-byte beat every cycle sustained (2.13 GB/s), and four frame buffers.
+  A one-line scroll of the whole 1920x1080 screen at 120 Hz reads about
+  1.09 million beats a frame, 0.985 of the frame's 1,111,111 cycles (run
+  record "Memory rate of the 133.33 MHz grade on a one-line scroll at 1080
+  rows"). Below that rate the block drops records rather than holding the
+  pixels: 16% of the scroll's records at 0.93 beats a cycle and a quarter
+  at 0.85, and 6% even at the full rate. Below 0.7 beats a cycle capture
+  rewrites buffers that are still read, and at 0.5 the pixel input holds a
+  start of frame.
 * The pins are held from release 1.1's pin files and no longer follow the
   netlist. A port keeps its pin even where its logic has moved away, and
   its wire can then only be buffered. ``scan_out[12]`` is the known case: it

@@ -1114,20 +1114,46 @@ the reference model and the first layouts.
   cycles each in the trial sign-off's bench). The bank mapping is
   unchanged, and the grade states the limit instead. The model's periodic
   study was run again at 1080 rows (run record "Periodic content at 1080
-  rows"), and these patterns take longer than 8.33 ms a frame at
+  rows in the 133.33 MHz grade"), and these patterns take longer than 8.33 ms a frame at
   133.33 MHz:
 
-  TBD-FIGURE: the patterns of the 1080-row study whose frame time at
-  133.33 MHz exceeds 8.33 ms, with their frame times.
-* The 133.33 MHz grade needs a faster memory fabric than the 120 MHz grade.
-  A one-line scroll of 1920x1080 needs 1,021,440 verify beats a frame, 92%
-  of the ``mem_`` port's beats over the 1,111,111 cycles of a frame at
-  120 Hz, against 57% for the 120 MHz grade at 60 Hz. At 0.85 beats a
-  cycle the verify backlog grows by about 90,000 cycles a frame, until the
-  four frame contexts are in use and ``pix_tready`` holds a start of frame.
-  The fabric must sustain TBD-FIGURE beats a cycle on ``mem_`` for the
-  grade to keep up with a scroll at 120 Hz (run record "One-line scroll at
-  120 Hz").
+  ====================  =========  =========
+  pattern               frame, ms  over, %
+  ====================  =========  =========
+  stripes p10 r8 c3     10.97      31.7
+  stripes p4 r16 c3     10.79      29.5
+  dots p16 c3           10.76      29.1
+  stripes p10 r8 c7     10.22      22.7
+  dots p12 c3           9.41       12.9
+  dots p16 c1           9.40       12.8
+  stripes p10 r8 c0     9.28       11.4
+  stripes p4 r32 c3     9.27       11.2
+  stripes p6 r8 c0      9.03       8.3
+  stripes p10 r8 c6     9.01       8.1
+  stripes p2 r16 c6     8.89       6.7
+  stripes p2 r16 c7     8.72       4.6
+  dots p10 c3           8.57       2.8
+  dots p12 c1           8.46       1.5
+  stripes p10 r8 c4     8.34       0.05
+  ====================  =========  =========
+
+  Fifteen of the 320 patterns miss the frame and twelve more stall within
+  it. Stripes of period p under a one-pixel rule every r rows and dot grids
+  of pitch p are named as in the field study, with their colour set c.
+* The 133.33 MHz grade needs the memory fabric's full rate. A one-line
+  scroll of a 1920x1080 screen at 120 Hz was run on the RTL with the
+  memory's sustained rate as a parameter (run record "Memory rate of the
+  133.33 MHz grade on a one-line scroll at 1080 rows"). Where the moved
+  area reaches the verifier as a few records, it reads about 1,095,000
+  beats a frame, 0.985 of the 1,111,111 cycles and more than the 1,021,440
+  that the rectangle alone needs. No start of frame was held at 1.0, 0.93,
+  0.85 or 0.7 beats a cycle. At 0.6 capture rewrote a frame buffer that a
+  frame in flight still read, and at 0.5 a start of frame was held for
+  496,391 cycles. The verify queue drops records before the frame contexts
+  fill, so a slower fabric shows as moves that are not verified: 6% of the
+  records at one beat a cycle, 16% at 0.93 and a quarter at 0.85. With the
+  sustained workload's tracking settings the scroll is cut into some 400
+  records a frame, and 39% of them drop even at the full rate.
 * The layout is closed at 7.5 ns, and the 120 MHz grade reads the same
   layout at 8.333 ns. Its cells, area and power are those of a layout
   repaired for 7.5 ns, and its setup slack is that of the 7.5 ns layout with
