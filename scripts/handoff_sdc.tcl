@@ -148,7 +148,8 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
         incr index 2
         continue
     }
-    if {[regexp {^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+)$} $line \
+    # A budget is a number, a variable or one bracketed expr without nested braces.
+    if {[regexp {^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\[expr \{[^{}\[\]]*\}\]|[^\s\[\]{}]+)\s+(.+)$} $line \
              -> indent direction name side value rest]} {
         if {![dict exists $helpers $name]} {
             error "hand-off SDC: \$$name in '$line' is no at_mean_arrival"
