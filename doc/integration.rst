@@ -464,10 +464,10 @@ at 1.25 times the sustained power of that grade.
 
 At the 120 MHz grade the flat grid analysis at 1.25 times the sustained power
 reads 110.2 mA a net, VDD 12.67 mV and VSS 14.72 mV of own drop, the worst
-wire 60.2% (Metal1) and via 13.0% of the 70% share (release 1.4 run).
+wire 60.2% (Metal1) and via 30.0% (TopVia2) of the 70% share (release 1.4 run).
 
 At the 133.33 MHz grade it reads VDD 14.07 mV and VSS 16.35 mV, the worst
-wire 66.9% (Metal1) and via 14.5% of the 70% share (release 1.4 run).
+wire 66.9% (Metal1) and via 33.3% (TopVia2) of the 70% share (release 1.4 run).
 
 Spare cells
 -----------

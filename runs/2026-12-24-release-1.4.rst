@@ -200,8 +200,8 @@ Project checks
    check-liberty (both)    PASS every port arc of the view within 30 ps of flat timing
    measure-idle (120)      idle_ratio: PASS, 7.16% (4.34 of 60.57 mW)
    measure-idle (133)      idle_ratio: PASS, 7.16% (4.82 of 67.30 mW)
-   check-grid (120)        VDD 12.665 mV, VSS 14.718 mV; wire 60.2%, via 13.0% of the share
-   check-grid (133)        VDD 14.071 mV, VSS 16.352 mV; wire 66.9%, via 14.5% of the share
+   check-grid (120)        VDD 12.665 mV, VSS 14.718 mV; wire 60.2%, via 30.0% (TopVia2) of the share
+   check-grid (133)        VDD 14.071 mV, VSS 16.352 mV; wire 66.9%, via 33.3% (TopVia2) of the share
    check-handoff-sdc       FAIL at both grades (above)
 
 ``wide-rtl`` and ``wide-netlist`` ran in the same loop and passed. The

@@ -5,17 +5,125 @@ reads the captured screen as a pixel stream, two pixels a cycle, finds the
 rectangles that moved since the previous frame by hashing every 16x16
 window and looking up anchor windows of the previous frame, verifies each
 rectangle against both frames in memory, and sends the verified moves out as
-64-bit records. It is built in IHP SG13G2 at 120 MHz as one top,
+64-bit records. It is built in IHP SG13G2 at 120 MHz and 133.33 MHz (release 1.4) as one top,
 `ketch_mwd`, with four identical hardened partitions, `mwd_partition`.
 
 ![routed top](doc/images/ketch_mwd_final.png)
 
-The routed top of release 1.3, 3060 x 2449.44 um: the four partitions
+The routed top of release 1.4 (final DEF equal to the release run's), 3060 x 2449.44 um: the four partitions
 along the south edge, the eight line-buffer SRAMs under the north edge, and
 the top's own logic in the band between them and in the north-east corner
 by the record and control ports. The routed partition is in
 `doc/images/mwd_partition_final.png`, and release 1.2's changed top in
 `doc/images/ketch_mwd_eco_final.png` and `doc/images/ketch_mwd_eco_change.png`.
+
+## Release 1.4
+
+Release 1.4 is built from commit deff3e6. It closes the one layout at 7.5 ns and signs
+it off twice, with the same netlists, DEFs and GDS: as the 120 MHz grade
+under `signoff/ketch_mwd.toml` and `signoff/mwd_partition.toml`, and as
+the 133.33 MHz grade under `signoff/ketch_mwd_133.toml` and
+`signoff/mwd_partition_133.toml`, whose limits differ from the 120 MHz
+grade's only in the periods (`clk` 7.5 ns, `clk_ctl` 15.0 ns). The faster
+grade takes 1920x1080 frames at 120 Hz (7.78 ms of the 8.33 ms frame); the
+120 MHz grade keeps 1920x1200 at 60 Hz. No unit, memory, mode, partition,
+interface, pin, outline or grid changed, and the RTL is release 1.3's.
+Release 1.3 is built from its own commit, 57b07a3, release 1.2 from
+87fe6a7 and release 1.1 from 730de0a.
+
+What changed, each with its run record:
+
+- Grades. The functional SDCs take the core period from `MWD_PERIOD_NS`,
+  7.5 ns unless a configuration sets it, so every stage of the layout runs
+  on the faster grade's constraints. The external delays and the
+  uncertainty are absolute and the same at both grades. `make signoff`
+  runs the four configurations as two lanes side by side, each a partition
+  and then its top, in `build/signoff/grade_120/` and `grade_133/`, so
+  that each top counts its own grade's partition power, and then every
+  project check once, or at each grade where the period matters
+  (`GRADE=120` or `GRADE=133`).
+- Line-buffer SRAM lead. At 7.5 ns release 1.3's top had +0.030 ns in the
+  flow, every worst path an SRAM read. The eight SRAMs are now aimed
+  0.3 ns ahead of the registers' mean (0.12 ns before), and on the
+  extracted wires an SRAM is delayed only while it stays 0.3 ns ahead
+  after a whole routed buffer. The derivation, the revised cap and the
+  SRAM input paths are in the specification (clock distribution) and
+  `runs/2026-12-24-closure-7.5ns.rst`.
+- Partition port budgets follow the top's paths at 7.5 ns, with 40% of
+  the period outside as the floor, and the specification now says the
+  same as the SDC (40% outside, not inside). The partition keeps its frozen
+  outline whatever area synthesis gives (same record).
+- Hold. The ECO repairs hold to 0.065 ns over the uncertainty, since at
+  0.05 ns the partition's fast-corner hold came out below release 1.3's
+  and flat timing read the record outputs 0.02 ns lower than the top
+  alone. A finer step of the `clk_ctl` chain (a chain buffer upsized)
+  keeps `clk_ctl` within `clk`'s spread at the fast corner where a whole
+  buffer would pass it at slow (same record).
+- `make check-hold-buffers` counts the top's hold buffers by class as the
+  partition's are, with a class for paths between `clk` and `clk_ctl`, at
+  most release 1.3's 1,528.
+- Content and memory at 120 Hz: the model's periodic study at 1080 rows
+  (`make periodic-1080`, `runs/2026-12-24-periodic-1080.rst`) and a
+  one-line scroll of 1080 rows at the 120 Hz cadence with the memory's
+  rate as a parameter (`make scroll-120hz MEM_RATE=...`, outside CI,
+  `runs/2026-12-24-scroll-120hz.rst`), below.
+- `make handoff` delivers one GDS, LEF and netlist for each level and each
+  grade's Liberty views and SDCs in `grade_120/` and `grade_133/`.
+- CI also runs `lock` and `design` on the 133.33 MHz configurations and
+  `--early` at each grade.
+
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran once at
+deff3e6 in a clean clone with an empty build folder and the locked files
+beside it (`runs/2026-12-24-release-1.4.rst`). Sign-off ended in
+**SIGNOFF PASS** for `mwd_partition`, `ketch_mwd`, `mwd_partition_133`
+and `ketch_mwd_133`, `lock` judged at each, and every project check
+passed but `check-handoff-sdc` at both grades, so `make signoff` exited
+2. **Release 1.4 therefore has no whole `make signoff` that passed at one
+commit.** The hand-off SDC writer split the partition's new budget
+expressions; 367e616 fixes it, and `make check-handoff-sdc GRADE=133` then
+passed on a build with the same final DEFs. The 120 MHz grade's hand-off
+SDC check and `make handoff` were not run again after the fix, and the
+hand-off folder of the release run holds partition SDCs that do not parse.
+Figures below are that run's unless named. CI passed on fff3118 in 728 s.
+
+133.33 MHz grade:
+
+| target | limit | release 1.4 | run |
+| --- | --- | --- | --- |
+| setup, func, slow | at least +0.10 ns at both levels and flat | top +0.260 ns (an SRAM read), partition +0.673 ns, flat +0.260 ns | whole sign-off; `make flat-timing` |
+| hold, fast | no worse than release 1.3 | top +0.094 ns, partition +0.116 ns, flat +0.093 ns | same |
+| line-buffer SRAM lead | 0.25 to 0.45 ns slow, 0.08 to 0.22 ns fast | 0.292 to 0.355 ns slow, 0.114 to 0.152 ns fast | `make measure-clock-tree` |
+| static IR drop per rail, grid | 24 mV at 1.25 times the grade's power | VDD 14.07 mV, VSS 16.35 mV | `make grid-power check-grid GRADE=133` |
+| current density | under 70% of the LEF's limits | worst wire 66.9% (Metal1), via 33.3% (TopVia2) | same |
+| IR drop in sign-off | within each level's share | top 0.72% of 1.2%, partition 0.022% of 0.4% | whole sign-off |
+| idle standard-cell power | at most 7.5% | 7.16% (4.82 of 67.30 mW) | `make measure-idle GRADE=133` |
+| sign-off power | (figure) | 98.62 mW, each partition 6.30 mW | whole sign-off |
+| periodic content at 1080 rows | frame within 8.33 ms | 15 of 320 patterns miss, worst 10.97 ms (stripes p10 r8 c3); list in the specification's weaknesses | `make periodic-1080` |
+| memory rate, one-line scroll at 120 Hz | no start of frame held at the stated rate, one below | stated rate one beat a cycle: no start held at 1.0; held at 0.5; records drop at the verify queue at every rate | `make scroll-120hz` |
+
+120 MHz grade, against release 1.3:
+
+| target | limit | release 1.4 | release 1.3 | run |
+| --- | --- | --- | --- | --- |
+| clock, top | 8.333 ns, slow and fast | +0.968 ns setup, +0.094 ns hold | +0.826, +0.082 | whole sign-off |
+| clock, partition | as above | +1.446 ns, +0.116 ns | +1.259, +0.109 | whole sign-off |
+| scan capture, 25 MHz | no negative slack | top +10.968, +0.094; partition +17.746, +0.116 | +10.335, +0.082; +17.152, +0.109 | whole sign-off |
+| port skew, top | 500 ps | 0.122 ns | 0.209 ns | whole sign-off |
+| flat timing | no negative slack | func +0.968 / +0.093 ns | +0.826 / +0.080 | `make flat-timing GRADE=120` |
+| clock balancing | specification's targets | met at slow and fast, both levels | met | `make measure-clock-tree` |
+| hold buffers | top at most 1,528, partition 300 | top 1,018, partition 247 | 1,528, 152 | `make check-hold-buffers` |
+| views | within 30 ps of flat | met at both grades | met | `make check-liberty` |
+| hand-off SDCs | within 5 ps | failed in the run (above); 133.33 MHz passed after the fix | met | `make check-handoff-sdc` |
+| idle | at most 7.5% | 7.16% | 7.22% | `make measure-idle GRADE=120` |
+| sign-off power | no higher than release 1.3 | 88.77 mW (partitions 5.67 mW) | 89.60 mW | whole sign-off |
+| grid | 24 mV; 70% share | VDD 12.67, VSS 14.72 mV; wire 60.2%, via 30.0% (TopVia2) | 13.50, 14.41 mV; 60.8%, 30.3% | `make check-grid GRADE=120` |
+| antenna margin | 180 | 169.93 top, 168.91 partition; strict deck 0 of 1,303 gates over 180, worst 169.9 (equal build) | 169.95, 169.66; 170.0 | `make check-antenna-margin`, `check-antenna-strict-margin` |
+| dangling wiring, pins, spares | none; pin files; near 1% | none; pins held; spares passed | same | `make check-dangling check check-spares` |
+| rate, lookup, scan, reset | 20,531 cycles; 8 cycles | passed (rate, lookup, 4 + 21 chains, reset-x) | same | project checks |
+| bench, coverage, mutants | no lower | passed in sign-off at both grades | same | whole sign-off |
+
+The grid's VSS drop at 120 MHz is 0.31 mV above release 1.3's, within its
+limit.
 
 ## Release 1.3
 
@@ -345,23 +453,22 @@ check were run again on it.
   its estimate. The specification gives the size as built, unit by unit,
   and why. Sign-off's size check passes, because it counts the synthesized
   logic cells. Function was neither padded nor cut.
-- Hold margins stay thin: +0.082 ns at the top and +0.109 ns in the
-  partition, at the fast corner.
-- A few figures are below release 1.2's, though within their limits: the
-  top's capture setup (+10.335 against +10.477 ns) and hold (+0.082
-  against +0.087 ns), the partition's capture setup (+17.152 against
-  +17.370 ns) and its functional setup (below).
-- The top's hold buffers rose to 1,528 from release 1.2's 1,152, mostly on
-  inputs of `u_merge` and `u_verify`; none is between the two clocks any
-  more (9 in release 1.2). The cause was not found. They draw almost
-  nothing while idle.
-- The partition's setup slack fell from +1.299 to +1.259 ns. With the hold
-  repair on global routes the routing stage's setup repair starts from a
-  better figure and resizes less, and a leaf clock gate's enable path in
-  the tracker is no longer sped up. The partition keeps 56 scan shift hold
-  buffers of its 152, on links with a few hundredths of a nanosecond of
-  real skew, and its output reference register is picked from arrivals
-  without wires.
+- Hold margins stay thin: about +0.1 ns at the top and in the partition,
+  at the fast corner. The ECO's hold margin of 0.065 ns, raised from
+  0.05 ns to keep release 1.3's figures, took the partition's hold
+  buffers from 150 to 247 (limit 300).
+- The 120 MHz grade reads a layout repaired for 7.5 ns. Its cells, area
+  and power are those of the faster grade's layout, and its setup slack is
+  the 7.5 ns slack with up to 0.833 ns added, so its worst path can be one
+  that does not scale with the period (the reset inputs' 2.0 ns bound).
+- The top's 133.33 MHz setup slack rests on a path from `mem_arready`, an
+  input that is not registered beside its pin, and on the SRAM reads, which
+  the lead alone keeps above +0.1 ns. The capture registers of the SRAM
+  reads stand up to 340 um from their SRAM's pins, which costs the read
+  about 0.1 ns of output load; they were not moved.
+- The partition keeps some scan shift hold buffers on links with a few
+  hundredths of a nanosecond of real skew, and its output reference
+  register is picked from arrivals without wires.
 - The flow's extraction reads nets over 200 ohm some 3% heavier than
   sign-off's (median, 10% at the 95th percentile), mostly as coupling, so
   the flow reads register paths on long wires about 0.08 ns slower than
@@ -387,9 +494,11 @@ check were run again on it.
 - The partition's free clock tree (31 buffers and 23 clock gates that
   synthesis put on the free clock for 30 registers) is now the largest
   idle item, some 0.38 mW an instance.
-- `clk_ctl`'s window against `clk`'s spread is narrow, so another layout
-  can miss one side by a few picoseconds. At the slow corner `clk_ctl`'s
-  mean now lies 0.055 ns after `clk`'s, where release 1.1's lay before it.
+- `clk_ctl`'s window against `clk`'s spread is narrow. The tighter tree of
+  release 1.4 (0.197 ns of `clk` spread at slow, 0.302 ns in release 1.3)
+  left no room for a whole chain buffer, and the first build missed the
+  fast corner by 3 ps; a chain buffer upsized to `buf_4` now gives the
+  finer step, on an estimate of 0.025 ns at slow and 0.010 ns at fast.
 - The top's spare distance is 343.0 um against its limit of 350 um.
 - The core reset passes two inverters that synthesis put after the
   test-mode bypass, so it is seven cells deep at every pin.
@@ -407,6 +516,15 @@ check were run again on it.
   periodic patterns, 27 stall with release 1.2's fields, seven of them more
   than with release 1.1's, the worst being vertical stripes of period 10
   under a rule every 8 rows (specification, section "Known weaknesses").
+  At 1920x1080 and 120 Hz on the 133.33 MHz grade, 15 of them miss the
+  frame (below); the figures are the model's estimate and none was run on
+  the RTL at that size.
+- A one-line scroll of 1080 rows at 120 Hz loses part of its verification:
+  the verify queue drops records before the frame contexts fill, 6% of
+  them at the memory's full rate and a quarter at 0.85 beats a cycle, and
+  39% with the sustained workload's tracking settings even at the full
+  rate. The scroll run covers one memory latency, a record sink that is
+  always ready and four frame buffers, on the RTL only.
 - `wide_stripes` and `wide_dots` make no lookups, so they guard against a
   fold of an even distance but cannot tell the fields apart, and
   `wide_text` compares no records, since most of them drop at the verify
@@ -447,10 +565,13 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`. Only a `signoff run` that
 ends in SIGNOFF PASS at every level signs the design off.
 
     make ci                  # the test command that CI runs
-    make signoff             # both levels to GDS, a whole sign-off run of each, and the project's checks
-    make handoff             # the hand-off views of both levels in build/handoff/
+    make signoff             # both levels to GDS, a whole sign-off run of each at each grade, and the project's checks
+    make handoff             # the hand-off views of both levels and both grades in build/handoff/
+    make flat-timing GRADE=120   # a check that depends on the period, at one grade (120 or 133, the default)
+    make periodic-1080       # the model's periodic patterns at 1920x1080 against the 120 Hz frame at 133.33 MHz
+    make scroll-120hz MEM_RATE=1.0   # a one-line scroll of 1080 rows at 120 Hz on the RTL, 40 frames (outside CI, about 25 minutes)
     make wide-rtl wide-netlist   # full-width cases on the RTL and on the final netlists, with the bank balance
-    make check-hold-buffers  # the partition's hold buffers by class, at most 300
+    make check-hold-buffers  # hold buffers by class, at most 300 (partition) and 1,528 (top)
     make check-dangling      # no routed end of a signal net that reaches nothing, at both levels
     make measure-power-classes   # idle and sustained power by class of cell, per level
     make eco-source eco-top eco-config eco-checks   # a metal-only change from eco/ (see eco/README.rst)
@@ -475,14 +596,15 @@ ends in SIGNOFF PASS at every level signs the design off.
     python3 model/test_model.py
 
 `make ci` runs the model's self-test, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the idle gate check,
-the partition flow through placement, the equivalence proof of that
-netlist against the RTL, `signoff run --early` on both levels, the
-floorplan check.
+lock,design,bench,coverage,mutants` at both levels of the 120 MHz grade,
+`--only lock,design` on the 133.33 MHz grade's configurations, the idle
+gate check, the partition flow through placement, the equivalence proof of
+that netlist against the RTL, `signoff run --early` on both levels at each
+grade, and the floorplan check.
 
-`make handoff` writes, for each level, the GDS, the LEF abstract, Liberty
-of functional and shift mode at slow, typical and fast, the final netlist
-with and without physical cells, SPEF for each corner, a stand-alone SDC
-for each mode and corner, a pin map, the project's reports and a manifest
+`make handoff` writes, for each level, the GDS, the LEF abstract, the
+final netlist with and without physical cells, SPEF for each corner, and
+for each grade Liberty of functional and shift mode at slow, typical and
+fast and a stand-alone SDC for each mode and corner, then a pin map, the project's reports and a manifest
 with the SHA-256 of every file, the commit and the stages that made them.
 `doc/integration.rst` says how to use them.
