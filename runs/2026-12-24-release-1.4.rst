@@ -19,10 +19,10 @@ The hand-off SDC writer took a port budget to be one word and split the
 partition's new budgets (``[expr {max($floor, 3.4)}]``), so the partition's
 functional hand-off SDCs did not parse (``extra characters after
 close-brace``). Commit 367e616 lets a budget be one bracketed expr;
-``make check-handoff-sdc GRADE=133`` then passed (12 runs within 5 ps) on
-a build of the same layout (final DEFs equal to the release run's). The
-120 MHz grade's hand-off SDC check and ``make handoff`` were not run again
-after the fix, and no whole ``make signoff`` passed at one commit.
+``make check-handoff-sdc GRADE=133`` and ``GRADE=120`` then passed (12 runs
+each within 5 ps) on a build of the same layout (final DEFs equal to the
+release run's). ``make handoff`` was not run again after the fix, and no
+whole ``make signoff`` passed at one commit.
 
 The final DEFs equal those of the working build of bc0291c, on which
 ``make check-antenna-strict-margin`` passed: 0 of 1,303 gates over 180,

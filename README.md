@@ -81,9 +81,10 @@ passed but `check-handoff-sdc` at both grades, so `make signoff` exited
 2. **Release 1.4 therefore has no whole `make signoff` that passed at one
 commit.** The hand-off SDC writer split the partition's new budget
 expressions; 367e616 fixes it, and `make check-handoff-sdc GRADE=133` then
-passed on a build with the same final DEFs. The 120 MHz grade's hand-off
-SDC check and `make handoff` were not run again after the fix, and the
-hand-off folder of the release run holds partition SDCs that do not parse.
+and `make check-handoff-sdc GRADE=120` then passed (12 runs each, within
+5 ps) on a build with the same final DEFs. `make handoff` was not run again
+after the fix, so the release run's hand-off folder holds partition SDCs
+that do not parse.
 Figures below are that run's unless named. CI passed on fff3118 in 728 s.
 
 133.33 MHz grade:
@@ -113,7 +114,7 @@ Figures below are that run's unless named. CI passed on fff3118 in 728 s.
 | clock balancing | specification's targets | met at slow and fast, both levels | met | `make measure-clock-tree` |
 | hold buffers | top at most 1,528, partition 300 | top 1,018, partition 247 | 1,528, 152 | `make check-hold-buffers` |
 | views | within 30 ps of flat | met at both grades | met | `make check-liberty` |
-| hand-off SDCs | within 5 ps | failed in the run (above); 133.33 MHz passed after the fix | met | `make check-handoff-sdc` |
+| hand-off SDCs | within 5 ps | failed in the run (above); both grades passed after the fix on the same layout | met | `make check-handoff-sdc` |
 | idle | at most 7.5% | 7.16% | 7.22% | `make measure-idle GRADE=120` |
 | sign-off power | no higher than release 1.3 | 88.77 mW (partitions 5.67 mW) | 89.60 mW | whole sign-off |
 | grid | 24 mV; 70% share | VDD 12.67, VSS 14.72 mV; wire 60.2%, via 30.0% (TopVia2) | 13.50, 14.41 mV; 60.8%, 30.3% | `make check-grid GRADE=120` |
