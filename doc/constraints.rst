@@ -282,7 +282,7 @@ before it reads the SDC to leave them out, and writes one view a session for
 the slow, typical and fast corners.
 
 The shift views of both levels are written the same way from the shift
-SDCs, by ``scripts/shift_view.tcl`` in a stage of their own, so that the
+SDCs, by ``scripts/timing_view.tcl`` in a stage of their own, so that the
 functional views, which the top's synthesis reads, stay as they are. The
 top's shift view reads the partition by its shift view.
 

@@ -115,8 +115,8 @@ Running it
 target                     what it does
 =========================  ============================================================
 ``grid-power``             sign-off power runs for each partition instance, the top's
-                           sustained window and the top's tail, under ``build/grid/power``
-``check-grid``             the flat analysis of the routed chip, report ``build/grid/flat.rpt``
+                           sustained window and the top's tail, under ``build/grid/grade_<G>/power``
+``check-grid``             the flat analysis of the routed chip, report ``build/grid/grade_<G>/flat.rpt``
 ``check-grid-partition``   the partition alone, fed over its own TopMetal1 pins, for its
                            current density
 ``check-grid-selftest``    known drops and tap currents of one inverter on a rail, and

@@ -405,7 +405,7 @@ Proofs of mutants
 Some survivors of the mutation check are expected to change no output, and
 we check that with the equivalence checker instead of a test. ``make -f
 tools/mutant_proofs.mk mutant-proofs`` rebuilds each of them from its line in
-``build/signoff/<level>/mutants/mutants.csv``, which the mutation check of
+``build/signoff/grade_133/<level>/mutants/mutants.csv``, which the mutation check of
 the sign-off run writes. ``scripts/mutant_copy.py`` copies the level's RTL
 into ``build/mutant_proofs/<name>/rtl`` and applies the change at the file,
 line and text that the line gives, and it fails when these do not match the

@@ -85,7 +85,8 @@ and `make check-handoff-sdc GRADE=120` then passed (12 runs each, within
 5 ps) on a build with the same final DEFs. `make handoff` was not run again
 after the fix, so the release run's hand-off folder holds partition SDCs
 that do not parse.
-Figures below are that run's unless named. CI passed on fff3118 in 728 s.
+Figures below are that run's unless named. CI (`.ci/run` in a clean clone
+with an empty HOME) passed on fff3118 in 728 s and on 2f04d1a in 730 s.
 
 133.33 MHz grade:
 
