@@ -356,8 +356,10 @@ and its partner one reset. A power-on sequence is:
 #. Release both. Every port works from the cycle after its synchronizer
    releases.
 #. The core clears its hash table: every bank writes its 512 words with
-   two empty entries, which takes 512 cycles of ``clk``, and holds
-   ``pix_tready`` low meanwhile. The pixel source only has to wait for
+   two empty entries, which takes 512 cycles of ``clk``. During the clear
+   the input buffer can take a start of frame and one more beat before
+   ``pix_tready`` falls, and that frame starts when the clear ends. The
+   beats are held, not lost, so the pixel source only has to follow
    ``pix_tready``, as AXI requires anyway.
 #. Software writes the configuration and sets ``ENABLE`` (below). The
    first frame that starts with ``ENABLE`` set is frame 0.

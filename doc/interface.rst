@@ -116,13 +116,16 @@ port               dir    width   meaning
 Write address and write data may arrive in either order or together. The
 port takes one write at a time: ``csr_awready`` and ``csr_wready`` are high
 while that channel's half of the next write has not arrived and no write
-response is waiting. The register is written in the cycle after both
-halves are in, and ``csr_bvalid`` rises with it. Reads work alike, one at a
-time: ``csr_arready`` is high while no read data is waiting, and ``csr_rvalid`` rises two cycles after the address is taken,
-because every input is first captured in a register at its pin. A read and a
-write that are taken in the same cycle on one register return the value
-from before the write. Byte enables apply to read-write registers; a write
-with no byte enable set changes nothing and answers OKAY.
+response is waiting. Reads work alike, one at a time: ``csr_arready`` is high
+while no read data is waiting. Every input is first captured in a register
+at its pin. ``csr_bvalid`` rises, and the register takes its new value, at
+the ``clk_ctl`` edge after the one at which the write's last half is
+taken. ``csr_rvalid`` rises at the edge after the one at which the address
+is taken. A read and a write that are taken in the same cycle on one
+register return the value from before the write. A read taken at any later
+edge returns the new value. Byte enables apply to read-write registers,
+and a write to a read-write register with no byte enable set changes
+nothing and answers OKAY.
 
 Records
 -------
@@ -291,12 +294,14 @@ port                   dir    width   meaning
 ``out_data``           out    68      closed record (below)
 ``out_ready``          in     1       the merge takes it when both are high
 ``insert_drop``        out    2       one pulse per dropped insert, per bank
-``candidate_drop``     out    1       one pulse per dropped candidate
+``candidate_drop``     out    1       one pulse per dropped candidate, in
+                                      the cycle after it reaches the
+                                      tracker's input register
 =====================  =====  ======  =========================================
 
-A partition takes every request presented with its valid high; the top
-stops presenting requests in the cycle in which it sees ``req_ready``
-low.
+A partition takes every request presented with its valid high. The top
+samples ``req_ready`` at the edge at which it loads its lane registers, so
+one more cycle of requests can follow its fall.
 
 Request on a lane:
 
@@ -306,8 +311,10 @@ bits       field       meaning
 [0]        lookup      look up the previous generation
 [1]        insert      insert this window's tile
 [2]        end         end marker of a frame (lookup and insert clear);
-                       sent to every partition, both banks
-[3]        bank        W[0]
+                       sent to every partition as one request, on lane
+                       0, which the partition gives to both banks
+                       whatever its bank bit
+[3]        bank        bit 0 of the folded bank field, W[0] XOR W[11]
 [12:4]     bucket      W[11:3]
 [28:13]    tag         W[27:12]
 [30:29]    gen         generation of the request's frame, N mod 4

@@ -42,7 +42,7 @@ Frames and positions
 Pixels arrive two per beat on the pixel stream. Beat b of a line carries
 the pixels at x = 2b and x = 2b+1. A frame is ``HEIGHT`` lines of
 ``WIDTH`` pixels, both copied from the control registers at the frame's
-first beat. ``WIDTH`` is a multiple of 16 from 16 to 1920 and ``HEIGHT``
+start. ``WIDTH`` is a multiple of 16 from 16 to 1920 and ``HEIGHT``
 lies from 16 to 1200. A 1920x1200 frame is 1,152,000 beats.
 
 Every position below is that of a window's bottom-right pixel. A window at
@@ -297,7 +297,8 @@ icons between them are never compared.
 A record *closes* when the raster has passed it: in the first cycle in
 which the row of the window hash output, ``raster_y``, exceeds
 rec.y1 + ``CLOSE_ROWS``. A closing record no longer takes candidates and
-leaves for the merge, one record a cycle, lowest number first. With
+leaves for the merge, one record a cycle, lowest number first, and keeps
+its place until the merge takes it. With
 ``CLOSE_ROWS`` of at least ``JOIN_GAP`` + 16 no later candidate could have
 joined it. At small frame widths a row lasts only a few cycles, and a
 candidate still queued in a bank when its record closes then opens a new
@@ -327,7 +328,10 @@ the same rule as in the tracker (equal displacement, same cell, within
 no slot takes a free one. When all slots are taken it goes on to the
 verify queue unmerged and is counted in ``MERGE_BYPASSES``. A slot closes
 when ``raster_y`` exceeds slot.y1 + ``CLOSE_ROWS`` + 32, which leaves the
-four trackers time to close their parts of the same motion. Like the
+four trackers time to close their parts of the same motion. A part that
+reaches the merge after its motion's slot has closed takes a slot of its
+own, so one motion can leave as several records, which may overlap. Each
+is verified. Like the
 tracker, the merge takes nothing from a partition that has sent its end
 marker until all four have; it then closes every slot and queues the
 frame's end.
@@ -354,7 +358,7 @@ Frame buffers
 Frame N is expected in buffer N mod ``FB_COUNT`` (3 or 4 buffers), at
 ``FB_BASE`` of that buffer, one 32-bit word a pixel, line pitch
 ``FB_STRIDE``. The addresses are copied into the frame's context at its
-first beat and stay with its records until its frame-end record leaves.
+start and stay with its records until its frame-end record leaves.
 A one-line scroll of a full screen closes its top-left record near row
 1024 and leaves most of its 1,136,640 read beats for the next frame, so a
 frame is often still verified while the next one is captured. Both
@@ -364,8 +368,8 @@ record has left, which needs at least three buffers.
 Frame contexts and the frame-end record
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each frame in flight holds one of four frame contexts, from its first
-beat until its frame-end record is accepted on ``rec_``. The context
+Each frame in flight holds one of four frame contexts, from its start
+until its frame-end record is accepted on ``rec_``. The context
 keeps the buffer addresses, the frame number and the frame's counts.
 When all four are in use, the pixel input holds the next start of frame
 until one is free. Its two-beat input buffer can still take the start of
@@ -416,7 +420,11 @@ context and a frame number, and expects ``HEIGHT`` lines of ``WIDTH``/2
 beats with ``pix_tlast`` on the last beat of every line. A frame that
 starts while ``ENABLE`` is clear, or with ``WIDTH`` or ``HEIGHT`` out of
 range, is consumed and ignored: it gets no number, no context and no
-frame-end record, and an out-of-range size counts a framing error.
+frame-end record, its beats are not counted in ``DROPPED_BEATS``, and an
+out-of-range size counts a framing error. A frame starts, and copies the
+per-frame registers, one or two ``clk`` edges after its first beat is
+taken, or, while the pixel input is held (the clear after ``rst_n``, a
+nearly full bank queue, no free frame context), when the hold ends.
 
 Framing errors end the frame at the offending beat:
 
@@ -427,7 +435,8 @@ case                         outcome
                              beat starts the next frame
 ``pix_tlast`` early          the frame ends with its error flag set; the
 (short line)                 beat and all beats up to the next start of
-                             frame are dropped
+                             frame are dropped, and ``DROPPED_BEATS``
+                             counts the beats after the offending one
 no ``pix_tlast`` on a        as for a short line
 line's last beat (long
 line)
@@ -461,15 +470,17 @@ synchronizer releases, every port works from the next cycle.
 * abandons read bursts in flight. AXI ties the interface's reset to its
   partner's, so the memory fabric is reset with ``rst_n`` and owes no
   beats afterwards;
-* clears the hash table (512 cycles with ``pix_tready`` low) and restarts
-  frame numbers at 0;
+* clears the hash table in 512 cycles, during which the input buffer can
+  take a start of frame and one more beat before ``pix_tready`` falls;
+  that frame starts when the clear ends;
+* restarts frame numbers at 0;
 * drops pixel beats until the next start of frame;
 * leaves the control registers as they were.
 
 ``rst_ctl_n`` alone resets the control registers to their reset values
 and ends any ``csr_`` transfer in progress without a response. The running
 frame is untouched, because the core copied its configuration at the
-frame's first beat. The next start of frame copies the reset values, in
+frame's start. The next start of frame copies the reset values, in
 which ``ENABLE`` is clear, so frames are ignored until the registers are
 written again.
 
@@ -725,9 +736,10 @@ Throughput
 ----------
 
 The pixel path takes a beat every cycle: two pixels a cycle, so a
-1920x1200 frame takes 1.15 million cycles and a 256x160 frame 20,480. Starting a frame and ending one each take a
-cycle in which no beat is taken, so a frame costs its beats plus two
-cycles. Otherwise the pixel path slows only when a bank queue fills (bank
+1920x1200 frame takes 1.15 million cycles and a 256x160 frame 20,480. Starting a frame takes a
+cycle in which no beat is taken, so a frame costs its beats plus one
+cycle. A frame ended by ``pix_tuser`` in mid-frame, and an ignored frame,
+cost one more cycle at their end. Otherwise the pixel path slows only when a bank queue fills (bank
 conflicts on pathological content), during the clear after reset, for a
 scrub pass that a small frame cannot hide, or when all four frame
 contexts are in use.

@@ -255,26 +255,24 @@ not where such a cycle shows at the pins. The bench allows two stall cycles at
 each frame boundary, counted over the boundary's next four beats, as described
 above.
 
-Whether beats outside a frame also count as a framing error, and whether the
-beat at a line fault or the beats of an ignored frame count in
-``DROPPED_BEATS``, is not fixed by the specification. The bench accepts each
-reading in its own check, and the model's ``counters.hex`` decides where it
-gives a figure. The model counts a missing start of frame in
+The specification counts in ``DROPPED_BEATS`` the beats that wait for a
+start of frame and the beats after a line fault's offending beat, but not
+the offending beat or the beats of an ignored frame, and beats outside a
+frame are no framing error. The bench is looser: it accepts either reading
+of each of these in its own check, and the model's ``counters.hex`` decides
+where it gives a figure. The model counts a missing start of frame in
 ``DROPPED_BEATS`` only.
 
-The interface puts the write response in the cycle after both halves of a
-write are in, and read data in the cycle after the address. The bench accepts
+The interface puts the write response, and the register's new value, at the
+``clk_ctl`` edge after the one at which the write's last half is taken, and
+read data at the edge after the one at which the address is taken. The bench accepts
 either response one or two ``clk_ctl`` cycles after the handshake that
 completes the request, and fails it later than that.
 
-The input buffer holds two beats. With all four frame contexts in use it takes
-the next start of frame, and the beat after it, before ``pix_tready`` falls,
-just as it does during the table clear. The specification says that
-``pix_tready`` stays low in that case. We read that rule as the team reads the
-clear: the bench allows the two beats, fails a third, and checks through
-``STATUS`` that the frame has not started. If the stricter reading is meant,
-the pixel input must hold ``pix_tready`` low while it waits for a start of
-frame with no context free.
+The input buffer holds two beats. With all four frame contexts in use, as
+during the table clear, it takes the next start of frame and the beat after
+it before ``pix_tready`` falls. The bench allows the two beats, fails a
+third, and checks through ``STATUS`` that the frame has not started.
 
 The specification bounds when a record closes and when its merge slot closes,
 but not how long the compare then takes. The small case's lone pixel has

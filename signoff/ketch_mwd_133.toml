@@ -101,21 +101,22 @@ what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
 reason = "AXI4-Lite registers are word aligned; the two low address bits are ignored"
 
-# both resets assert asynchronously and release through a two-stage
-# synchronizer of clk; in test_mode the synchronizers are bypassed
+# each reset passes a two-stage synchronizer on edges of its own clock (clk
+# for rst_n, clk_ctl for rst_ctl_n) at assertion and at release; in
+# test_mode the synchronizers are bypassed
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_core.stage"]
 modes = ["func"]
-reason = "core reset, asynchronous assertion and synchronized release"
+reason = "core reset, asserted and released through a two-stage synchronizer of clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ctl_n"]
 to = ["u_reset_ctl.stage"]
 modes = ["func"]
-reason = "control port reset, asynchronous assertion and synchronized release"
+reason = "control port reset, asserted and released through a two-stage synchronizer of clk_ctl"
 
 # read bursts start on 16-byte beats and are at most 16 beats long
 [[allow]]
