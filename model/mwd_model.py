@@ -157,16 +157,64 @@ def window_hashes(columns):
     return windows
 
 
-class FrameHashes:
-    """Hashes and request flags of every window of one frame."""
+# Frames ended by a framing error
+#
+# Such a frame is cut at (row, taken): rows above the row are complete, and
+# the row's pixels 0 to taken - 1 were taken. A window is real only when all
+# its pixels were taken, so it ends above the row, or in it left of taken.
+# Every real window is hashed and judged as in a complete frame.
 
-    def __init__(self, pixels, flat_rule=True, suppression=True, flat_odd_only=False):
+def framing_cut(width, fault, row, beat=None):
+    """(row, taken) of a frame ended by a framing error in the given row.
+
+    fault is "start" for pix_tuser at the row's beat, "short" for an early
+    pix_tlast on that beat and "long" for a missing pix_tlast on the row's
+    last beat. The offending beat is never taken: a start or a short line
+    leaves beats 0 to beat - 1, a long line drops its last beat.
+    """
+    last = width // 2 - 1
+    if fault == "long":
+        return row, width - 2
+    if fault == "start" and 0 <= beat <= last and (row or beat):
+        return row, 2 * beat
+    if fault == "short" and 0 <= beat < last:
+        return row, 2 * beat
+    raise ValueError(f"no framing error {fault!r} at beat {beat} of row {row}")
+
+
+def check_cut(cut, width, height):
+    if cut is None:
+        return None
+    row, taken = cut
+    if not 0 <= row < height or not 0 <= taken < width or taken % 2:
+        raise ValueError(f"cut {cut} does not fit a {width}x{height} frame of two-pixel beats")
+    return int(row), int(taken)
+
+
+def taken_windows(width, height, cut):
+    """True where a window's pixels were all taken before the cut."""
+    ys = np.arange(height)[:, None]
+    xs = np.arange(width)[None, :]
+    row, taken = cut
+    return (ys < row) | ((ys == row) & (xs < taken))
+
+
+class FrameHashes:
+    """Hashes and request flags of every window of one frame.
+
+    cut, when given, is the (row, taken) of a frame ended by a framing error,
+    and only windows whose pixels were all taken exist.
+    """
+
+    def __init__(self, pixels, flat_rule=True, suppression=True, flat_odd_only=False,
+                 cut=None):
         self.pixels = np.asarray(pixels, dtype=np.uint32) & 0xFFFFFF
         height, width = self.pixels.shape
         if width % 16 or not 16 <= width <= 1920 or not 16 <= height <= 1200:
             raise ValueError(f"frame size {width}x{height} out of range")
         self.width = width
         self.height = height
+        self.cut = check_cut(cut, width, height)
         self.digests = digests(self.pixels)
         self.columns = column_hashes(self.digests)
         self.windows = window_hashes(self.columns)
@@ -174,6 +222,8 @@ class FrameHashes:
         ys = np.arange(height)[:, None]
         xs = np.arange(width)[None, :]
         self.exists = (ys >= 15) & (xs >= 15)
+        if self.cut is not None:
+            self.exists &= taken_windows(width, height, self.cut)
 
         # degenerate columns and flat windows
         self.degenerate = self.columns == rotl32(self.columns, 8)
@@ -449,8 +499,10 @@ def cluster_raster(candidates, height, close_rows, join_gap, records=RECORDS,
                    merge_slots=MERGE_SLOTS):
     """Tracker and merge in raster order.
 
-    candidates: (partition, Box) in raster order of their windows. Returns
-    the records leaving the merge and the figures of the run.
+    candidates: (partition, Box) in raster order of their windows. height is
+    the number of rows the raster passes before the frame end, which is the
+    cut row + 1 in a frame ended by a framing error. Returns the records
+    leaving the merge and the figures of the run.
     """
     trackers = [Tracker(records) for _ in range(4)]
     merge = Merge(merge_slots)
@@ -513,10 +565,11 @@ def read_beats(box):
 class FrameResult:
     """Everything the model found in one frame."""
 
-    def __init__(self, number, width, height, close_rows, join_gap):
+    def __init__(self, number, width, height, close_rows, join_gap, cut=None):
         self.number = number
         self.width = width
         self.height = height
+        self.cut = cut
         self.close_rows = close_rows
         self.join_gap = join_gap
         self.requests = None
@@ -556,14 +609,20 @@ class Model:
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.results = []
 
-    def run_frame(self, pixels, close_rows=None, join_gap=None):
-        """One frame; close_rows and join_gap default to the model's own."""
+    def run_frame(self, pixels, close_rows=None, join_gap=None, cut=None):
+        """One frame; close_rows and join_gap default to the model's own.
+
+        cut is the (row, taken) of a frame ended by a framing error (see
+        framing_cut). Its real windows make requests, and the rest of the
+        frame is closed as a complete one, with the error flag set.
+        """
         number = self.frame_number
         generation = number % 4
         close_rows = self.close_rows if close_rows is None else close_rows
         join_gap = self.join_gap if join_gap is None else join_gap
-        hashes = FrameHashes(pixels, self.flat_rule, self.suppression, self.flat_odd_only)
-        result = FrameResult(number, hashes.width, hashes.height, close_rows, join_gap)
+        hashes = FrameHashes(pixels, self.flat_rule, self.suppression, self.flat_odd_only, cut)
+        result = FrameResult(number, hashes.width, hashes.height, close_rows, join_gap,
+                             hashes.cut)
         figures = result.figures
         requests = hashes.requests()
         result.requests = requests
@@ -619,8 +678,9 @@ class Model:
         figures["live_entries"] = self.table.live_entries()
         figures["candidates"] = len(result.candidates)
 
+        raster_rows = hashes.height if hashes.cut is None else hashes.cut[0] + 1
         leaving, cluster_figures = cluster_raster(
-            result.candidates, hashes.height, close_rows, join_gap,
+            result.candidates, raster_rows, close_rows, join_gap,
             self.records, self.merge_slots)
         figures.update(cluster_figures)
         result.leaving = leaving
@@ -631,10 +691,13 @@ class Model:
                 result.sent.append(box)
             else:
                 result.rejected.append(box)
-        result.end_word = frame_end_word(number, 0, len(result.sent), len(result.rejected))
+        error = hashes.cut is not None
+        result.end_word = frame_end_word(number, int(error), len(result.sent),
+                                         len(result.rejected))
 
         counters = self.counters
         counters["FRAMES"] += 1
+        counters["FRAMING_ERRORS"] += int(error)
         counters["INSERT_DROPS"] += outcomes["dropped"]
         counters["CANDIDATE_DROPS"] += cluster_figures["candidate_drops"]
         counters["MERGE_BYPASSES"] += cluster_figures["merge_bypasses"]
@@ -646,11 +709,14 @@ class Model:
         self.results.append(result)
         return result
 
-    def run(self, frames, settings=None):
-        """settings[i] is (close_rows, join_gap) of frame i, or None for the model's own."""
+    def run(self, frames, settings=None, cuts=None):
+        """settings[i] is (close_rows, join_gap) of frame i, or None for the model's own.
+
+        cuts[i] is the cut of frame i, or None for a complete frame.
+        """
         for index, pixels in enumerate(frames):
             close_rows, join_gap = settings[index] if settings else (None, None)
-            self.run_frame(pixels, close_rows, join_gap)
+            self.run_frame(pixels, close_rows, join_gap, cuts[index] if cuts else None)
         return self.results
 
 
@@ -993,16 +1059,18 @@ def verify_queue_estimate(leaving_per_frame, frame_ends, latency=40):
 
 
 def analyse(frames, close_rows, join_gap, seeds=(1, 2, 3), extras=(4, 16, 48),
-            model_results=None, settings=None):
+            model_results=None, settings=None, cuts=None):
     """Runs the raster-order model and a set of cycle estimates with other orders.
 
-    settings gives (close_rows, join_gap) per frame where a case changes them.
-    Returns the figures used to choose a case's compare mode and counters.
+    settings gives (close_rows, join_gap) per frame where a case changes them,
+    and cuts the cut of each frame ended by a framing error. The cycle
+    estimate times a cut frame at its full size. Returns the figures used to
+    choose a case's compare mode and counters.
     """
     frames = [np.asarray(frame, dtype=np.uint32) & 0xFFFFFF for frame in frames]
     if model_results is None:
         model = Model(close_rows, join_gap)
-        model_results = model.run(frames, settings)
+        model_results = model.run(frames, settings, cuts)
     starts, markers, waiting, marker_waits = bank_schedule(model_results)
     first_cycles = frame_starts(model_results)
 
@@ -1054,7 +1122,7 @@ def analyse(frames, close_rows, join_gap, seeds=(1, 2, 3), extras=(4, 16, 48),
     records_variants = {}
     for records in (8, 24):
         model = Model(close_rows, join_gap, records=records)
-        other = model.run(frames, settings)
+        other = model.run(frames, settings, cuts)
         records_variants[records] = all(
             sorted(b.record_word() for b in o.sent) == r for o, r in zip(other, reference))
 

@@ -458,6 +458,109 @@ def test_frame_time_of_a_grade():
     row = periodic_rate.pattern_run(("stripes p10 r8 c3", description, 48, True))
     assert row["pair_stall"] == 26151 and max(row["stall"]) == 14083
 
+def noise(width, height, seed):
+    rng = np.random.default_rng(seed)
+    return rng.integers(0, 1 << 24, size=(height, width)).astype(np.uint32)
+
+
+def test_cut_in_each_lane_of_a_word():
+    # a start of frame at beat b of row 20 leaves pixels 0 to 2b - 1 of the
+    # row, so its last window ends at x = 2b - 1; beats 28 to 31 are the
+    # four lanes of the word of pixels 56 to 63
+    frame = noise(64, 32, 31)
+    for lane in range(4):
+        beat = 28 + lane
+        cut = mwd.framing_cut(64, "start", 20, beat)
+        assert cut == (20, 56 + 2 * lane)
+        hashes = mwd.FrameHashes(frame, cut=cut)
+        ys, xs = np.nonzero(hashes.exists)
+        assert ys.max() == 20 and xs[ys == 20].max() == 55 + 2 * lane
+        assert hashes.exists.sum() == 5 * 49 + (41 + 2 * lane)
+
+
+def test_cut_keeps_the_window_of_the_last_taken_pixel():
+    # tile on the grid in frame 0, then with its window on the last pixel
+    # taken in the cut row: one verified record, in a frame flagged as an error
+    tile = anchor_tile(14)
+    first = block(grey(60), 64, 32)
+    first[0:16, 0:16] = tile
+    for lane in range(4):
+        last = 55 + 2 * lane
+        second = block(grey(60), 64, 32)
+        second[5:21, last - 15:last + 1] = tile
+
+        model = mwd.Model()
+        results = model.run([first, second], cuts=[None, (20, last + 1)])
+        assert [box.key() for box in results[1].sent] == [(last - 15, 5, last, 20, last - 15, 5)]
+        assert results[1].end_word == mwd.frame_end_word(1, 1, 1, 0)
+        assert model.counters["FRAMING_ERRORS"] == 1 and model.counters["RECORDS_SENT"] == 1
+
+        # one beat earlier the window is not real: no lookup, no record
+        model = mwd.Model()
+        results = model.run([first, second], cuts=[None, (20, last - 1)])
+        requests = results[1].requests
+        assert not ((requests["x"] == last) & (requests["y"] == 20)).any()
+        assert not results[1].candidates and not results[1].sent
+        assert results[1].end_word == mwd.frame_end_word(1, 1, 0, 0)
+
+
+def test_long_line_drops_its_last_beat():
+    assert mwd.framing_cut(64, "long", 29) == (29, 62)
+    hashes = mwd.FrameHashes(noise(64, 32, 32), cut=(29, 62))
+    assert hashes.exists[29, 61] and not hashes.exists[29, 62:].any()
+    assert not hashes.exists[30:].any()
+    assert hashes.exists.sum() == 14 * 49 + 47
+
+
+def test_no_window_past_the_cut():
+    frame = noise(48, 40, 33)
+    complete = mwd.FrameHashes(frame).requests()
+    for row, taken in ((15, 0), (15, 16), (22, 30), (39, 46), (30, 0)):
+        requests = mwd.FrameHashes(frame, cut=(row, taken)).requests()
+        assert ((requests["y"] < row) | ((requests["y"] == row) & (requests["x"] < taken))).all()
+        real = (complete["y"] < row) | ((complete["y"] == row) & (complete["x"] < taken))
+        for key, values in complete.items():
+            assert (requests[key] == values[real]).all(), (row, taken, key)
+    # a cut at the start of row 15 leaves no window at all
+    assert not mwd.FrameHashes(frame, cut=(15, 0)).exists.any()
+
+
+def test_uncut_frame_is_unchanged():
+    frame = noise(48, 40, 34)
+    assert mwd.FrameHashes(frame).cut is None
+    assert mwd.FrameHashes(frame, cut=(39, 46)).exists.sum() == mwd.FrameHashes(frame).exists.sum() - 2
+    model = mwd.Model()
+    assert model.run_frame(frame).end_word == mwd.frame_end_word(0, 0, 0, 0)
+    assert model.counters["FRAMING_ERRORS"] == 0
+
+
+def test_start_and_short_line_cut_alike():
+    frame = noise(64, 32, 35)
+    for row in (0, 15, 20, 31):
+        for beat in range(1, 31):
+            start = mwd.framing_cut(64, "start", row, beat)
+            short = mwd.framing_cut(64, "short", row, beat)
+            assert start == short == (row, 2 * beat)
+            first = mwd.FrameHashes(frame, cut=start).requests()
+            second = mwd.FrameHashes(frame, cut=short).requests()
+            assert all((first[key] == second[key]).all() for key in first)
+
+
+def test_impossible_cuts():
+    for fault, row, beat in (("short", 5, 31), ("start", 0, 0), ("start", 5, 32), ("short", 5, -1)):
+        try:
+            mwd.framing_cut(64, fault, row, beat)
+        except ValueError:
+            continue
+        raise AssertionError(f"{fault} at beat {beat} of row {row} gave a cut")
+    for cut in ((20, 3), (32, 0), (20, 64)):
+        try:
+            mwd.FrameHashes(noise(64, 32, 36), cut=cut)
+        except ValueError:
+            continue
+        raise AssertionError(f"cut {cut} taken")
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
