@@ -227,6 +227,17 @@ class Case:
         self.prompt = None
         self.what_if = None
         self.corners = None
+        self.stream = None
+
+    def played(self):
+        """Frames, settings and cuts of the numbered frames in the order they are streamed."""
+        schedule = self.settings()
+        if self.stream is None:
+            return self.frames, schedule, None
+        numbered = [item for item in self.stream if item.numbered]
+        return ([self.frames[item.frame] for item in numbered],
+                [schedule[item.frame] for item in numbered],
+                [item.cut for item in numbered])
 
     def settings(self):
         """(close_rows, join_gap) of every frame, after the case's setting changes."""
@@ -1040,49 +1051,152 @@ def case_reset_ctl(variant=0):
                              "and frame 2 as if it were numbered."])
 
 
+class Streamed:
+    """One frame as the bench streams it, and what the block makes of it."""
+
+    def __init__(self, frame, fault=None, row=None, beat=None, width=None):
+        self.frame = frame
+        self.fault = fault
+        self.row = row
+        self.beat = beat
+        self.numbered = fault not in ("no start", "size")
+        self.error = fault not in (None, "no start")
+        self.cut = None
+        if fault in ("start", "short", "long"):
+            self.cut = mwd.framing_cut(width, fault, row, beat)
+
+    def __repr__(self):
+        if self.fault is None:
+            return f"{self.frame}"
+        if self.fault == "no start":
+            return f"{self.frame} (no start of frame)"
+        if self.fault == "size":
+            return f"{self.frame} (out-of-range size)"
+        where = {"start": f"start of frame at beat {self.beat} of row",
+                 "short": f"short line at beat {self.beat} of row",
+                 "long": "long line at row"}[self.fault]
+        return f"{self.frame} ({where} {self.row}, {self.cut[1]} pixels of it taken)"
+
+
+def framing_stream(width, height, count):
+    """The framing case in the order of the bench's task run_framing.
+
+    The bench counts its jobs through the case's frames, and its faults and
+    rows follow from the frame size. Stray beats between frames touch no
+    frame and are left out.
+    """
+    half = width // 2
+    faults = [(None,), ("short", height // 2, half // 2), (None,), ("long", height - 3),
+              (None,), ("no start",), ("start", height // 3, 3), (None,), ("size",),
+              (None,), (None,)]
+    stream = []
+    for index, (fault, *place) in enumerate(faults):
+        row, beat = (place + [None, None])[:2]
+        stream.append(Streamed(index % count, fault, row, beat, width))
+    return stream
+
+
+# The moved tile of the framing case: on the grid in frame 2, and in frame 3
+# at the window that ends on the last pixel taken before the long line's
+# dropped beat
+FRAMING_SOURCE = (16, 0)
+FRAMING_FROM, FRAMING_TO = 2, 3
+
+
+def framing_target(case):
+    """(x, y) of the window in frame 3 that ends on the long line's last taken pixel."""
+    item = next(item for item in case.stream if item.frame == FRAMING_TO and item.cut)
+    row, taken = item.cut
+    return taken - 1, row
+
+
 def case_framing(variant=0):
     width, height = 64, 32
     rng = np.random.default_rng(131 + 1000 * variant)
     frames = [noise_tile(rng, width, height) for _ in range(6)]
-    case = Case("framing", frames,
-                "Six frames of random pixels: no window of one matches a tile of another, so "
-                "no record can appear however the frames are cut.", mode=2,
-                unchecked={"FRAMES", "DROPPED_BEATS", "STALL_CYCLES"},
-                counter_notes={"FRAMING_ERRORS": 4},
-                assumptions=["One short line, one long line, one early start of frame and "
-                             "one out-of-range size, each counting one framing error; a "
-                             "missing start of frame counts dropped beats only."])
+    tile = noise_tile(rng, 16, 16)
+    while not is_anchor_tile(tile):
+        tile = noise_tile(rng, 16, 16)
+    case = Case("framing", frames, "", mode=2,
+                unchecked={"FRAMES", "DROPPED_BEATS", "STALL_CYCLES"})
+    case.stream = framing_stream(width, height, len(frames))
+    x, y = framing_target(case)
+    source_x, source_y = FRAMING_SOURCE
+    case.frames[FRAMING_FROM][source_y:source_y + 16, source_x:source_x + 16] = tile
+    case.frames[FRAMING_TO][y - 15:y + 1, x - 15:x + 1] = tile
+
+    case.summary = (f"Six frames of random pixels. A 16 x 16 anchor tile on the grid of frame "
+                    f"{FRAMING_FROM} at ({source_x}, {source_y}) moves in frame {FRAMING_TO} to "
+                    f"the window that ends at ({x}, {y}), the last pixel taken before the long "
+                    f"line's dropped beat, so that frame sends one verified record. No other "
+                    f"window of one frame matches a tile of another.")
+    case.assumptions = [
+        "Streamed as frames " + ", ".join(map(repr, case.stream)) + ", with stray beats "
+        "after the first frame.",
+        "One short line, one long line, one early start of frame and one out-of-range size, "
+        "each counting one framing error; a missing start of frame counts dropped beats only.",
+        "The counters are the model's for the numbered frames in that order. A frame ended "
+        "by an error makes requests for the windows whose pixels were all taken, and is "
+        "then closed like a complete one."]
     case.no_expect = True
-    case.what_if = _framing_check
+    case.corners = _framing_check
+    case.what_if = _framing_what_if
     return case
 
 
-def _framing_check(case):
-    """Checks that no anchor window of any frame equals a grid anchor of another frame."""
-    inserted = set()
+def _framing_check(case, report):
+    """Exactly one lookup matches an insert of another frame: the moved tile, left of the cut."""
+    x, y = framing_target(case)
+    source = (FRAMING_SOURCE[0] + 15, FRAMING_SOURCE[1] + 15)
     looked_up = []
+    inserted = {}
     for index, frame in enumerate(case.frames):
         requests = mwd.FrameHashes(frame).requests()
-        for key in zip(requests["bank"].tolist(), requests["bucket"].tolist(),
-                       requests["tag"].tolist(), requests["insert"].tolist()):
-            looked_up.append((index, key[:3]))
-            if key[3]:
-                inserted.add((index, key[:3]))
-    inserted_values = {}
-    for index, value in inserted:
-        inserted_values.setdefault(value, set()).add(index)
-    shared = sum(1 for index, value in looked_up
-                 if inserted_values.get(value, set()) - {index})
-    if shared:
-        raise RuntimeError("framing frames share a hash")
+        for place in zip(requests["x"].tolist(), requests["y"].tolist(), requests["bank"].tolist(),
+                         requests["bucket"].tolist(), requests["tag"].tolist(),
+                         requests["insert"].tolist()):
+            key = place[2:5]
+            looked_up.append((index, place[:2], key))
+            if place[5]:
+                inserted.setdefault(key, []).append((index, place[:2]))
+    pairs = [(index, place, other, where) for index, place, key in looked_up
+             for other, where in inserted.get(key, ()) if other != index]
+    reach(pairs == [(FRAMING_TO, (x, y), FRAMING_FROM, source)],
+          f"framing: the lookups that match an insert of another frame are {pairs}, not only "
+          f"frame {FRAMING_TO} at ({x}, {y}) against frame {FRAMING_FROM} at {source}")
     buckets = {}
-    for index, value in inserted:
-        buckets.setdefault(value[:2], set()).add(value[2])
+    for bank, bucket, tag in inserted:
+        buckets.setdefault((bank, bucket), set()).add(tag)
     fullest = max(len(tags) for tags in buckets.values())
-    if fullest > 2:
-        raise RuntimeError("framing frames could drop an insert")
-    return (f"no lookup of any frame matches an insert of another frame, and no bucket "
-            f"receives more than {fullest} tags over all frames")
+    reach(fullest <= 2, f"framing: a bucket receives {fullest} tags over all frames, so an "
+                        f"insert could be dropped")
+
+    taken = x + 1
+    reach(taken % 8 and x // 8 == taken // 8,
+          f"framing: the window at x = {x} does not end in the cut row's last, incomplete "
+          f"8-pixel word")
+    played = [item for item in case.stream if item.numbered]
+    sent = [(played[result.number].frame, box.key()) for result in report["results"]
+            for box in result.sent]
+    rejected = sum(len(result.rejected) for result in report["results"])
+    move = (x - source[0], y - source[1])
+    wanted = [(FRAMING_TO, (x - 15, y - 15, x, y) + move)]
+    reach(sent == wanted and rejected == 0,
+          f"framing: the stream sends {sent} and rejects {rejected}, not one record {wanted}")
+    errors = report["expected_counters"]["FRAMING_ERRORS"]
+    reach(errors == 4, f"framing: {errors} framing errors, not one for each of the four faults")
+
+
+def _framing_what_if(case):
+    """Counters when the windows of the cut row's last, incomplete 8-pixel word are dropped."""
+    frames, settings, cuts = case.played()
+    whole_words = [cut if cut is None else (cut[0], cut[1] - cut[1] % 8) for cut in cuts]
+    model = mwd.Model(case.close_rows, case.join_gap)
+    model.run(frames, settings, whole_words)
+    counters = model.counters
+    return (f"with the windows of the cut row's last, incomplete 8-pixel word dropped, "
+            f"RECORDS_SENT {counters['RECORDS_SENT']} and RECORDS_REJECTED "
+            f"{counters['RECORDS_REJECTED']}")
 
 
 def case_idle(variant=0):
@@ -1273,14 +1387,17 @@ STALL_FREE_WAITING = mwd.READY_FREE_PLACES - 2
 # Expected results
 
 def predict(case, analysis_enabled=True):
-    settings = case.settings()
+    frames, settings, cuts = case.played()
     model = mwd.Model(case.close_rows, case.join_gap)
-    results = model.run(case.frames, settings)
+    results = model.run(frames, settings, cuts)
     counters = dict(model.counters)
+    if case.stream is not None:
+        counters["FRAMING_ERRORS"] += sum(item.error and not item.numbered
+                                          for item in case.stream)
     report = {"results": results, "counters": counters}
     if analysis_enabled:
-        analysis = mwd.analyse(case.frames, case.close_rows, case.join_gap,
-                               model_results=results, settings=settings)
+        analysis = mwd.analyse(frames, case.close_rows, case.join_gap,
+                               model_results=results, settings=settings, cuts=cuts)
         report["analysis"] = analysis
     else:
         analysis = None
@@ -1297,7 +1414,6 @@ def predict(case, analysis_enabled=True):
     report["tolerance"] = tolerance
 
     expected = dict(counters)
-    expected["FRAMING_ERRORS"] = 0
     expected["DROPPED_BEATS"] = 0
     expected["RECORD_DROPS"] = 0
     expected["MEMORY_ERRORS"] = 0
@@ -1373,10 +1489,15 @@ def describe(case, report):
     lines = [f"{case.name}: {len(case.frames)} frames of {case.frames[0].shape[1]} x "
              f"{case.frames[0].shape[0]}, compare mode {report['mode']}"
              + (f" (tolerance {report['tolerance']}%)" if report["mode"] == 1 else "")]
+    played = [item for item in case.stream if item.numbered] if case.stream else None
     for result in results:
         figures = result.figures
+        label = f"frame {result.number}"
+        if played:
+            label += f" (case frame {played[result.number].frame}"
+            label += f", cut at {result.cut})" if result.cut else ")"
         lines.append(
-            f"  frame {result.number}: lookups {figures['lookups']}, inserts "
+            f"  {label}: lookups {figures['lookups']}, inserts "
             f"{figures['inserts']} (dropped {figures['insert_drops']}, made ambiguous "
             f"{figures['inserts_ambiguous']}, repeated {figures['inserts_repeated']}), "
             f"flat windows {figures['flat_windows']}, hits {figures['hits']} (ambiguous "
