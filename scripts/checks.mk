@@ -76,6 +76,16 @@ check-lookup-trip-rtl:
 	$(call rtl_bench,$(TOP)/checks/lookup_trip_rtl.f,mwd_lookup_trip_top_tb,$(TOP)/checks/lookup_trip_rtl.rpt, \
 	  $(TOP_RTL),tb/mwd_lookup_trip_tb.v)
 
+# Requests of frames that framing errors end, on the front end's RTL, against
+# the model's requests of the windows whose pixels were all taken
+.PHONY: check-word-cut
+WORD_CUT_DATA := tests/word_cut/frames.hex tests/word_cut/requests.hex
+
+check-word-cut:
+	$(call need_files,$(WORD_CUT_DATA))
+	$(call rtl_bench,$(TOP)/checks/word_cut.f,mwd_word_cut_tb,$(TOP)/checks/word_cut.rpt, \
+	  $(TOP_RTL),tb/mwd_front_end_proof.v tb/mwd_word_cut_tb.sv)
+
 check-lookup-trip-partition:
 	$(call netlist_bench,$(PARTITION)/checks/lookup_trip.f,mwd_lookup_trip_tb,$(PARTITION)/checks/lookup_trip.rpt, \
 	  $(PARTITION_FINAL_NETLIST),tb/mwd_lookup_trip_tb.v)
