@@ -397,6 +397,95 @@ release. A drop of an insert or a candidate also fails it. It ends after
 4,555 cycles, in the run of the record "Mutation check: repeatable proofs
 and the tracker's join order".
 
+Frames cut by framing errors
+----------------------------
+
+A framing error ends its frame at the offending beat, and the frame is closed
+like a complete one (*Ketch-MWD specification*, section "Pixel input and
+framing"). Every window whose pixels were all taken before that beat must
+therefore be hashed and judged under the request rules, ahead of the frame's
+end marker, and no window may be formed from pixels that were not taken.
+``tb/mwd_word_cut_tb.sv`` checks this on the front end alone. It drives
+``mwd_front_end`` behind the core reset synchronizer
+(``tb/mwd_front_end_proof.v``) with ``ENABLE`` set, 64x32 frames and
+``context_free`` high, and it watches the request lanes and end markers.
+
+For a ``pix_tuser`` error at beat b of row r, and for a short line whose early
+``pix_tlast`` is on beat b, the frame takes beats 0 to b-1 of row r. A long
+line loses the line's last beat, so row r keeps pixels 0 to ``WIDTH``-3. With
+t the beats taken in row r, the window at (x, y) is real when y < r, or when
+y = r and x < 2t. The line buffer works on words of 8 pixels (4 beats), so
+when t is not a multiple of 4 the windows that end in the last, incomplete
+word of row r need more than the complete words. We call that word the cut
+word.
+
+The stream holds 79 frames: a clean frame first and again after every cut
+frame. Each cut is played once with the next start of frame at once, so that
+``pix_tvalid`` stays high, and once with 3 idle cycles after it. Short lines
+in the last word and long lines are played a third time with 5 more beats of
+the frame after the offending one, which must be dropped:
+
+==========  ===================================  ===================================
+cut         mid-row (row, beat, lane)            last word (row, beat, lane)
+==========  ===================================  ===================================
+pix_tuser   19, 12, 0; 15, 9, 1; 24, 18, 2;      16, 28, 0; 22, 29, 1; 31, 30, 2;
+            28, 15, 3                            26, 31, 3
+short line  21, 20, 0; 17, 13, 1; 30, 10, 2;     15, 28, 0; 27, 29, 1; 18, 30, 2
+            23, 19, 3
+long line                                        20, 31, 3; 31, 31, 3
+==========  ===================================  ===================================
+
+A short line cannot end at lane 3 of the last word, because ``pix_tlast`` on
+beat 31 is the line's own end. The long lines take that place. The whole
+stream is played twice. In the first pass ``advance`` stays high, and in the
+second it drops for stretches of 1 to 6 cycles, about once in 16 cycles.
+
+``scripts/word_cut_case.py`` writes the schedule and the expected requests to
+``tests/word_cut/frames.hex`` and ``requests.hex``, and their first line
+gives the command. Pixels come from a hash of each frame's content seed and
+the position, which the bench and the generator compute alike, so no pixel
+is stored. The model's ``FrameHashes`` gives the requests, and the generator
+keeps those of the real windows. It picks each cut frame's seed so that the
+last two windows taken in row r both make requests and at least one request
+lies outside the cut word.
+
+=============  =============================================================
+check          what must hold
+=============  =============================================================
+requests       the requests of a frame, taken in cycles with ``advance``
+               high, equal the model's requests of its real windows as a
+               set (position, lookup, insert and hash), and none comes twice
+order          every request carries the generation of the frame whose end
+               marker comes next, every end marker its frame's generation,
+               and no request shares a cycle with an end marker
+comparisons    every frame compares at least one request
+frame errors   one ``frame_error`` pulse in each cut frame and none in a
+               clean one; ``frame_number`` counts from 0
+pixel rate     in the first pass at most one cycle with ``pix_tvalid`` high
+               and ``pix_tready`` low in each frame, and two in a frame that
+               follows a ``pix_tuser`` cut, whose offending beat also waits
+               for the tick that ends the cut frame
+time-out       the stream within twice its length, and the last end marker
+               within 2,000 cycles after it
+=============  =============================================================
+
+The bench prints a ``FRAME`` line for each of the 158 frames with the
+requests compared, those in the cut word, the misses and the stall cycles,
+and ends in ``RESULT DONE`` or ``RESULT FAIL``. ``make check-word-cut`` runs
+it on the RTL.
+
+On the RTL of cee3fc0 the check fails with 168 errors, each a missing
+request in a cut word. The 30 cut frames whose t is not a multiple of 4 (the
+``pix_tuser`` and short-line cuts at lanes 1 to 3, and the long lines) lack
+all 84 requests of their cut words, in both passes. The lane-0 cuts and the
+clean frames match in full, no request is extra, wrong or out of order, and
+each frame start costs one stall cycle, two after a ``pix_tuser`` cut. Of
+the 24,956 requests expected in the two passes the run compares 24,788, and
+it takes 2.4 s. A window formed from pixels
+that were not taken shows only when it makes a request, about one window in
+four on random pixels. The bench has not been run on a netlist or in
+Verilator.
+
 Proofs of mutants
 -----------------
 
