@@ -447,6 +447,10 @@ start of frame               frame is open, so nothing else happens
 Every framing error counts once in ``FRAMING_ERRORS``. A frame ended by an
 error is closed like a complete one: its windows so far were real, their
 records are verified, and its frame-end record carries the error flag.
+Every window whose pixels were all taken before the offending beat is
+hashed and judged as usual, ahead of the frame's end marker, including
+windows that end in the row's last, incomplete 8-pixel word. No window is
+formed from pixels that were not taken.
 
 Resets
 ------

@@ -63,6 +63,7 @@ module mwd_front_end (
     wire [10:0]  job_row;
     wire [1:0]   job_gen;
     wire [15:0]  job_slot;
+    wire [1:0]   job_last;
     wire         even_held;
     wire         odd_held;
     wire [511:0] read_words;
@@ -125,6 +126,7 @@ module mwd_front_end (
         .rst_n       (rst_n),
         .test_mode   (test_mode),
         .hand_beat   (hand_beat),
+        .hand_end    (hand_end),
         .hand_column (hand_column),
         .hand_row    (hand_row),
         .hand_gen    (hand_gen),
@@ -134,6 +136,7 @@ module mwd_front_end (
         .job_row     (job_row),
         .job_gen     (job_gen),
         .job_slot    (job_slot),
+        .job_last    (job_last),
         .even_held   (even_held),
         .odd_held    (odd_held),
         .read_words  (read_words),
@@ -165,6 +168,7 @@ module mwd_front_end (
         .job_index        (job_index),
         .job_row          (job_row),
         .job_gen          (job_gen),
+        .job_last         (job_last),
         .hand_end         (hand_end),
         .hand_gen         (hand_gen),
         .close_rows_table (close_rows_table),

@@ -1,9 +1,10 @@
 // Column and window hashes, request rules and the window-hash output register.
-// The partials of a word are taken two columns a cycle. Their XOR is rotated
-// by 2 (y mod 16) and shifted into a history of the last 17 columns, from
-// which the windows ending at x0 and x0+1 are hashed in the next cycle and
-// judged in the one after. End markers run beside the windows on a fixed
-// delay that lets them out after every window of their frame.
+// The partials of a word are taken two columns a cycle, up to the word's last
+// taken lane. Their XOR is rotated by 2 (y mod 16) and shifted into a history
+// of the last 17 columns, from which the windows ending at x0 and x0+1 are
+// hashed in the next cycle and judged in the one after. End markers run
+// beside the windows on a fixed delay that lets them out after every window
+// of their frame.
 module mwd_window_hash (
     input  wire         clk,
     input  wire         rst_n,
@@ -12,6 +13,7 @@ module mwd_window_hash (
     input  wire [7:0]   job_index,
     input  wire [10:0]  job_row,
     input  wire [1:0]   job_gen,
+    input  wire [1:0]   job_last,
     input  wire         hand_end,
     input  wire [1:0]   hand_gen,
     input  wire [31:0]  close_rows_table,
@@ -41,6 +43,7 @@ module mwd_window_hash (
     reg  [7:0]  column_index;
     reg  [10:0] column_row;
     reg  [1:0]  column_gen;
+    reg  [1:0]  column_last;
 
     wire [1:0]  column_lane = {column_phase[3] | column_phase[2], column_phase[3] | column_phase[1]};
     wire [111:0] selected;
@@ -54,13 +57,16 @@ module mwd_window_hash (
             column_index <= 8'd0;
             column_row <= 11'd0;
             column_gen <= 2'd0;
+            column_last <= 2'd0;
         end else begin
             column_phase <= {column_phase[2:0], partial_load};
-            column_step <= partial_load | (|column_phase[2:0]);
+            column_step <= partial_load | (column_phase[0] & (column_last != 2'd0))
+                         | (column_phase[1] & column_last[1]) | (column_phase[2] & (&column_last));
             if (partial_load) begin
                 column_index <= job_index;
                 column_row <= job_row;
                 column_gen <= job_gen;
+                column_last <= job_last;
             end
         end
     end
@@ -200,9 +206,10 @@ module mwd_window_hash (
     wire on_grid = (hash_pair[2:0] == 3'b111) & (hash_row[3:0] == 4'hF);
 
     // End markers leave 12 ticks after their beat stage. The last window of
-    // a frame leaves 11 ticks after its last beat, and the first window of
-    // the next frame 13 ticks or more after the marker, because the start of
-    // a frame takes a tick of its own.
+    // a frame leaves at most 11 ticks after its last beat, or after the
+    // offending beat that ends it inside a word, and the first window of the
+    // next frame 13 ticks or more after the marker, because the start of a
+    // frame takes a tick of its own.
     reg [11:0] end_delay;
     reg [23:0] end_gen_delay;
 
@@ -256,7 +263,7 @@ module mwd_window_hash (
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= partial_load | column_step | history_valid | hash_valid | hand_end | (|end_delay);
+            busy <= partial_load | (|column_phase[2:0]) | column_step | history_valid | hash_valid | hand_end | (|end_delay);
         end
     end
 
