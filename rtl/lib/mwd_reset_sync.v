@@ -14,6 +14,14 @@ module mwd_reset_sync (
         stage <= {stage[0], rst_n};
     end
 
-    assign rst_sync_n = test_mode ? rst_n : stage[1];
+    // A kit multiplexer for the bypass. Mapped as logic it can gain a term of
+    // rst_n and the second stage alone, which case analysis on test_mode
+    // does not cut, and the reset pin then times to every register.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage[1]),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_sync_n)
+    );
 
 endmodule
