@@ -39,6 +39,12 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
+# With the clock still ideal, the SRAM inputs' hold times (0.39 ns at the
+# fast corner) read as misses that the tree's SRAM lead later removes, and
+# the end of setup repair put delay cells on two A_DIN pins for them. Their
+# hold is repaired once the tree is built.
+set_false_path -hold -to [get_pins -hierarchical *u_sram.u_macro/A_*]
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
