@@ -251,7 +251,7 @@ SIGNOFF_ARGS ?=
 # checks whose results do not depend on the core clock period, run once
 PROJECT_CHECKS ?= check-grades check-scan-partition check-scan-top check-lookup-trip check-reset-x check-rate \
 	flat-timing-capture check-spares check-idle-gates measure-utilization measure-clock-tree check-grid-selftest \
-	check-antenna-margin check-dangling check-hold-buffers check-word-cut
+	check-antenna-margin check-dangling check-hold-buffers check-word-cut check-reset-sync
 
 # checks of functional timing and of power, run at each grade
 GRADE_CHECKS ?= check-levels flat-timing correlation check-handoff-sdc check-liberty measure-idle \
@@ -294,8 +294,8 @@ check-levels:
 
 .PHONY: ci model-test function configurations partition-early top-early check-partition
 
-ci: model-test function configurations check-idle-gates check-word-cut partition-place partition-equivalence \
-	partition-early top-early check-partition
+ci: model-test function configurations check-idle-gates check-word-cut check-reset-sync partition-place \
+	partition-equivalence partition-early top-early check-partition
 
 model-test:
 	python3 model/test_model.py

@@ -86,6 +86,13 @@ check-word-cut:
 	$(call rtl_bench,$(TOP)/checks/word_cut.f,mwd_word_cut_tb,$(TOP)/checks/word_cut.rpt, \
 	  $(TOP_RTL),tb/mwd_front_end_proof.v tb/mwd_word_cut_tb.sv)
 
+# The reset synchronizer on its own, on the RTL
+.PHONY: check-reset-sync
+
+check-reset-sync:
+	$(call rtl_bench,$(TOP)/checks/reset_sync.f,mwd_reset_sync_tb,$(TOP)/checks/reset_sync.rpt, \
+	  rtl/lib/mwd_reset_sync.v,tb/mwd_reset_sync_tb.v)
+
 check-lookup-trip-partition:
 	$(call netlist_bench,$(PARTITION)/checks/lookup_trip.f,mwd_lookup_trip_tb,$(PARTITION)/checks/lookup_trip.rpt, \
 	  $(PARTITION_FINAL_NETLIST),tb/mwd_lookup_trip_tb.v)
