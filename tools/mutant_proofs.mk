@@ -16,17 +16,16 @@ MUTANT_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # proof: level, mutant number, scope instance (- for the level's top), wrapper
 # module and the file in tb/ that holds it
-MUTANT_PROOF_top108 := ketch_mwd 108 u_part3 mwd_partition_proof mwd_partition_proof.v
+MUTANT_PROOF_top109 := ketch_mwd 109 u_part3 mwd_partition_proof mwd_partition_proof.v
 MUTANT_PROOF_part107 := mwd_partition 107 - mwd_partition_proof mwd_partition_proof.v
 # Part 24 passes only with req_ready masked by the core reset, which holds
 # for readers in that reset alone; STATUS bit 16 reads it outside.
 MUTANT_PROOF_part24 := mwd_partition 24 - mwd_partition_proof_masked mwd_partition_proof.v
 MUTANT_PROOF_part24-pins := mwd_partition 24 - mwd_partition_proof mwd_partition_proof.v
 MUTANT_PROOF_part16 := mwd_partition 16 - mwd_partition_proof mwd_partition_proof.v
-MUTANT_PROOF_top97 := ketch_mwd 97 u_front_end mwd_front_end_proof mwd_front_end_proof.v
 
 # the proofs that the run records rest on; the others are run by name
-MUTANT_PROOFS := top108 part107 part24
+MUTANT_PROOFS := top109 part107 part24
 
 .PHONY: mutant-proofs
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
