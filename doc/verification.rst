@@ -509,7 +509,7 @@ pins. A proof passes only on exit 0.
 =========  ===================================  ==================================
 name       mutant and wrapper                   what a pass shows
 =========  ===================================  ==================================
-top108     top 108 in ``u_part3``, partition    the top with the mutant equals the
+top109     top 109 in ``u_part3``, partition    the top with the mutant equals the
            wrapper                              design
 part107    partition 107, partition wrapper     every partition with the mutant
                                                 equals the design
@@ -518,10 +518,15 @@ part24     partition 24, partition wrapper      equality only where nothing read
            core reset                           the core reset asserts
 =========  ===================================  ==================================
 
-The proofs named ``part24-pins``, ``part16`` and ``top97`` are run one at a
-time with ``mutant-proof-<name>`` and do not pass. Part 16 writes a tag bit
-inverted into the SRAM, which is compared at its pins, and top 97 gets no
-answer within the budget of 900 s. The top reads ``req_ready`` of all four
+The proofs named ``part24-pins`` and ``part16`` are run one at a time with
+``mutant-proof-<name>`` and do not pass. Part 16 writes a tag bit inverted
+into the SRAM, which is compared at its pins. Top 97, which loads
+``column_gen`` in every cycle, is not equivalent: the last column pairs of a
+frame whose next frame starts at once then carry the next frame's
+generation, and ``make check-word-cut`` fails on it. Top 11 and 18 change
+only idle power and ``make check-idle-gates`` fails on them, and top 20,
+the control reset's bypass select held at 1, fails ``make
+check-reset-sync``. The top reads ``req_ready`` of all four
 partitions in ``STATUS`` bit 16, through ``advance``, on ``clk_ctl`` and
 outside the core reset, so part 24 is not equal at the top's pins and the
 masked proof does not cover that path.
