@@ -741,5 +741,12 @@ Records
 * ``2026-12-24-release-1.5.rst``, the release run of release 1.5 at
   713fba7, which failed on a tie net bearing a port's name, its figures
   against release 1.4 and the targets, and the fix.
+* ``2026-12-25-framing-partial-word.rst``, the windows of a partial word
+  before a framing error, the waiting job that mends it, the word-cut
+  bench, the reset synchronizer's bypass as a kit cell, and the top's
+  mutation survivors with the checks that fail on them.
+* ``2026-12-25-partition-sram-hold.rst``, the partition's two delay cells
+  at SRAM inputs traced to the placement's setup repair at ideal clocks,
+  and their removal.
 
 The tools' own log lines behind these records are in ``tools/logs/``.
