@@ -157,7 +157,9 @@ reset_ctl      ``rst_ctl_n`` alone in mid-frame while a write has  the cut write
                again and that frame sent once more                 numbering goes on afterwards
 framing        stray beats, a short line, a long line, a missing   framing error flags on the right frames;
                start of frame, an early start of frame and a       ``FRAMING_ERRORS`` and ``DROPPED_BEATS``; the
-               frame with ``WIDTH`` 0, with gaps in the stream     frames between the faults are numbered in order
+               frame with ``WIDTH`` 0, with gaps in the stream;    frames between the faults are numbered in order;
+               a tile moved so that its window ends in the long    ``RECORDS_SENT`` counts the moved tile's record
+               line's row, in that row's last, incomplete word
 backpressure   ``rec_tready`` low three quarters of the time in    a frame-end record for every frame, in order;
                long holds, memory held two thirds of the time      record drops flagged in frame-end records when
                and randomly stalled; then ``rec_tready`` held      ``RECORD_DROPS`` counts them; no hold of the
@@ -474,15 +476,11 @@ requests compared, those in the cut word, the misses and the stall cycles,
 and ends in ``RESULT DONE`` or ``RESULT FAIL``. ``make check-word-cut`` runs
 it on the RTL.
 
-On the RTL of cee3fc0 the check fails with 168 errors, each a missing
-request in a cut word. The 30 cut frames whose t is not a multiple of 4 (the
-``pix_tuser`` and short-line cuts at lanes 1 to 3, and the long lines) lack
-all 84 requests of their cut words, in both passes. The lane-0 cuts and the
-clean frames match in full, no request is extra, wrong or out of order, and
-each frame start costs one stall cycle, two after a ``pix_tuser`` cut. Of
-the 24,956 requests expected in the two passes the run compares 24,788, and
-it takes 2.4 s. A window formed from pixels
-that were not taken shows only when it makes a request, about one window in
+The check passes on the RTL, comparing all 24,956 requests of the two
+passes in about 3 s. It failed before the line buffer took partial words,
+with every request of the cut words missing (run record *Windows of a
+partial word before a framing error*). A window formed from pixels that
+were not taken shows only when it makes a request, about one window in
 four on random pixels. The bench has not been run on a netlist or in
 Verilator.
 
