@@ -10,7 +10,7 @@ from collections import Counter, defaultdict
 # Cells that the layout adds keep their own rows. The prefixes are the
 # instance names that the flow's steps give them.
 LAYOUT_ROWS = [
-    ("clock tree", ("clkbuf_", "clkload", "clock_delay", "clk_ctl_delay")),
+    ("clock tree", ("clkbuf_", "clkload", "clock_delay", "clk_ctl_delay", "sram_clock_delay", "trunk_clock_delay")),
     ("reset tree", ("reset_tree_",)),
     ("port buffers", ("input", "output", "scan_out_buffer_")),
     ("timing repair", ("rebuffer", "load_slew", "fanout", "max_cap", "max_length", "remap", "split", "wire")),
