@@ -25,73 +25,69 @@ figure of an earlier release is named as such. Release 1.3 is commit
 is release 1.1's layout with 51 nets of the top wired anew (top
 ``240920a3``).
 
-Release 1.5 keeps release 1.4's function, outline, pins, supply taps and
-grades. Both levels are placed and routed again with less power in the
-clock network, because synthesis now gates most of the top's registers with
-leaf clock gates and both levels merge those gates into one for each enable
+Release 1.6 keeps release 1.4's outline, pins, supply taps and grades.
+Both levels are placed and routed again with less power in the clock
+network, because synthesis now gates most of the top's registers with leaf
+clock gates and both levels merge those gates into one for each enable
 (*Ketch-MWD specification*, sections "Clock gating" and "Clock
-distribution"). Every view of release 1.4 must therefore be replaced. The
+distribution"), and a frame that a framing error ends inside an 8-pixel
+word keeps the windows of its taken pixels (section "Pixel input and
+framing"). Every view of release 1.4 must therefore be replaced. The
 figures in these notes are those of release 1.4 unless they say otherwise,
-and the figures of release 1.5 are in the project's README.
+and the figures of release 1.6 are in the project's README.
 
-Release 1.5 is not signed off: its release run of 713fba7 failed on a net
-of the top that bore a port's name (*Ketch-MWD* README, "Release 1.5"),
-and its views must not be used until a release run passes. The figures of
-that layout, which the fix keeps but for the net's name, are these:
+Release 1.6 passed sign-off at all four configurations in its release run
+of 7622269, but that run failed three of the specification's clock targets
+at the top's slow corner, so ``make handoff`` wrote no hand-off folder
+(*Ketch-MWD* README, "Release 1.6"). Its views are therefore not delivered
+yet. The figures of that layout are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (713fba7, release run)
+   * - figure (7622269, release run)
      - 120 MHz
      - 133.33 MHz
      - release 1.4, 120 / 133.33 MHz
    * - sustained standard-cell power
-     - 39.39 mW
-     - 43.76 mW
+     - 39.10 mW
+     - 43.44 mW
      - 60.57 / 67.30 mW
    * - idle standard-cell power
-     - 2.50 mW (6.35%)
-     - 2.77 mW (6.34%)
+     - 2.67 mW (6.82%)
+     - 2.96 mW (6.81%)
      - 4.34 / 4.82 mW (7.16%)
-   * - SRAMs in sign-off's top run
-     - 51.23 mW
-     - 56.92 mW
+   * - macros in sign-off's top run (eight SRAMs, four partitions)
+     - 51.68 mW
+     - 57.42 mW
      - 52.83 mW at 120 MHz
    * - sign-off power, ``u_part2`` four times
-     - 75.97 mW
-     - 84.40 mW
+     - 75.73 mW
+     - 84.14 mW
      - 98.28 / 109.20 mW
    * - ``clk`` at the top's registers, mean
-     - 3.411 ns slow, 1.409 ns fast
+     - 2.945 ns slow, 1.267 ns fast
      - same
      - 2.644 ns slow, 1.168 ns fast
    * - ``clk`` at the partitions' pins
-     - 1.278 to 1.352 ns slow, 0.522 to 0.543 ns fast
+     - 0.929 to 1.032 ns slow, 0.426 to 0.459 ns fast
      - same
      - not in these notes
    * - ``clk`` at the partition's registers, mean, from its pin
-     - 1.914 ns slow, 0.815 ns fast
+     - 1.879 ns slow, 0.795 ns fast
      - same
      - 1.727 ns slow, 0.740 ns fast
    * - ``clk_ctl`` at its registers, mean
-     - 3.285 ns slow, 1.374 ns fast
+     - 2.895 ns slow, 1.232 ns fast
      - same
      - 2.714 ns slow, 1.143 ns fast
-   * - line-buffer SRAM clock pins
-     - 3.017 to 3.118 ns slow, 1.246 to 1.295 ns fast
-     - same
-     - 2.289 to 2.352 ns slow
-   * - bank SRAM clock pins, from the partition's pin
-     - 0.914 and 0.916 ns slow, 0.399 ns fast
-     - same
-     - 0.775 and 0.776 ns slow, 0.343 ns fast
 
-The partition's clock is 0.19 ns deeper at slow than in release 1.4 and the
-top's registers see ``clk`` 0.77 ns later; a chip that budgets its side of
+The partition's clock is 0.15 ns deeper at slow than in release 1.4 and the
+top's registers see ``clk`` 0.30 ns later; a chip that budgets its side of
 the ports takes these insertion delays, which the hand-off SDCs of a passing
 release run will carry. Power counts each instance at its own activity; the
-SRAMs' figure is the macro power of sign-off's top run.
+macros' figure is sign-off's macro power in the top's run, with each
+partition at ``u_part2``'s activity.
 
 Hand-off views
 --------------
@@ -308,11 +304,12 @@ At the slow corner a partition register thus sees its clock about
 top's own registers. The typical and fast corners give 1.701 and 1.153 ns
 against 1.700 and 1.149 ns.
 
-Release 1.5's leaf gates make the top's tree of ``clk`` deeper, and on its
-trial builds the top's registers saw the clock at 3.1 to 3.4 ns on average
-at the slow corner. The ``clk_ctl`` chain is set to 0.1 ns below that mean
-at slow. A chip that budgets its side of the ports from these tables must
-take release 1.5's own insertion delays, which its hand-off SDCs carry.
+The leaf gates of release 1.5 and later make the top's tree of ``clk``
+deeper: the top's registers saw the clock at 3.1 to 3.4 ns on average at
+the slow corner on release 1.5's builds, and at 2.945 ns in release 1.6's
+run. The ``clk_ctl`` chain is aimed 0.1 ns below that mean at slow. A chip
+that budgets its side of the ports from these tables must take the
+release's own insertion delays, which its hand-off SDCs carry.
 
 The SRAMs are clocked ahead of the registers on purpose, which gives their
 read paths time back (*Ketch-MWD specification*, section "Clock
@@ -327,9 +324,11 @@ banks (2, partition)   0.87 to 1.15 ns     0.951 and 0.952 ns       0.365 to 0.5
 
 The bank SRAMs' window was derived again for release 1.5 from the ECO's
 hold margin of 0.065 ns, and the build columns, release 1.4's, lie inside
-it. In release 1.5 a line-buffer SRAM's lead counts from its earliest
+it. Since release 1.5 a line-buffer SRAM's lead counts from its earliest
 capture register where that register sees the clock before the mean, so
-its lead on the mean may reach 0.42 ns, still inside the target.
+its lead on the mean may reach 0.42 ns. In release 1.6's run three
+line-buffer SRAMs came 0.459 to 0.464 ns ahead at slow, over the target,
+and the banks 1.015 ns at slow and 0.419 ns at fast.
 
 The line-buffer SRAMs' clock pins are reached at 2.324 ns on average at the
 slow corner, 1.483 ns typical and 1.004 ns fast, and the bank SRAMs' at
@@ -575,7 +574,7 @@ grade       sign-off, ``u_part2``    release 1.4 run,        per-instance sum
 All three include the SRAMs. The release 1.4 run's figure lies 6.2 and
 6.9 mW under the sum of the instances, so a chip power budget taken from it
 is short. Take the per-instance sum, or sign-off's figure from release 1.5
-on. The figures of release 1.5 at both grades are in the project's README,
+on. The figures of release 1.6 at both grades are in the project's README,
 and run record *Sign-off power on the busiest partition* gives the runs.
 
 Spare cells

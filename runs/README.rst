@@ -601,6 +601,28 @@ RTL.
      - 0 (sign-off's router count)
      - 678,464
      - 33,156
+   * - 2026-12-25
+     - 7622269, release 1.6 run (measure-clock-tree failed)
+     - mwd_partition
+     - final, SIGNOFF PASS at both grades
+     - +0.753 (sign-off, 7.5 ns)
+     - 0.000
+     - +0.118 (sign-off)
+     - not read
+     - 0 (sign-off's router count)
+     - 368,947
+     - 16,506
+   * - 2026-12-25
+     - 7622269, release 1.6 run (measure-clock-tree failed)
+     - ketch_mwd
+     - final, SIGNOFF PASS at both grades
+     - +0.229 (sign-off, 7.5 ns)
+     - 0.000
+     - +0.117 (sign-off)
+     - not read
+     - 0 (sign-off's router count)
+     - 675,697
+     - 32,743
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -748,5 +770,9 @@ Records
 * ``2026-12-25-partition-sram-hold.rst``, the partition's two delay cells
   at SRAM inputs traced to the placement's setup repair at ideal clocks,
   and their removal.
+* ``2026-12-25-release-1.6.rst``, the release run of release 1.6 at
+  7622269: SIGNOFF PASS at all four configurations, the top's clock
+  targets missed at the slow corner, no hand-off, and its figures against
+  release 1.5's run and release 1.4.
 
 The tools' own log lines behind these records are in ``tools/logs/``.

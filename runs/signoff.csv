@@ -10,19 +10,19 @@ ketch_mwd,bench_wide_stripes_frame_cycles,46081
 ketch_mwd,bench_wide_stripes_stall_cycles,0
 ketch_mwd,bench_wide_text_frame_cycles,92161
 ketch_mwd,bench_wide_text_stall_cycles,0
-ketch_mwd,cell_area_um2,720714
+ketch_mwd,cell_area_um2,675697
 ketch_mwd,core_area_um2,7.25955e+06
 ketch_mwd,die_area_um2,7.49529e+06
 ketch_mwd,excepted_endpoints,8
 ketch_mwd,exceptions,7
-ketch_mwd,hold_slack_ns,0.094283
+ketch_mwd,hold_slack_ns,0.11742
 ketch_mwd,max_delays_ns,2
 ketch_mwd,period_ns,8.333
-ketch_mwd,power_mw,88.7689
-ketch_mwd,setup_slack_ns,0.967954
-ketch_mwd,synth_cells,30898
-ketch_mwd,timed_endpoints,67222
-ketch_mwd,wire_length_um,3.55289e+06
+ketch_mwd,power_mw,75.7299
+ketch_mwd,setup_slack_ns,0.711148
+ketch_mwd,synth_cells,24214
+ketch_mwd,timed_endpoints,67989
+ketch_mwd,wire_length_um,3.10013e+06
 ketch_mwd_133,bench_frame_cycles,20481
 ketch_mwd_133,bench_idle_end_ns,205204
 ketch_mwd_133,bench_idle_start_ns,55155
@@ -34,19 +34,19 @@ ketch_mwd_133,bench_wide_stripes_frame_cycles,46081
 ketch_mwd_133,bench_wide_stripes_stall_cycles,0
 ketch_mwd_133,bench_wide_text_frame_cycles,92161
 ketch_mwd_133,bench_wide_text_stall_cycles,0
-ketch_mwd_133,cell_area_um2,720714
+ketch_mwd_133,cell_area_um2,675697
 ketch_mwd_133,core_area_um2,7.25955e+06
 ketch_mwd_133,die_area_um2,7.49529e+06
 ketch_mwd_133,excepted_endpoints,8
 ketch_mwd_133,exceptions,7
-ketch_mwd_133,hold_slack_ns,0.094283
+ketch_mwd_133,hold_slack_ns,0.11742
 ketch_mwd_133,max_delays_ns,2
 ketch_mwd_133,period_ns,7.5
-ketch_mwd_133,power_mw,98.6245
-ketch_mwd_133,setup_slack_ns,0.260468
-ketch_mwd_133,synth_cells,30898
-ketch_mwd_133,timed_endpoints,67222
-ketch_mwd_133,wire_length_um,3.55289e+06
+ketch_mwd_133,power_mw,84.1375
+ketch_mwd_133,setup_slack_ns,0.229096
+ketch_mwd_133,synth_cells,24214
+ketch_mwd_133,timed_endpoints,67989
+ketch_mwd_133,wire_length_um,3.10013e+06
 ketch_mwd_eco,bench_frame_cycles,20481
 ketch_mwd_eco,bench_idle_end_ns,227995
 ketch_mwd_eco,bench_idle_start_ns,61281
@@ -76,32 +76,32 @@ mwd_partition,bench_idle_end_ns,227995
 mwd_partition,bench_idle_start_ns,61281
 mwd_partition,bench_sustained_end_ns,345815
 mwd_partition,bench_sustained_start_ns,175155
-mwd_partition,cell_area_um2,387866
+mwd_partition,cell_area_um2,368947
 mwd_partition,core_area_um2,974411
 mwd_partition,die_area_um2,993724
 mwd_partition,excepted_endpoints,0
 mwd_partition,exceptions,5
-mwd_partition,hold_slack_ns,0.115565
+mwd_partition,hold_slack_ns,0.117566
 mwd_partition,period_ns,8.333
-mwd_partition,power_mw,5.66969
-mwd_partition,setup_slack_ns,1.44622
-mwd_partition,synth_cells,13130
-mwd_partition,timed_endpoints,39842
-mwd_partition,wire_length_um,1.15262e+06
+mwd_partition,power_mw,5.38196
+mwd_partition,setup_slack_ns,1.27415
+mwd_partition,synth_cells,13165
+mwd_partition,timed_endpoints,37606
+mwd_partition,wire_length_um,1.0931e+06
 mwd_partition_133,bench_frame_cycles,20481
 mwd_partition_133,bench_idle_end_ns,205204
 mwd_partition_133,bench_idle_start_ns,55155
 mwd_partition_133,bench_sustained_end_ns,311246
 mwd_partition_133,bench_sustained_start_ns,157646
-mwd_partition_133,cell_area_um2,387866
+mwd_partition_133,cell_area_um2,368947
 mwd_partition_133,core_area_um2,974411
 mwd_partition_133,die_area_um2,993724
 mwd_partition_133,excepted_endpoints,0
 mwd_partition_133,exceptions,5
-mwd_partition_133,hold_slack_ns,0.115565
+mwd_partition_133,hold_slack_ns,0.117566
 mwd_partition_133,period_ns,7.5
-mwd_partition_133,power_mw,6.29877
-mwd_partition_133,setup_slack_ns,0.673218
-mwd_partition_133,synth_cells,13130
-mwd_partition_133,timed_endpoints,39842
-mwd_partition_133,wire_length_um,1.15262e+06
+mwd_partition_133,power_mw,5.97912
+mwd_partition_133,setup_slack_ns,0.752645
+mwd_partition_133,synth_cells,13165
+mwd_partition_133,timed_endpoints,37606
+mwd_partition_133,wire_length_um,1.0931e+06

@@ -5,46 +5,183 @@ reads the captured screen as a pixel stream, two pixels a cycle, finds the
 rectangles that moved since the previous frame by hashing every 16x16
 window and looking up anchor windows of the previous frame, verifies each
 rectangle against both frames in memory, and sends the verified moves out as
-64-bit records. It is built in IHP SG13G2 at 120 MHz and 133.33 MHz (release 1.4) as one top,
+64-bit records. It is built in IHP SG13G2 at 120 MHz and 133.33 MHz as one top,
 `ketch_mwd`, with four identical hardened partitions, `mwd_partition`.
 
 ![routed top](doc/images/ketch_mwd_final.png)
 
-The routed top of release 1.4 (final DEF equal to the release run's), 3060 x 2449.44 um: the four partitions
+The routed top of release 1.6 (final DEF equal to the release run's), 3060 x 2449.44 um: the four partitions
 along the south edge, the eight line-buffer SRAMs under the north edge, and
 the top's own logic in the band between them and in the north-east corner
-by the record and control ports. The routed partition is in
+by the record and control ports. The routed partition of release 1.6 is in
 `doc/images/mwd_partition_final.png`, and release 1.2's changed top in
 `doc/images/ketch_mwd_eco_final.png` and `doc/images/ketch_mwd_eco_change.png`.
 
 ## Status
 
 Figures in this file name the run that made them; the newest are from the
-release run of 713fba7 (release 1.5's layout) and the second release run of
-fad2f29 (release 1.4).
+release run of 7622269 (release 1.6).
 
+- Release 1.6 (7622269) passed sign-off at all four configurations
+  (`mwd_partition`, `ketch_mwd`, `mwd_partition_133`, `ketch_mwd_133`,
+  SIGNOFF PASS each) in one whole `make signoff` run. That run exited 2 on
+  one project check: `measure-clock-tree` failed three of the
+  specification's clock targets at the top's slow corner (port registers
+  up to 0.309 ns from the mean against 0.2 ns, lane registers up to
+  0.256 ns early against 0.2 ns, three line-buffer SRAMs 0.459 to 0.464 ns
+  ahead against 0.45 ns). `make handoff` then stopped for want of that
+  check's report, so no hand-off folder of release 1.6 exists. Open:
+  `signoff/pending`, row `release-1.6:make-signoff`.
+- Release 1.5 was never signed off, and no run of it will be made: its
+  layout work, with the fixes of its failed run, is part of release 1.6.
 - Release 1.4 (fad2f29) is closed in its design: its layout passed
   sign-off at all four configurations in the release run of deff3e6, and
   again at fad2f29, three in the release run and the fourth run again
   alone after the run's copy was killed for memory. Open: a whole `make
-  signoff` that passed and was kept at one commit (`signoff/pending`, row
+  signoff` that passed and was kept at one commit (row
   `release-1.4:make-signoff`).
-- Release 1.5 (clock power) is not signed off. Its release run at 713fba7
-  failed: sign-off's `equiv`, `rtl` and `structure` at both top
-  configurations, on a tie net that bore a port's name, fixed in 214e59f
-  and not yet run whole; the partition's hold buffers on SRAM inputs (two
-  against none); and the top view's check at that port. Its power targets
-  are met on that layout (below). Row `release-1.5:make-signoff`.
+
+## Release 1.6
+
+Release 1.6 is commit 7622269. It is release 1.5's clock-power work, which
+was never signed off, with one function mended, and it keeps release 1.5's
+units, memories, modes, partitions, interface, pins, outline, grid and
+grades. What changed since release 1.5's run, each with its run record:
+
+- Framing. A frame that a framing error ended inside an 8-pixel word lost
+  every window ending in that word, although all of its pixels had been
+  taken: up to six windows of the row, and the windows ending at
+  `WIDTH`-8 to `WIDTH`-3 of a long line's row. The line buffer now starts
+  a job for the partial word, which waits until the last job is 4 cycles
+  old and carries its last taken lane, and the window hash takes columns
+  only up to that lane. When only lane 0 was taken and the next frame
+  starts at once, that frame's first word waits one cycle. The pixel rate,
+  the start cycle, the lookup round trip and the order of end markers are
+  unchanged (062431e, `runs/2026-12-25-framing-partial-word.rst`). `make
+  check-word-cut` compares every request of 158 frames cut in every lane
+  with the model's, and the top-level bench's framing case moves a tile
+  into a long line's cut word. Both failed on the earlier RTL, and the
+  model follows the same rule.
+- The core reset synchronizer's test-mode bypass is an instance of the
+  kit's `mux2` cell (e84fac4, same record). Mapped as logic after the
+  change above, it gained a term that case analysis on `test_mode` does
+  not cut, and the layout timed `rst_n` to every register (-1.731 ns).
+- The partition's two delay cells at bank SRAM inputs, which failed
+  release 1.5's run, came from the placement's setup repair, whose finish
+  also repairs hold while the clock is still ideal. The placement session
+  now leaves the SRAM inputs' hold to the clock stage (7622269,
+  `runs/2026-12-25-partition-sram-hold.rst`).
+- The fix of the port-named tie net that failed release 1.5's run
+  (214e59f) ran whole for the first time, and the top's views have no
+  miss at `scan_out[16]`.
+- Documents: the hash-table clear's two beats, when a frame starts and
+  what it costs, control port timing, partition port timing and the reset
+  crossings' reasons (fb7c257).
+
+After 7622269 only documents, records, pictures, `runs/signoff.csv`, the
+cell-count generator, the survivors' proof list in `tools/` and a bench of
+the reset synchronizer changed. The bench (`make check-reset-sync`,
+`tb/mwd_reset_sync_tb.v`) answers a mutation survivor; the Makefile now
+runs it in CI and among `make signoff`'s project checks, so the release
+run did not include it, and it passed on the release's RTL on its own.
+
+### The release run of 7622269
+
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran once at
+7622269 in a clean clone with an empty build folder and the locked files
+beside it, alone on the machine (`runs/2026-12-25-release-1.6.rst`).
+Sign-off ended in **SIGNOFF PASS** at all four configurations, `lock`
+judged at each. `make signoff` exited 2 (`make signoff: failed:
+measure-clock-tree`); every other project check passed at both grades.
+The clock targets missed at the top's slow corner are these, and the fast
+corner meets them all:
+
+| target of the specification | limit | release 1.6, slow |
+| --- | --- | --- |
+| port registers against their clock's mean | 0.2 ns | **0.309 ns** (`u_pixel_in.head[16]`, placed far from its port on a free `clk` leaf) |
+| lane registers against `clk`'s mean | 0.2 ns | **-0.256 to -0.080 ns** (the crossbar's gate moved up one level at the clock stage) |
+| line-buffer SRAMs ahead of the mean | 0.25 to 0.45 ns | 0.375 to **0.464 ns** (`g_sram[5]` to `g_sram[7]` over) |
+
+The tree builder reported 442.9 ps of skew against its bound of 200 ps
+(260.4 ps on release 1.5's design). No fix was tried. `make handoff`
+exited 2, because the top's manifest names the clock tree report that
+the failed check did not write. `--record` wrote `runs/signoff.csv`, and
+`doc/cell_counts.rst` and the pictures come from this run's layout (final
+DEFs `8f194259` top, `bda4e691` partition).
+
+Targets of each grade, against release 1.5's run (713fba7) and release
+1.4, each from its own release run:
+
+| target | limit | release 1.6, 120 / 133.33 MHz | 713fba7 | release 1.4 | run |
+| --- | --- | --- | --- | --- | --- |
+| sign-off verdicts | SIGNOFF PASS at four configurations | **PASS at all four** | partitions PASS, tops FAIL | PASS (deff3e6) | whole sign-off |
+| sustained standard-cell power | 10% below release 1.4 (54.5 / 60.5 mW) | 39.10 / 43.44 mW | 39.39 / 43.76 | 60.57 / 67.30 | `make measure-idle` |
+| idle standard-cell power | below release 1.4 | 2.67 / 2.96 mW | 2.50 / 2.77 | 4.34 / 4.82 | same |
+| idle against sustained | at most 7.5% | 6.82% / 6.81% | 6.35% / 6.34% | 7.16% / 7.16% | same |
+| clock tree and registers' clock pins | (figure) | 31.71 / 35.24 mW | 32.21 / 35.79 | 52.74 / 58.60 | `make measure-clock-power` |
+| sign-off power, partition at `u_part2` | (figure) | 75.73 / 84.14 mW (partition 5.38 / 5.98 mW) | 75.97 / 84.40 | 98.28 / 109.20 read the same way | whole sign-off |
+| setup at 7.5 ns | at least +0.10 ns, both levels, sign-off and flat | top +0.229, partition +0.753, flat +0.227 | +0.141, +0.511, +0.132 | +0.260, +0.673, +0.260 | whole sign-off; `make flat-timing` |
+| setup at 8.333 ns | no negative slack | top +0.711, partition +1.274, flat +0.712 | +0.948, +1.344, +0.948 | +0.968, +1.446, +0.968 | same |
+| hold, fast | release 1.4's or better | top +0.117, partition +0.118, flat +0.090 (`mem_arready`) | +0.113, +0.119, +0.072 | +0.094, +0.116, +0.093 | same |
+| scan capture, 25 MHz | release 1.4's or better | top +12.665 / +0.117, partition +17.668 / +0.118, flat +9.350 / +0.090 | flat hold +0.067 | +10.968 / +0.094 | whole sign-off; `make flat-timing-capture` |
+| port skew, top | 500 ps; release 1.4's or better | **0.306 ns** | 0.173 ns | 0.122 ns | whole sign-off |
+| clock targets of the specification | slow and fast | **three missed at slow (above)**; met at fast; partition met (SRAM lead 1.015 ns slow, 0.419 ns fast) | met | met | `make measure-clock-tree` |
+| hold buffers | top 1,528, partition 300; none on a bank SRAM pin | top 1,052 (`clk` and `clk_ctl` 126, scan shift 264, SRAM pins 153, functional 509); partition 140, none on bank SRAM pins | 1,343; 107, 2 on bank SRAM pins | 1,018; 247 | `make check-hold-buffers` |
+| views, hand-off SDCs | within 30 ps of flat; within 5 ps | met at both levels and grades; 12 SDC runs at each grade | top missed at `scan_out[16]` | met | `make check-liberty check-handoff-sdc` |
+| grid at 1.25 times each grade's power | 24 mV; 70% share | VDD 9.39, VSS 11.26 mV; 10.43, 12.51 mV; wire 41.5% / 46.1% (Metal1) | 9.81, 11.55; 10.90, 12.83 | 12.67, 14.72 (120) | `make check-grid` |
+| IR drop in sign-off | within each level's share | top 0.57% / 0.63% of 1.2%; partition 0.021% / 0.024% of 0.4% | 0.59% / 0.65% | 0.65% / 0.72% | whole sign-off |
+| antenna margin | 180 | top 169.94, partition 169.77; the strict deck was not run | 169.83, 169.33 | 169.93, 168.91; strict 169.9 | `make check-antenna-margin` |
+| spares | near 1%; distance | top 429 cells (1.31%), farthest register 253.3 um (limit 350); partition 169 (1.02%), 194.5 um (225) | 239.6, 194.5 um | passed | `make check-spares` |
+| rate, lookup, scan, reset, full width, framing | 20,531 cycles; all banks; chains; no X; no stall; every taken window | 20,481 cycles; lookup 6 cycles on all eight banks; 4 + 21 chains; reset-x; no stalls, bank balance 1.069; word-cut 24,956 requests | same, no word-cut bench | same | project checks |
+| coverage, mutants, top | no lower | 99.86% lines, 99.76% branches; mutants 90.0% / 90.0% | 99.86, 99.76; 93.3 / 90 | 99.86, 99.75; 93.3 / 90 | whole sign-off |
+
+Misses and weaknesses of release 1.6, as they stand:
+
+- Three clock targets at the top's slow corner and the port skew of
+  0.306 ns (above). The same RTL change moved the tree builder's result,
+  and the balancing step's move of the crossbar's gate overshot once
+  routed. The free `clk` leaves of lone port registers far from the trunk
+  come late at the slow corner only. Not mended, so `make signoff` fails
+  and no hand-off exists.
+- Flat hold is +0.090 ns (functional and capture, at `mem_arready`),
+  3 ps under release 1.4's +0.093 ns, though above release 1.5's run
+  (+0.072 ns); the top alone reads +0.117 ns.
+- The top's setup at 8.333 ns fell from +0.948 to +0.711 ns. Its worst
+  path is now the reset pin's 2.0 ns bound to the synchronizer's first
+  stage (`rst_n` to `u_reset_core.stage[0]`), which does not scale with the
+  period; at 7.5 ns the worst is an SRAM read (+0.229 ns).
+- The mutation check catches 27 of 30 at the top (93.3% before): survivors
+  11, 18 and 20 are caught only by project checks (`make
+  check-idle-gates`, `make check-reset-sync`), which sign-off does not
+  count, and the locked top-level bench catches none of them.
+- The top-level bench reaches the line buffer's partial-word path only
+  through the long line (lane 3); the held full word after a lane-1 cut is
+  reached by the word-cut bench alone (coverage misses line 112 of
+  `mwd_line_buffer.v`).
+- The top's placement also runs the setup repair's finishing hold pass at
+  ideal clocks on its SRAM and partition pins; its 153 hold buffers on
+  SRAM pins were not looked at.
+- The partition's hold buffers rose from 107 to 140 with the new
+  placement (limit 300), and its worst hold moved to the `out_data` ports.
+- Carried from release 1.5: `make check-hold-buffers` counts a delay cell
+  as one buffer; the ECO's repair still reads the fast corner in a
+  two-corner session (only the top's floor is read again alone); nothing
+  checks that `u_part2` stays the busiest partition for sign-off power;
+  the line-buffer SRAM lead counts from the earliest capture register,
+  which `make measure-clock-tree` does not name; the strict antenna deck
+  was not run; clusters formed per gate, a designed free tree and the
+  clock wire's layer and width were not tried; the fast-corner floor step
+  repeats the ECO's floor loop rather than sharing it
+  (`flow/ketch_mwd/hold_floor.tcl`, `flow/common/eco.tcl`).
 
 ## Release 1.5 (not signed off)
 
 Release 1.5 keeps release 1.4's function, units, memories, modes,
 partitions, interface, pins, outline, grid and grades, and recovers the
 sustained power that the clock network drew, on a respin of both levels.
-Its release run at 713fba7 failed (below); the design inputs after it
-changed three times: the net-name fix (214e59f), a comment in the hold
-floor step (b61b208) and the hand-off's release name (5bf50a7). No release
-run of it has passed. The RTL changed in one place, with the power report's line as its
+Its release run at 713fba7 failed (below), and no release run of it
+passed; its work was carried into release 1.6, whose run passed sign-off.
+The RTL changed in one place, with the power report's line as its
 reason: the partition's `raster_y_q`, `close_rows_q` and `join_gap_q` load
 only when their input changes (da6bde4; bench, coverage and mutants of the
 partition unchanged). Releases 1.1 to 1.4 stay buildable from their own
@@ -109,16 +246,14 @@ sign-off writes from the DEF joins nets by name, so the port and the tie
 became one net there. The project's `check-liberty` failed at the same
 port (flat timing reads that netlist), and `check-hold-buffers` failed in
 the partition on two delay cells at bank SRAM inputs (`A_DIN[16]`,
-`A_DIN[17]` of `u_bank1`) against a class limit of none, put in by the
-clock stage's hold repair on global routes. `make signoff` exited 2 (`make signoff: failed: sign-off
+`A_DIN[17]` of `u_bank1`) against a class limit of none, which came from
+the placement's setup repair at ideal clocks
+(`runs/2026-12-25-partition-sram-hold.rst`). `make signoff` exited 2 (`make signoff: failed: sign-off
 check-hold-buffers check-liberty(120) check-liberty(133)`), and `make
 handoff` exited 0; its folder is not a release, and its manifests named
 release 1.4. The fix of the name is 214e59f; on its build, whose layout is
 713fba7's but for that net's name, sign-off's `structure`, `equiv` and `rtl`
-passed for `ketch_mwd_133`. No whole run of 214e59f or later has been made.
-CI passed on 713fba7 in 776 s, on 214e59f in 724 s and on d6ee680 in
-679 s; the commits after d6ee680 change documents, records and the tools'
-README only.
+passed for `ketch_mwd_133`, and release 1.6's run passed with it.
 
 The figures below are of 713fba7's layout in that run. The routed top and
 partition of this layout, with the renamed net, are in
@@ -177,41 +312,8 @@ Everything else, release 1.4's figure beside:
 | rate, lookup, scan, reset, full width | 20,531 cycles; all banks; chains; no X | 20,481 cycles; lookup 6 cycles on all eight banks; 4 + 21 chains; reset-x; no stalls, bank balance 1.069 | same | project checks |
 | coverage, mutants | no lower | top 99.86% lines, 99.76% branches, mutants 93.3% / 90%; partition 100%, 99.36%, 93.3% / 95% | 99.86, 99.75, 93.3 / 90; 100, 99.33, 93.3 / 95 | whole sign-off |
 
-Misses and weaknesses of release 1.5, as they stand:
-
-- Not signed off: no whole run of 214e59f or later has been made, so the
-  fix of the port-named net is proved only by `structure`, `equiv` and `rtl`
-  of one configuration on a working build.
-- The partition's two delay cells at bank SRAM inputs fail the class limit
-  of none; the SRAMs' routed lead is inside its window, the clock stage's
-  hold repair on global routes put the two in, and why those two bits fell
-  short there was not found.
-- Flat hold at the pixel inputs is +0.072 ns (functional) and +0.067 ns
-  (capture), under release 1.4's +0.093 ns, though the top alone reads
-  +0.113 ns. The skid registers take their clock about 0.07 ns after the
-  top's mean at fast, and flat timing counts the ports from a register
-  inside a partition, near the mean of all registers; the top's hold floor
-  is judged on the top's own reference.
-- The top's port skew rose from 0.122 to 0.173 ns (limit 0.5 ns) on the
-  deeper tree, and the top's setup at 7.5 ns fell from +0.260 to +0.141 ns,
-  the partition's from +0.673 to +0.511 ns, both above the +0.10 ns target.
-- Hold buffers at the top rose from 1,018 to 1,343 (limit 1,528), 144 of
-  them on paths between `clk` and `clk_ctl` (13 before). `make
-  check-hold-buffers` counts a delay cell as one buffer, though it delays
-  as much as a chain of them.
-- The ECO's setup and hold repair still read the fast corner in a
-  two-corner session, which mixes the corners' clock latencies; only the
-  top's floor is read again on the fast corner alone, and the partition's
-  not at all.
-- Sign-off power counts `u_part2`, the busiest instance in this workload,
-  and nothing checks that it stays the busiest after a change.
-- The line-buffer SRAM lead counts from the earliest capture register, and
-  `make measure-clock-tree` does not print which register that is.
-- The strict antenna deck was not run on this layout.
-- Not tried: clusters formed per gate with its registers placed together, a
-  designed free tree, and the clock wire's layer and width.
-- The fast-corner floor step repeats the ECO's floor loop rather than
-  sharing it (`flow/ketch_mwd/hold_floor.tcl`, `flow/common/eco.tcl`).
+Release 1.5's misses that release 1.6 does not mend are listed with
+release 1.6's.
 
 ## Release 1.4
 
@@ -659,8 +761,9 @@ check were run again on it.
 
 ## Known weaknesses
 
-- Size: the design holds 108,483 routed cells, 1,105 of them spare
-  cells, against the plan's 78,000, the top's own logic being about twice
+- Size: the design holds 98,767 placed cells in release 1.6 (the top
+  32,743 and each partition 16,506), 1,105 of them spare cells, against
+  the plan's 78,000, the top's own logic being about twice
   its estimate. The specification gives the size as built, unit by unit,
   and why. Sign-off's size check passes, because it counts the synthesized
   logic cells. Function was neither padded nor cut.
@@ -711,14 +814,15 @@ check were run again on it.
   fast corner by 3 ps; a chain buffer upsized to `buf_4` now gives the
   finer step, on an estimate of 0.025 ns at slow and 0.010 ns at fast.
 - The top's spare distance is 343.0 um against its limit of 350 um.
-- The core reset passes two inverters that synthesis put after the
-  test-mode bypass, so it is seven cells deep at every pin.
 - Capture has no timing view and no test patterns were made; the
   partition's shift view cannot be told from its functional one by the
   view check.
 - Mutation survivors: at the top 11 and 18 change only idle power and are
-  caught by `make check-idle-gates`, not by the mutation check; 97 and 108
-  rest on proofs and reasoning. Partition 10 is caught by a partition bench
+  caught by `make check-idle-gates`, 20 (the control reset's bypass select
+  held at 1) by `make check-reset-sync` and 97 (`column_gen` loaded in
+  every cycle) by `make check-word-cut`, none by the mutation check's
+  bench; 109 rests on a proof made for its earlier number 108 and not run
+  again (`runs/2026-12-25-framing-partial-word.rst`). Partition 10 is caught by a partition bench
   that sign-off counts as an extra bench, so at a release it still counts
   as a survivor. Partition 24 differs at the top for one read of `STATUS`
   bit 16 at the edge where the core reset asserts, which no bench checks
@@ -783,6 +887,8 @@ ends in SIGNOFF PASS at every level signs the design off.
     make scroll-120hz MEM_RATE=1.0   # a one-line scroll of 1080 rows at 120 Hz on the RTL, 40 frames (outside CI, about 25 minutes)
     make wide-rtl wide-netlist   # full-width cases on the RTL and on the final netlists, with the bank balance
     make check-hold-buffers  # hold buffers by class, at most 300 (partition) and 1,528 (top)
+    make check-word-cut      # requests of frames cut by framing errors in every lane, on the front end's RTL
+    make check-reset-sync    # the reset synchronizer's two edges and test-mode bypass, on the RTL
     make check-dangling      # no routed end of a signal net that reaches nothing, at both levels
     make measure-power-classes   # idle and sustained power by class of cell, per level
     make measure-clock-power     # clock network by part, clock gates, ungated registers and SRAMs, per level
@@ -810,7 +916,7 @@ ends in SIGNOFF PASS at every level signs the design off.
 `make ci` runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels of the 120 MHz grade,
 `--only lock,design` on the 133.33 MHz grade's configurations, the idle
-gate check, the partition flow through placement, the equivalence proof of
+gate check, the word-cut and reset synchronizer benches, the partition flow through placement, the equivalence proof of
 that netlist against the RTL, `signoff run --early` on both levels at each
 grade, and the floorplan check.
 
