@@ -792,11 +792,9 @@ allows about 4.09 mW of idle power at 120 MHz and 4.54 mW at 133.33 MHz.
 Idle power falls less than sustained power when gating improves, because
 what still runs in idle (section "Clock gating") is what no gate stops. On
 a trial build of release 1.5 the whole design drew 39.94 mW sustained and
-3.60 mW idle at 120 MHz, 9.01%. In the release run of 713fba7, whose
-layout the later fix of a net's name keeps, it drew 39.39 mW sustained and
-2.50 mW idle at 120 MHz (6.35%), and 43.76 and 2.77 mW at 133.33 MHz
-(6.34%); that run failed sign-off at the top on the net's name, so these
-are not yet signed-off figures.
+3.60 mW idle at 120 MHz, 9.01%. In the release run of release 1.6, which
+passed sign-off, it drew 39.10 mW sustained and 2.67 mW idle at 120 MHz
+(6.82%), and 43.44 and 2.96 mW at 133.33 MHz (6.81%).
 
 Floorplan
 ---------
