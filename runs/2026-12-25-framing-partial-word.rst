@@ -118,5 +118,6 @@ Top 97 was earlier called equal by reasoning. It is not: the next frame's
 first word loads ``job_gen`` while the last pairs of the frame before are
 still in the column stage, so with the mutant they carry the next frame's
 generation, and the word-cut bench fails with 350 errors. The proof of 109
-was not run again on this RTL. The top-level bench itself still catches
+(``make mutant-proof-top109``) was run on the draw of release 1.6's run
+(7622269, same RTL) and both of its steps ended EQUIVALENT (exit 0). The top-level bench itself still catches
 none of these five, and sign-off counts no extra bench at a release.

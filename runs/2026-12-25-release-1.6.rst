@@ -184,5 +184,6 @@ Not run or not kept
 * The strict antenna deck was not run on this layout.
 * ``make check-reset-sync`` came after the release commit and was run on
   its RTL separately (PASS), not in this run.
-* The mutant proof of top 109 was not run on this run's draw.
+* The mutant proof of top 109 ran after the run on its draw
+  (``mutants.csv`` of ``ketch_mwd_133``): EQUIVALENT, exit 0.
 * No hand-off folder of release 1.6 exists.

@@ -821,8 +821,8 @@ check were run again on it.
   caught by `make check-idle-gates`, 20 (the control reset's bypass select
   held at 1) by `make check-reset-sync` and 97 (`column_gen` loaded in
   every cycle) by `make check-word-cut`, none by the mutation check's
-  bench; 109 rests on a proof made for its earlier number 108 and not run
-  again (`runs/2026-12-25-framing-partial-word.rst`). Partition 10 is caught by a partition bench
+  bench; 109 is proved equivalent (`make mutant-proofs` on the draw of
+  release 1.6's run) (`runs/2026-12-25-framing-partial-word.rst`). Partition 10 is caught by a partition bench
   that sign-off counts as an extra bench, so at a release it still counts
   as a survivor. Partition 24 differs at the top for one read of `STATUS`
   bit 16 at the edge where the core reset asserts, which no bench checks
