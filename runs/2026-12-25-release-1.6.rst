@@ -67,11 +67,20 @@ pipeline clock leaves 292 to 298          +0.21 ns   ``u_line_buffer.beat_*``,
 crossbar gate's leaves                    -0.25 ns   the lane registers
 ========================================  =========  ================================
 
-The balancing step at the clock stage moved the crossbar's gate up one
-level (3.053 to 2.854 ns on the estimates), which the routed tree turned
-into an early group. The free ``clk`` leaves that serve single port
-registers far from the trunk are late at the slow corner only. No fix was
-tried in this session, so the three targets stay open.
+The balancing step moved the crossbar's gate up one level at the clock
+stage (3.053 to 2.854 ns on the estimates) and two more in the ECO, where
+the lane registers read 3.177 ns against a mean of 3.091 ns. The ECO's
+session loads the slow and the fast corner together, which mixes their
+clock latencies, and the final reading of the slow corner alone puts the
+mean at 2.945 ns and the lane registers 0.08 to 0.26 ns early. The same
+mixing is why the top's hold floor is read in a session of the fast corner
+alone; the ECO's clock balancing still reads the mixed session, which is
+the likely cause here, but no balancing in a session of the slow corner
+alone was tried. The free ``clk`` leaves that serve single port registers
+far from the trunk are late at the slow corner only, and the three SRAMs
+over their window were left undelayed because a routed buffer would take
+them under the ECO's aim of 0.3 ns. No fix was tried in this session, so
+the three targets stay open.
 
 Figures
 -------

@@ -141,8 +141,12 @@ Misses and weaknesses of release 1.6, as they stand:
   0.306 ns (above). The same RTL change moved the tree builder's result,
   and the balancing step's move of the crossbar's gate overshot once
   routed. The free `clk` leaves of lone port registers far from the trunk
-  come late at the slow corner only. Not mended, so `make signoff` fails
-  and no hand-off exists.
+  come late at the slow corner only. The ECO balances the root gates in a
+  session that loads both corners, whose mixed clock latencies read the
+  lane registers 0.09 ns late, so it moved their gate up two levels; the
+  slow corner alone reads them 0.08 to 0.26 ns early. Balancing in a
+  session of the slow corner alone was not tried.
+  Not mended, so `make signoff` fails and no hand-off exists.
 - Flat hold is +0.090 ns (functional and capture, at `mem_arready`),
   3 ps under release 1.4's +0.093 ns, though above release 1.5's run
   (+0.072 ns); the top alone reads +0.117 ns.
