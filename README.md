@@ -99,11 +99,12 @@ corner meets them all:
 | target of the specification | limit | release 1.6, slow |
 | --- | --- | --- |
 | port registers against their clock's mean | 0.2 ns | **0.309 ns** (`u_pixel_in.head[16]`, placed far from its port on a free `clk` leaf) |
-| lane registers against `clk`'s mean | 0.2 ns | **-0.256 to -0.080 ns** (the crossbar's gate moved up one level at the clock stage) |
+| lane registers against `clk`'s mean | 0.2 ns | **-0.256 to -0.080 ns** (the crossbar's gate moved up one level at the clock stage and two in the ECO) |
 | line-buffer SRAMs ahead of the mean | 0.25 to 0.45 ns | 0.375 to **0.464 ns** (`g_sram[5]` to `g_sram[7]` over) |
 
 The tree builder reported 442.9 ps of skew against its bound of 200 ps
-(260.4 ps on release 1.5's design). No fix was tried. `make handoff`
+(260.4 ps on a flow build of cee3fc0, release 1.5's design). No fix was
+tried. `make handoff`
 exited 2, because the top's manifest names the clock tree report that
 the failed check did not write. `--record` wrote `runs/signoff.csv`, and
 `doc/cell_counts.rst` and the pictures come from this run's layout (final
