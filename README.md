@@ -108,7 +108,9 @@ tried. `make handoff`
 exited 2, because the top's manifest names the clock tree report that
 the failed check did not write. `--record` wrote `runs/signoff.csv`, and
 `doc/cell_counts.rst` and the pictures come from this run's layout (final
-DEFs `8f194259` top, `bda4e691` partition).
+DEFs `8f194259` top, `bda4e691` partition). CI (`.ci/run` in a clean clone
+with an empty HOME) passed on 224ff5e in 583 s; the commits after it
+change the README and the release record only.
 
 Targets of each grade, against release 1.5's run (713fba7) and release
 1.4, each from its own release run:
