@@ -296,9 +296,10 @@ icons between them are never compared.
 
 A record *closes* when the raster has passed it: in the first cycle in
 which the row of the window hash output, ``raster_y``, exceeds
-rec.y1 + ``CLOSE_ROWS``. A closing record no longer takes candidates and
-leaves for the merge, one record a cycle, lowest number first, and keeps
-its place until the merge takes it. With
+rec.y1 + ``CLOSE_ROWS``. A closing record no longer takes candidates. It
+leaves its place for the tracker's output register, one record a cycle,
+lowest number first, when that register is empty or the merge takes its
+record. With
 ``CLOSE_ROWS`` of at least ``JOIN_GAP`` + 16 no later candidate could have
 joined it. At small frame widths a row lasts only a few cycles, and a
 candidate still queued in a bank when its record closes then opens a new
@@ -742,8 +743,9 @@ Throughput
 The pixel path takes a beat every cycle: two pixels a cycle, so a
 1920x1200 frame takes 1.15 million cycles and a 256x160 frame 20,480. Starting a frame takes a
 cycle in which no beat is taken, so a frame costs its beats plus one
-cycle. A frame ended by ``pix_tuser`` in mid-frame, and an ignored frame,
-cost one more cycle at their end. Otherwise the pixel path slows only when a bank queue fills (bank
+cycle. A frame ended by ``pix_tuser`` in mid-frame costs one more cycle
+at its end. An ignored frame takes no start cycle but one at its end, so
+it costs its beats plus one. Otherwise the pixel path slows only when a bank queue fills (bank
 conflicts on pathological content), during the clear after reset, for a
 scrub pass that a small frame cannot hide, or when all four frame
 contexts are in use.
