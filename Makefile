@@ -28,7 +28,7 @@ VIEWS := $(PARTITION)/views/mwd_partition_slow.lib $(PARTITION)/views/mwd_partit
 
 .PHONY: all partition-synth partition-floorplan partition-place partition-clock partition-route \
 	partition-eco partition-final partition-abstract \
-	top-synth top-floorplan top-place top-clock top-route top-eco top-final images check FORCE
+	top-synth top-floorplan top-place top-clock top-route top-trim top-eco top-final images check FORCE
 
 all: top-place
 
@@ -186,12 +186,14 @@ $(TOP)/place/stamp: $(TOP)/floorplan/stamp FORCE
 TOP_CLOCK_IN := $(TOP)/place/ketch_mwd.odb $(VIEWS) constraints/ketch_mwd.func.sdc \
 	$(COMMON) $(LAYOUT_HOOKS) flow/ketch_mwd/setup.tcl flow/ketch_mwd/antenna.tcl flow/ketch_mwd/clock_balance.tcl
 TOP_ROUTE_IN := $(TOP)/clock/ketch_mwd.odb $(TOP_CLOCK_IN)
-TOP_ECO_IN := $(TOP)/route/ketch_mwd.odb $(TOP_CLOCK_IN) constraints/ketch_mwd.capture.sdc \
+TOP_TRIM_IN := $(TOP)/route/ketch_mwd.odb $(TOP_CLOCK_IN) flow/ketch_mwd/clock_trim.tcl
+TOP_ECO_IN := $(TOP)/trim/ketch_mwd.odb $(TOP_CLOCK_IN) constraints/ketch_mwd.capture.sdc \
 	flow/ketch_mwd/hold_floor.tcl flow/ketch_mwd/net_names.tcl
 TOP_FINAL_IN := $(TOP)/eco/ketch_mwd.odb $(TOP_CLOCK_IN) flow/common/gds.py $(PARTITION)/final/mwd_partition.gds
 
 top-clock: $(TOP)/clock/stamp
 top-route: $(TOP)/route/stamp
+top-trim: $(TOP)/trim/stamp
 top-eco: $(TOP)/eco/stamp
 top-final: $(TOP)/final/stamp
 
@@ -203,7 +205,13 @@ $(TOP)/route/stamp: $(TOP)/clock/stamp FORCE
 	$(call stage,$@,$(TOP_ROUTE_IN) flow/common/route.tcl,routing of ketch_mwd, \
 	  $(call run_stage,$(TOP),ketch_mwd,route,$(PARTITION)/views))
 
-$(TOP)/eco/stamp: $(TOP)/route/stamp FORCE
+# the clock targets on the routed wires, at the slow corner alone
+$(TOP)/trim/stamp: $(TOP)/route/stamp FORCE
+	$(call stage,$@,$(TOP_TRIM_IN),clock trim of ketch_mwd, \
+	  RESULTS_DIR=$(TOP) DESIGN_NAME=ketch_mwd BLOCK_DIR=$(PARTITION)/views CORNER=slow \
+	    $(call layout,flow/ketch_mwd/clock_trim.tcl,$(@D)/clock_trim.log))
+
+$(TOP)/eco/stamp: $(TOP)/trim/stamp FORCE
 	$(call stage,$@,$(TOP_ECO_IN) flow/common/eco.tcl,ECO of ketch_mwd, \
 	  $(call run_stage,$(TOP),ketch_mwd,eco,$(PARTITION)/views) && \
 	  $(call shift_eco,$(TOP),ketch_mwd,$(PARTITION)/views) && \

@@ -152,7 +152,7 @@ define handoff_level
 endef
 
 # the release that the manifests name
-HANDOFF_RELEASE := 1.6
+HANDOFF_RELEASE := 1.7
 
 handoff: $(PARTITION)/views/stamp $(TOP)/views/stamp \
 	$(foreach grade,$(GRADES),$(foreach level,$(PARTITION) $(TOP),$(level)/grade_$(grade)/views/stamp \

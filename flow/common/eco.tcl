@@ -8,8 +8,14 @@ set mode func
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
 }
+# A level may put a stage of its own between routing and the ECO
+# (eco_start in its setup).
+set start route
+if {[info exists eco_start]} {
+    set start $eco_start
+}
 if {$mode eq "func"} {
-    load_stage $results/route/$design.odb func
+    load_stage $results/$start/$design.odb func
 } else {
     load_stage $results/eco/$design.odb $mode
 }

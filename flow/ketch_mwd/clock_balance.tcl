@@ -2,11 +2,12 @@
 # The tree builder balances each clock on its own. With 230 registers against
 # 6,200, clk_ctl's tree came out 1.56 ns shorter than clk's at the slow corner.
 # A chain at clk_ctl's root adds what is missing. Each SRAM's clock pin is
-# moved up the tree and delayed back to its lead on the registers. On the
-# extracted wires the lane registers, whose branch behind their root gate
-# spans the spine, came out 0.13 to 0.2 ns late, so a root gate whose
-# registers are late is moved up the tree and delayed back to the mean.
-# The targets are derived in the specification's clocking section.
+# moved up the tree and delayed back to its lead on the registers. A root
+# gate whose registers are late is moved up the tree and delayed back to the
+# mean. On the routed wires the clock trim (clock_trim.tcl) takes the root
+# gates and the SRAMs over, and this step balances clk_ctl and the
+# partitions' clock pins again. The targets are derived in the
+# specification's clocking section.
 
 # Earliest edge at a clock pin, at the slow corner
 proc pin_arrival {pin} {
@@ -206,6 +207,21 @@ proc balance_gates {gates target tolerance estimate} {
     utl::info FLW 71 "Clock balance: of [llength $gates] gates, $moved moved up the tree and $delayed delayed."
 }
 
+# One fine step of clk_ctl's root chain: its first buf_2 whose load is the
+# next buffer of the chain goes to buf_4. Returns 0 where none is left.
+proc upsize_control_chain {} {
+    foreach buffer [get_cells -quiet clk_ctl_delay*] {
+        set output [get_pins -of_objects $buffer -filter "direction == output"]
+        set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        if {[llength $loads] == 1 && [get_property $buffer ref_name] eq $::clock_chain_cell
+            && [string match clk_ctl_delay* [get_full_name [get_cells -of_objects $loads]]]} {
+            replace_cell $buffer sg13g2_buf_4
+            return 1
+        }
+    }
+    return 0
+}
+
 proc balance_clocks {estimate} {
     set clock_flops [register_pins clk flop]
     set root_gates {}
@@ -217,7 +233,12 @@ proc balance_clocks {estimate} {
             lappend leaf_gates $inst
         }
     }
-    balance_gates $root_gates [mean_arrival $clock_flops] [expr {$::clock_chain_step / 2}] $estimate
+    # On the routed wires the clock trim balances the root gates and the
+    # SRAMs, measuring again after each step, since a pin moved there has no
+    # wire until the router has run.
+    if {$estimate} {
+        balance_gates $root_gates [mean_arrival $clock_flops] [expr {$::clock_chain_step / 2}] $estimate
+    }
 
     # Synthesis' leaf gates hang at different depths of the tree, and the
     # tree builder balances the branches behind them only coarsely: on the
@@ -304,18 +325,9 @@ proc balance_clocks {estimate} {
     set fine 0
     set grown_slow [expr {$grown + $extra * $::routed_chain_step}]
     set grown_fast [expr {0.43 * $grown + $extra * $::routed_chain_step_fast}]
-    foreach buffer [get_cells -quiet clk_ctl_delay*] {
-        if {$estimate || $early_control + $grown_fast + $fine * 0.010 >= $early_clock
-            || $late_control + $grown_slow + ($fine + 1) * 0.025 > $late_clock} {
-            break
-        }
-        set output [get_pins -of_objects $buffer -filter "direction == output"]
-        set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-        if {[llength $loads] != 1 || [get_property $buffer ref_name] ne $::clock_chain_cell
-            || ![string match clk_ctl_delay* [get_full_name [get_cells -of_objects $loads]]]} {
-            continue
-        }
-        replace_cell $buffer sg13g2_buf_4
+    while {!$estimate && $early_control + $grown_fast + $fine * 0.010 < $early_clock
+           && $late_control + $grown_slow + ($fine + 1) * 0.025 <= $late_clock
+           && [upsize_control_chain]} {
         incr fine
     }
     if {$fine} {
@@ -331,7 +343,8 @@ proc balance_clocks {estimate} {
     # read from g_sram[2] kept only 0.07 ns at sign-off, with its capture
     # register 0.06 ns early. The lead on the mean stays within the
     # specification's 0.45 ns.
-    foreach pin [register_pins clk sram] {
+    # On the routed wires the clock trim places the SRAMs.
+    foreach pin [expr {$estimate ? [register_pins clk sram] : {}}] {
         set macro [get_cells -of_objects $pin]
         set captures [lmap end [get_pins -quiet [get_fanout -endpoints_only -flat \
             -from [get_pins -of_objects $macro -filter "direction == output"]]] {
@@ -346,18 +359,9 @@ proc balance_clocks {estimate} {
             set reference [expr {max($target - $::sram_lead_most + $::sram_lead, min($target, [tcl::mathfunc::min {*}[lmap capture $captures {pin_arrival $capture}]]))}]
         }
         while {$reference - [pin_arrival $pin] < $::sram_lead && [advance_pin $pin]} {
-            if {$estimate} {
-                estimate_parasitics -placement
-            }
+            estimate_parasitics -placement
         }
-        # On the extracted wires a new buffer reads short and comes out about
-        # 0.13 ns, so an SRAM is delayed there only while it would stay 0.3 ns
-        # ahead after a whole routed buffer.
-        set aim [expr {$reference - $::sram_lead}]
-        if {!$estimate} {
-            set aim [expr {$aim - $::routed_chain_step / 2}]
-        }
-        delay_pin $pin $aim $estimate
+        delay_pin $pin [expr {$reference - $::sram_lead}] $estimate
     }
 
     # The tree gives each partition's clock pin the allowance of its view,

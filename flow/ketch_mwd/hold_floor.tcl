@@ -10,6 +10,14 @@
 # corner alone, as the final reports and sign-off do, and puts one buffer
 # ahead of each register data pin under the floor whose setup has room.
 # It changes only those nets; the scan modes' hold rounds ran before it.
+#
+# First it reads clk_ctl's earliest register against clk's at the fast corner
+# alone. The ECO places clk_ctl's chain on estimates of the fast corner from
+# its two-corner session, which put clk_ctl 3 ps ahead of clk's earliest
+# register on the layout of the clock trim's first run, outside the
+# specification's clk_ctl target. Where it is ahead, one chain buffer takes
+# the chain's fine step (clock_balance.tcl), about 0.010 ns at fast and
+# 0.025 ns at slow.
 
 source flow/$::env(DESIGN_NAME)/setup.tcl
 set ::clock_tree_built 1
@@ -24,6 +32,14 @@ utl::info FLW 94 "Hold floor at the fast corner alone: worst hold [format %.3f [
 
 remove_fillers
 global_route -start_incremental
+source flow/ketch_mwd/clock_balance.tcl
+set early_control [earliest [register_pins clk_ctl flop]]
+set early_clock [earliest [register_pins clk flop]]
+set upsized 0
+if {$early_control < $early_clock} {
+    set upsized [upsize_control_chain]
+}
+utl::info FLW 117 "Hold floor: clk_ctl's earliest register at [format %.3f $early_control] ns against clk's [format %.3f $early_clock] ns at the fast corner, $upsized chain buffers upsized."
 # Only a data pin of a standard-cell register takes a buffer: a buffer
 # ahead of a port or a partition pin would move that port's or pin's timing
 # rather than a register's. Every endpoint that is left is listed. On the
@@ -62,9 +78,4 @@ utl::info FLW 95 "Hold floor at the fast corner alone: $count buffers ahead of r
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer
-repair_antennas -ratio_margin 15
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_antennas
-write_db $results/eco/$design.odb
+finish_routed_change $results/eco/$design.odb

@@ -21,6 +21,11 @@ set route_top_layer TopMetal2
 
 source flow/common/settings.tcl
 
+# The ECO starts from the clock trim (flow/ketch_mwd/clock_trim.tcl), which
+# brings the root gates, the line-buffer SRAMs and the port registers to
+# their targets on the routed wires.
+set eco_start trim
+
 # setup margin of the ECO's repair rounds on the extracted wires
 # The top must keep +0.6 ns at sign-off's slow corner, and our extraction
 # reads register paths up to 0.1 ns slower than sign-off's, so 0.65 ns here
@@ -84,8 +89,8 @@ proc before_clock_tree {} {
     merge_clock_gates
 }
 
-# clk_ctl, the SRAMs and the partitions against clk, once the tree is built
-# and again on the routed wires
+# clk_ctl, the root gates, the SRAMs and the partitions against clk once the
+# tree is built; clk_ctl and the partitions again on the routed wires
 proc after_clock_tree {} {
     source flow/ketch_mwd/clock_balance.tcl
     balance_clocks 1
@@ -94,6 +99,18 @@ proc after_clock_tree {} {
 proc before_eco_repair {} {
     source flow/ketch_mwd/clock_balance.tcl
     balance_clocks 0
+}
+
+# The end of the clock trim and of the hold floor, both changes on routed
+# wires: the antenna repair with margin and the router again, fill and
+# supplies, and the database.
+proc finish_routed_change {db} {
+    repair_antennas -ratio_margin 15
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::route_top_layer
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_antennas
+    write_db $db
 }
 
 # diodes for the gates that the ECO's repairs put on partition outputs
