@@ -925,9 +925,10 @@ Clock distribution
 builds its own tree below its root gates. At the top the tree builder
 balances each clock on its own, with a bound on the skew between any two
 registers, and the layout tool's own pass evens out the built tree. A
-balancing step then works in five places, once on the placement estimates
-after the tree is built and, but for the leaf gates, again on the extracted
-wires at the start of the ECO:
+balancing step then works in five places on the placement estimates after
+the tree is built. On the routed wires the clock trim (below) takes the root
+gates, the SRAMs and the port registers again, and the balancing step,
+at the start of the ECO, ``clk_ctl`` and the partitions' clock pins:
 
 * a root clock gate of ``clk`` whose registers are late on average is moved
   up the tree and delayed back to the mean arrival at the registers of
@@ -1002,7 +1003,11 @@ take ``clk_ctl``'s latest register past ``clk``'s at slow, it upsizes a
 chain buffer to ``sg13g2_buf_4`` instead, which adds about 0.025 ns at slow
 and 0.010 ns at fast. The mean can therefore stand about one buffer from M
 at slow, which is why its target is the 0.2 ns that every register of
-``clk`` is held to.
+``clk`` is held to. These fast-corner steps rest on estimates that the
+ECO's session, which loads both corners, reads with the corners' clock
+latencies mixed. So the hold floor's session, which loads the fast corner
+alone, reads ``clk_ctl``'s earliest register against ``clk``'s again and
+takes the fine step where ``clk_ctl`` is still ahead.
 
 The clock tree report of each level (``make measure-clock-tree``) checks
 each of these targets at the slow and fast corners. It prints a PASS or
@@ -1025,10 +1030,29 @@ sign-off's. The tree builder
 balances the branches behind root clock gates only coarsely. With nothing
 to stop it, it left the lane registers (the 141 behind the crossbar's root
 gate) 0.33 to 0.46 ns after the mean. The top's tree is therefore built with
-a bound of 0.2 ns on the skew between any two registers. On the extracted
-wires a long gated branch still comes out late (the lanes by 0.13 to
-0.2 ns), so the balancing step moves a root gate whose registers are late on
-average up the tree, then delays it back to the mean.
+a bound of 0.2 ns on the skew between any two registers, and the balancing
+step moves a root gate whose registers are late on average up the tree,
+then delays it back to the mean.
+
+The routed wires still move a branch by up to 0.2 ns. At the route stage of
+release 1.7's run the lanes came 0.05 to 0.22 ns late, and the 42 registers of
+the pixel input's free ``clk`` branch, which runs far from the trunk, 0.10
+to 0.29 ns late. The *clock trim*, a stage between routing and the ECO,
+therefore reads the arrivals on the extracted wires of the slow corner
+alone, without derates, as the clock tree report reads them. It steps a root
+gate whose registers' centre lies more than 0.07 ns from M, a line-buffer
+SRAM whose lead lies more than 0.07 ns from 0.34 ns, and a port register
+more than 0.14 ns from its clock's mean, which it takes together with the
+largest branch above it whose registers are all late or all early. A step
+moves the pin up the tree, where it is expected to arrive as the input of
+the buffer that it skips, or puts a buffer beside it, and is taken only
+where that brings the group's worst offset nearer zero. A pin moved up the
+tree has no wire until it is routed, and the timer reads it as if it sat at
+its driver, so each pass routes its steps and extracts the wires again
+before the next one judges them; a step that a pin took before is expected
+to shift it as much as it did then. There are four passes at most. The
+ECO's balancing on the routed wires then keeps to ``clk_ctl`` and the
+partitions' clock pins, and touches no root gate or SRAM.
 
 Synthesis' leaf gates gave the tree builder more than its bound allows.
 With the top's 979 gates apart it reported 486.6 ps of skew against its
@@ -1066,27 +1090,28 @@ and between the flow's extraction and sign-off's, so the lead must be at
 least 0.24 ns.
 
 The balancing step aims at 0.30 ns. At the clock stage it lands within half
-a buffer of the aim (0.25 to 0.35 ns). On the extracted wires a new buffer
-reads short in the estimate and comes out at about 0.13 ns once routed, so
-there the step delays an SRAM only while it would stay 0.3 ns ahead after a
-whole routed buffer, which leaves the lead between about 0.285 and
-0.415 ns. Without that rule the first build at the new aim ended with
-``g_sram[0]`` and ``g_sram[1]`` at 0.23 and 0.24 ns, and the flow read
-+0.161 ns at 7.5 ns on ``A_DOUT[1]`` of ``g_sram[0]``, whose capture
-register is 340 um from its pin. With the rule the flow read +0.208 ns on
-the worst SRAM read, and the trial sign-off of commit 524d808 +0.207 ns.
+a buffer of the aim (0.25 to 0.35 ns). The routed wires move the leads by
+up to 0.15 ns (0.198 to 0.340 ns at the route stage of release 1.7's run),
+and the clock trim brings them back to within 0.07 ns of 0.34 ns where a
+step can.
+Its steps are coarse there: a move up the tree gave 0.17 to 0.19 ns, and a
+buffer beside the pin 0.16 to 0.18 ns, since the buffer's input sits on
+the slow edge of a net that feeds several SRAMs. An SRAM whose every step
+would overshoot stays where it is, up to about half a step from the aim;
+in release 1.7's run ``g_sram[4]`` ended at 0.416 ns and the others at 0.273 to
+0.373 ns. The flow then read +0.147 ns on the worst read at 7.5 ns,
+``g_sram[6]``'s at a lead of 0.284 ns.
 
 With synthesis' leaf gates a capture register can see the clock well
 before M. On a trial build the read of ``g_sram[2]`` kept +0.073 ns in
 sign-off at 7.5 ns, because its capture register saw the clock 0.06 ns
-before M. The lead is therefore counted from the SRAM's earliest capture
-register where that register is ahead of M. The balancing step traces the
-SRAM's outputs to the registers that they reach and sets the SRAM 0.3 ns
-ahead of the earliest of them. It never takes that reference more than
-0.12 ns before M, so the lead on M is at most 0.42 ns, inside the target of
-0.45 ns. With this rule sign-off read +0.218 ns on the worst read at
-7.5 ns, against +0.260 ns in release 1.4 (run record *Top SRAM lead and
-clk_ctl after the leaf gates*).
+before M. At the clock stage the lead is therefore counted from the SRAM's
+earliest capture register where that register is ahead of M. The balancing
+step traces the SRAM's outputs to the registers that they reach and sets
+the SRAM 0.3 ns ahead of the earliest of them. It never takes that
+reference more than 0.12 ns before M, so the lead on M is at most 0.42 ns,
+inside the target of 0.45 ns. The clock trim counts the lead from M alone,
+the figure of the target.
 
 The address, control and write-data paths end at the same clock pin, so
 every 0.1 ns of lead is taken from their setup and given to their hold.
