@@ -623,6 +623,72 @@ RTL.
      - 0 (sign-off's router count)
      - 675,697
      - 32,743
+   * - 2026-12-25
+     - a0781e4's flow while written, clock trim build 1
+     - ketch_mwd
+     - final; clock targets: g_sram[4] 0.239 ns ahead at slow
+     - +0.147 (flow, 7.5 ns)
+     - 0.000
+     - +0.120 (flow, fast)
+     - not read
+     - 0 (router)
+     - not kept
+     - not kept
+   * - 2026-12-25
+     - a0781e4's flow while written, clock trim build 2
+     - ketch_mwd
+     - final; as build 1
+     - +0.147 (flow, 7.5 ns)
+     - 0.000
+     - +0.120 (flow, fast)
+     - not read
+     - 0 (router)
+     - not kept
+     - not kept
+   * - 2026-12-25
+     - a0781e4's flow while written, clock trim build 3
+     - ketch_mwd
+     - final; clock targets: clk_ctl 3 ps before clk at fast
+     - +0.147 (flow, 7.5 ns)
+     - 0.000
+     - +0.120 (flow, fast)
+     - not read
+     - 0 (router)
+     - not kept
+     - not kept
+   * - 2026-12-25
+     - a0781e4's flow while written, clock trim build 4
+     - ketch_mwd
+     - final; every clock target met
+     - +0.147 (flow, 7.5 ns)
+     - 0.000
+     - +0.120 (flow, fast)
+     - not read
+     - 0 (router)
+     - 674,520
+     - 32,591
+   * - 2026-12-25
+     - a0781e4, release 1.7 run
+     - mwd_partition
+     - final, SIGNOFF PASS at both grades
+     - +0.753 (sign-off, 7.5 ns)
+     - 0.000
+     - +0.118 (sign-off)
+     - not read
+     - 0 (sign-off's router count)
+     - 368,947
+     - 16,506
+   * - 2026-12-25
+     - a0781e4, release 1.7 run
+     - ketch_mwd
+     - final, SIGNOFF PASS at both grades
+     - +0.152 (sign-off, 7.5 ns)
+     - 0.000
+     - +0.117 (sign-off)
+     - not read
+     - 0 (sign-off's router count)
+     - 674,520
+     - 32,591
 
 The first two rows are the flow as it was set up on stubs. All later rows
 share ties among neighbouring SRAM pins, take the synthesis buffers out
@@ -774,5 +840,13 @@ Records
   7622269: SIGNOFF PASS at all four configurations, the top's clock
   targets missed at the slow corner, no hand-off, and its figures against
   release 1.5's run and release 1.4.
+* ``2026-12-25-clock-trim.rst``, the causes of release 1.6's clock misses
+  (the ECO's moves of clock pins on routed wires, and a late branch of
+  port registers that no step looked at) and the four builds of the top's
+  clock trim on the routed wires.
+* ``2026-12-25-release-1.7.rst``, the release run of release 1.7 at
+  a0781e4: SIGNOFF PASS at all four configurations, every project check
+  passed, the hand-off written, and its figures against release 1.6's run
+  and release 1.4.
 
 The tools' own log lines behind these records are in ``tools/logs/``.

@@ -10,19 +10,19 @@ ketch_mwd,bench_wide_stripes_frame_cycles,46081
 ketch_mwd,bench_wide_stripes_stall_cycles,0
 ketch_mwd,bench_wide_text_frame_cycles,92161
 ketch_mwd,bench_wide_text_stall_cycles,0
-ketch_mwd,cell_area_um2,675697
+ketch_mwd,cell_area_um2,674520
 ketch_mwd,core_area_um2,7.25955e+06
 ketch_mwd,die_area_um2,7.49529e+06
 ketch_mwd,excepted_endpoints,8
 ketch_mwd,exceptions,7
-ketch_mwd,hold_slack_ns,0.11742
+ketch_mwd,hold_slack_ns,0.116883
 ketch_mwd,max_delays_ns,2
 ketch_mwd,period_ns,8.333
-ketch_mwd,power_mw,75.7299
-ketch_mwd,setup_slack_ns,0.711148
+ketch_mwd,power_mw,75.7047
+ketch_mwd,setup_slack_ns,0.595739
 ketch_mwd,synth_cells,24214
 ketch_mwd,timed_endpoints,67989
-ketch_mwd,wire_length_um,3.10013e+06
+ketch_mwd,wire_length_um,3.09749e+06
 ketch_mwd_133,bench_frame_cycles,20481
 ketch_mwd_133,bench_idle_end_ns,205204
 ketch_mwd_133,bench_idle_start_ns,55155
@@ -34,19 +34,19 @@ ketch_mwd_133,bench_wide_stripes_frame_cycles,46081
 ketch_mwd_133,bench_wide_stripes_stall_cycles,0
 ketch_mwd_133,bench_wide_text_frame_cycles,92161
 ketch_mwd_133,bench_wide_text_stall_cycles,0
-ketch_mwd_133,cell_area_um2,675697
+ketch_mwd_133,cell_area_um2,674520
 ketch_mwd_133,core_area_um2,7.25955e+06
 ketch_mwd_133,die_area_um2,7.49529e+06
 ketch_mwd_133,excepted_endpoints,8
 ketch_mwd_133,exceptions,7
-ketch_mwd_133,hold_slack_ns,0.11742
+ketch_mwd_133,hold_slack_ns,0.116883
 ketch_mwd_133,max_delays_ns,2
 ketch_mwd_133,period_ns,7.5
-ketch_mwd_133,power_mw,84.1375
-ketch_mwd_133,setup_slack_ns,0.229096
+ketch_mwd_133,power_mw,84.1095
+ketch_mwd_133,setup_slack_ns,0.152312
 ketch_mwd_133,synth_cells,24214
 ketch_mwd_133,timed_endpoints,67989
-ketch_mwd_133,wire_length_um,3.10013e+06
+ketch_mwd_133,wire_length_um,3.09749e+06
 ketch_mwd_eco,bench_frame_cycles,20481
 ketch_mwd_eco,bench_idle_end_ns,227995
 ketch_mwd_eco,bench_idle_start_ns,61281
