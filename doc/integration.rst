@@ -25,7 +25,7 @@ figure of an earlier release is named as such. Release 1.3 is commit
 is release 1.1's layout with 51 nets of the top wired anew (top
 ``240920a3``).
 
-Release 1.6 keeps release 1.4's outline, pins, supply taps and grades.
+Release 1.7 keeps release 1.4's outline, pins, supply taps and grades.
 Both levels are placed and routed again with less power in the clock
 network, because synthesis now gates most of the top's registers with leaf
 clock gates and both levels merge those gates into one for each enable
@@ -34,43 +34,44 @@ distribution"), and a frame that a framing error ends inside an 8-pixel
 word keeps the windows of its taken pixels (section "Pixel input and
 framing"). Every view of release 1.4 must therefore be replaced. The
 figures in these notes are those of release 1.4 unless they say otherwise,
-and the figures of release 1.6 are in the project's README.
+and the figures of release 1.7 are in the project's README.
 
-Release 1.6 passed sign-off at all four configurations in its release run
-of 7622269, but that run failed three of the specification's clock targets
-at the top's slow corner, so ``make handoff`` wrote no hand-off folder
-(*Ketch-MWD* README, "Release 1.6"). Its views are therefore not delivered
-yet. The figures of that layout are these:
+Release 1.7 has release 1.6's RTL and partition layout, with the top's
+clock trimmed on the routed wires (section "Clock distribution" of the
+specification). Its release run of a0781e4 passed sign-off at all four
+configurations and every project check, and ``make handoff`` wrote the
+hand-off folders from it (*Ketch-MWD* README, "Release 1.7"). Release 1.6
+has no hand-off. The figures of release 1.7's layout are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (7622269, release run)
+   * - figure (a0781e4, release run)
      - 120 MHz
      - 133.33 MHz
      - release 1.4, 120 / 133.33 MHz
    * - sustained standard-cell power
-     - 39.10 mW
-     - 43.44 mW
+     - 39.08 mW
+     - 43.41 mW
      - 60.57 / 67.30 mW
    * - idle standard-cell power
-     - 2.67 mW (6.82%)
-     - 2.96 mW (6.81%)
+     - 2.64 mW (6.76%)
+     - 2.93 mW (6.75%)
      - 4.34 / 4.82 mW (7.16%)
    * - macros in sign-off's top run (eight SRAMs, four partitions)
      - 51.68 mW
      - 57.42 mW
      - 52.83 mW at 120 MHz
    * - sign-off power, ``u_part2`` four times
-     - 75.73 mW
-     - 84.14 mW
+     - 75.70 mW
+     - 84.11 mW
      - 98.28 / 109.20 mW
    * - ``clk`` at the top's registers, mean
-     - 2.945 ns slow, 1.267 ns fast
+     - 2.926 ns slow, 1.262 ns fast
      - same
      - 2.644 ns slow, 1.168 ns fast
    * - ``clk`` at the partitions' pins
-     - 0.929 to 1.032 ns slow, 0.426 to 0.459 ns fast
+     - 0.928 to 1.031 ns slow, 0.426 to 0.459 ns fast
      - same
      - not in these notes
    * - ``clk`` at the partition's registers, mean, from its pin
@@ -78,14 +79,14 @@ yet. The figures of that layout are these:
      - same
      - 1.727 ns slow, 0.740 ns fast
    * - ``clk_ctl`` at its registers, mean
-     - 2.895 ns slow, 1.232 ns fast
+     - 2.946 ns slow, 1.251 ns fast
      - same
      - 2.714 ns slow, 1.143 ns fast
 
 The partition's clock is 0.15 ns deeper at slow than in release 1.4 and the
-top's registers see ``clk`` 0.30 ns later; a chip that budgets its side of
-the ports takes these insertion delays, which the hand-off SDCs of a passing
-release run will carry. Power counts each instance at its own activity; the
+top's registers see ``clk`` 0.28 ns later; a chip that budgets its side of
+the ports takes these insertion delays, which the hand-off SDCs of release
+1.7 carry. Power counts each instance at its own activity; the
 macros' figure is sign-off's macro power in the top's run, with each
 partition at ``u_part2``'s activity.
 
@@ -100,18 +101,20 @@ netlists, parasitics, pin map and the reports on the layout) are there
 once. Each grade's timing views, hand-off SDCs and reports of power and
 timing are in a folder of their own, ``grade_120/`` and ``grade_133/``,
 because they are written under the grade's periods. Both manifests name
-release 1.4 and the grade of every file that belongs to one, and the
-hand-off holds no other release. Both levels were placed and routed again,
-so every view of release 1.3 must be replaced, the partition's included.
+release 1.7 and the grade of every file that belongs to one, and the
+hand-off holds no other release. Both levels were placed and routed again
+after release 1.4, the last release with a hand-off before it, so every
+view of release 1.4 must be replaced, the partition's included.
 
 The pins did not move. Each floorplan makes every signal pin from the
 level's pin file (``constraints/ketch_mwd.pins``,
 ``constraints/mwd_partition.pins``), which holds the pins of release 1.1's
 final DEFs, and the supply taps come from the same power grid as before. In
-the build named above the ``PINS`` sections of both final DEFs equal those
-of release 1.3, and so those of release 1.1, byte for byte. A chip floorplan
-made for the pin map of release 1.1, 1.2 or 1.3 therefore takes release 1.4
-as it is.
+release 1.4's build the ``PINS`` sections of both final DEFs equalled those
+of release 1.3, and so those of release 1.1, byte for byte, and in release
+1.7's run the pin maps that ``make handoff`` wrote for both levels equal
+release 1.1's byte for byte. A chip floorplan made for
+the pin map of release 1.1 to 1.4 therefore takes release 1.7 as it is.
 
 =============================================  ==========================================================
 file                                           use
@@ -306,7 +309,7 @@ against 1.700 and 1.149 ns.
 
 The leaf gates of release 1.5 and later make the top's tree of ``clk``
 deeper: the top's registers saw the clock at 3.1 to 3.4 ns on average at
-the slow corner on release 1.5's builds, and at 2.945 ns in release 1.6's
+the slow corner on release 1.5's builds, and at 2.926 ns in release 1.7's
 run. The ``clk_ctl`` chain is aimed 0.1 ns below that mean at slow. A chip
 that budgets its side of the ports from these tables must take the
 release's own insertion delays, which its hand-off SDCs carry.
@@ -326,9 +329,10 @@ The bank SRAMs' window was derived again for release 1.5 from the ECO's
 hold margin of 0.065 ns, and the build columns, release 1.4's, lie inside
 it. Since release 1.5 a line-buffer SRAM's lead counts from its earliest
 capture register where that register sees the clock before the mean, so
-its lead on the mean may reach 0.42 ns. In release 1.6's run three
-line-buffer SRAMs came 0.459 to 0.464 ns ahead at slow, over the target,
-and the banks 1.015 ns at slow and 0.419 ns at fast.
+its lead on the mean may reach 0.42 ns. From release 1.7 the clock trim
+places the line-buffer SRAMs on the routed wires by their lead on the mean:
+0.273 to 0.416 ns at slow and 0.109 to 0.163 ns at fast in release 1.7's
+run, and the banks 1.015 ns at slow and 0.419 ns at fast.
 
 The line-buffer SRAMs' clock pins are reached at 2.324 ns on average at the
 slow corner, 1.483 ns typical and 1.004 ns fast, and the bank SRAMs' at
@@ -574,7 +578,7 @@ grade       sign-off, ``u_part2``    release 1.4 run,        per-instance sum
 All three include the SRAMs. The release 1.4 run's figure lies 6.2 and
 6.9 mW under the sum of the instances, so a chip power budget taken from it
 is short. Take the per-instance sum, or sign-off's figure from release 1.5
-on. The figures of release 1.6 at both grades are in the project's README,
+on. The figures of release 1.7 at both grades are in the project's README,
 and run record *Sign-off power on the busiest partition* gives the runs.
 
 Spare cells

@@ -794,9 +794,9 @@ allows about 4.09 mW of idle power at 120 MHz and 4.54 mW at 133.33 MHz.
 Idle power falls less than sustained power when gating improves, because
 what still runs in idle (section "Clock gating") is what no gate stops. On
 a trial build of release 1.5 the whole design drew 39.94 mW sustained and
-3.60 mW idle at 120 MHz, 9.01%. In the release run of release 1.6, which
-passed sign-off, it drew 39.10 mW sustained and 2.67 mW idle at 120 MHz
-(6.82%), and 43.44 and 2.96 mW at 133.33 MHz (6.81%).
+3.60 mW idle at 120 MHz, 9.01%. In the release run of release 1.7, which
+passed sign-off, it drew 39.08 mW sustained and 2.64 mW idle at 120 MHz
+(6.76%), and 43.41 and 2.93 mW at 133.33 MHz (6.75%).
 
 Floorplan
 ---------

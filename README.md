@@ -10,38 +10,169 @@ rectangle against both frames in memory, and sends the verified moves out as
 
 ![routed top](doc/images/ketch_mwd_final.png)
 
-The routed top of release 1.6 (final DEF equal to the release run's), 3060 x 2449.44 um: the four partitions
+The routed top of release 1.7 (final DEF equal to the release run's), 3060 x 2449.44 um: the four partitions
 along the south edge, the eight line-buffer SRAMs under the north edge, and
 the top's own logic in the band between them and in the north-east corner
-by the record and control ports. The routed partition of release 1.6 is in
+by the record and control ports. The routed partition of release 1.7 (the
+same layout as release 1.6's) is in
 `doc/images/mwd_partition_final.png`, and release 1.2's changed top in
 `doc/images/ketch_mwd_eco_final.png` and `doc/images/ketch_mwd_eco_change.png`.
 
 ## Status
 
 Figures in this file name the run that made them; the newest are from the
-release run of 7622269 (release 1.6).
+release run of a0781e4 (release 1.7).
 
-- Release 1.6 (7622269) passed sign-off at all four configurations
-  (`mwd_partition`, `ketch_mwd`, `mwd_partition_133`, `ketch_mwd_133`,
-  SIGNOFF PASS each) in one whole `make signoff` run. That run exited 2 on
-  one project check: `measure-clock-tree` failed three of the
-  specification's clock targets at the top's slow corner (port registers
-  up to 0.309 ns from the mean against 0.2 ns, lane registers up to
-  0.256 ns early against 0.2 ns, three line-buffer SRAMs 0.459 to 0.464 ns
-  ahead against 0.45 ns). `make handoff` then stopped for want of that
-  check's report, so no hand-off folder of release 1.6 exists. Open:
-  `signoff/pending`, row `release-1.6:make-signoff`.
+- Release 1.7 (a0781e4) is signed off: one whole `make signoff` run in a
+  clean clone ended in SIGNOFF PASS at all four configurations
+  (`mwd_partition`, `ketch_mwd`, `mwd_partition_133`, `ketch_mwd_133`)
+  with every project check passing, the specification's clock targets
+  included, and `make handoff` from it wrote the hand-off folders of both
+  levels and grades.
+- Release 1.6 (7622269) passed sign-off at all four configurations, but
+  its run missed three of the specification's clock targets at the top's
+  slow corner, so it has no hand-off. Release 1.7 is its RTL with those
+  misses mended in the top's layout, and nothing of release 1.6 is open.
 - Release 1.5 was never signed off, and no run of it will be made: its
   layout work, with the fixes of its failed run, is part of release 1.6.
 - Release 1.4 (fad2f29) is closed in its design: its layout passed
   sign-off at all four configurations in the release run of deff3e6, and
   again at fad2f29, three in the release run and the fourth run again
   alone after the run's copy was killed for memory. Open: a whole `make
-  signoff` that passed and was kept at one commit (row
+  signoff` that passed and was kept at one commit (`signoff/pending`, row
   `release-1.4:make-signoff`).
 
-## Release 1.6
+## Release 1.7
+
+Release 1.7 is commit a0781e4. It is release 1.6's RTL, partition layout,
+pins, outline, grid and grades, with the top's clock mended on the routed
+wires (`runs/2026-12-25-clock-trim.rst`):
+
+- Release 1.6's misses came from the ECO's moves of clock pins on the
+  routed wires, where a moved pin has no wire yet and reads early, and
+  from a late free-clock branch of pixel-input registers that no step
+  looked at (causes and figures in the record).
+- A clock trim between routing and the ECO (`make top-trim`,
+  `flow/ketch_mwd/clock_trim.tcl`) reads the arrivals of the slow corner
+  alone without derates, as the clock tree report does, and steps the root
+  gates, the SRAMs and the port registers (with the largest branch above
+  them that is all late or all early) toward their targets: one step an
+  item, then the router and a new extraction, four passes at most. The
+  ECO's balancing on the routed wires keeps to `clk_ctl` and the
+  partitions' clock pins (specification, section "Clock distribution").
+- The hold floor's session, which loads the fast corner alone, reads
+  `clk_ctl`'s earliest register against `clk`'s and takes the chain's
+  fine step where `clk_ctl` is ahead; with the lanes no longer early,
+  `clk`'s earliest register at fast moved later, and the ECO's estimates
+  left `clk_ctl` 3 ps before it on a working build.
+
+The ECO's moves of root gates and SRAMs on the routed wires are the clock
+stage's procedure (`balance_clocks` in `flow/ketch_mwd/clock_balance.tcl`),
+which now skips them there; they last ran at 7622269. After a0781e4 only
+the steps table and a log excerpt in `tools/`, documents, records, the
+top's picture, `runs/signoff.csv` and the generated cell counts changed.
+
+### The release run of a0781e4
+
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff` ran once at
+a0781e4 in a clean clone with an empty build folder and the locked files
+beside it, alone on the machine (`runs/2026-12-25-release-1.7.rst`).
+Sign-off ended in **SIGNOFF PASS** at all four configurations, `lock`
+judged at each, and both commands exited 0. `--record` wrote
+`runs/signoff.csv`, and `doc/cell_counts.rst` and the pictures come from
+this run's layout (final DEFs `d9a0bc21` top, `bda4e691` partition). The
+hand-off folders are in the run's `build/handoff/` (48 files of
+`mwd_partition`, 52 of `ketch_mwd`); a rebuild of a0781e4 makes them
+again. CI (`.ci/run` in a clean clone with an empty HOME) passed on
+69342b8 in 669 s; the commits after it change documents and records only.
+
+Sign-off excerpt (the run's log):
+
+    SIGNOFF PASS mwd_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ketch_mwd: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS mwd_partition_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ketch_mwd_133: 30 passed; not applicable: frozen, rebuilt, faults, record
+    clock_tree: ketch_mwd slow passed
+    clock_tree: ketch_mwd fast passed
+
+The top's clock targets of the specification, at the slow corner (the
+fast corner met each as well):
+
+| target of the specification | limit | release 1.7, slow | release 1.6, slow |
+| --- | --- | --- | --- |
+| port registers against their clock's mean | 0.2 ns | 0.160 ns (`u_pixel_in.head[16]`) | **0.309 ns** |
+| lane registers against `clk`'s mean | 0.2 ns | -0.083 to +0.093 ns | **-0.256 to -0.080 ns** |
+| line-buffer SRAMs ahead of the mean | 0.25 to 0.45 ns | 0.273 to 0.416 ns (`g_sram[4]` the highest) | 0.375 to **0.464 ns** |
+| `clk_ctl` registers within `clk`'s spread | both ends | 2.908 to 2.960 within 2.809 to 3.146 ns | met |
+
+Targets of each grade, against release 1.6's run (7622269) and release
+1.4, each from its own release run:
+
+| target | limit | release 1.7, 120 / 133.33 MHz | release 1.6 | release 1.4 | run |
+| --- | --- | --- | --- | --- | --- |
+| sign-off verdicts | SIGNOFF PASS at four configurations | **PASS at all four** | PASS at all four | PASS (deff3e6) | whole sign-off |
+| sustained standard-cell power | 10% below release 1.4 (54.5 / 60.5 mW) | 39.08 / 43.41 mW | 39.10 / 43.44 | 60.57 / 67.30 | `make measure-idle` |
+| idle standard-cell power | below release 1.4 | 2.64 / 2.93 mW | 2.67 / 2.96 | 4.34 / 4.82 | same |
+| idle against sustained | at most 7.5% | 6.76% / 6.75% | 6.82% / 6.81% | 7.16% / 7.16% | same |
+| clock tree and registers' clock pins | (figure) | 31.70 / 35.23 mW | 31.71 / 35.24 | 52.74 / 58.60 | `make measure-clock-power` |
+| sign-off power, partition at `u_part2` | (figure) | 75.70 / 84.11 mW (partition 5.38 / 5.98 mW) | 75.73 / 84.14 | 98.28 / 109.20 read the same way | whole sign-off |
+| setup at 7.5 ns | at least +0.10 ns, both levels, sign-off and flat | top +0.152, partition +0.753, flat +0.151 | +0.229, +0.753, +0.227 | +0.260, +0.673, +0.260 | whole sign-off; `make flat-timing` |
+| setup at 8.333 ns | no negative slack | top +0.596, partition +1.274, flat +0.597 | +0.711, +1.274, +0.712 | +0.968, +1.446, +0.968 | same |
+| hold, fast | release 1.4's or better | top +0.117, partition +0.118, flat +0.107 | +0.117, +0.118, +0.090 | +0.094, +0.116, +0.093 | same |
+| scan capture, 25 MHz | release 1.4's or better | top +12.651 / +0.117, partition +17.668 / +0.118, flat +9.358 / +0.107 | flat +9.350 / +0.090 | +10.968 / +0.094 | whole sign-off; `make flat-timing-capture` |
+| port skew, top | 500 ps; release 1.4's or better | **0.214 ns** | 0.306 ns | 0.122 ns | whole sign-off |
+| clock targets of the specification | slow and fast | met at both levels and corners (above; partition SRAM lead 1.015 ns slow, 0.419 ns fast) | three missed at slow | met | `make measure-clock-tree` |
+| hold buffers | top 1,528, partition 300; none on a bank SRAM pin | top 896 (`clk` and `clk_ctl` 126, scan shift 250, SRAM pins 180, functional 340); partition 140, none on bank SRAM pins | 1,052; 140 | 1,018; 247 | `make check-hold-buffers` |
+| views, hand-off SDCs | within 30 ps of flat; within 5 ps | met at both levels and grades; 12 SDC runs at each grade | met | met | `make check-liberty check-handoff-sdc` |
+| grid at 1.25 times each grade's power | 24 mV; 70% share | VDD 9.38, VSS 11.26 mV; 10.43, 12.51 mV; wire 41.5% (Metal1, 120) | 9.39, 11.26; 10.43, 12.51 | 12.67, 14.72 (120) | `make check-grid` |
+| IR drop in sign-off | within each level's share | top 0.57% / 0.63% of 1.2%; partition 0.021% / 0.024% of 0.4% | same | 0.65% / 0.72% | whole sign-off |
+| antenna margin | 180 | top 169.94, partition 169.77; the strict deck was not run | same | 169.93, 168.91; strict 169.9 | `make check-antenna-margin` |
+| spares | near 1%; distance | top 429 cells (1.32%), farthest register 253.3 um (limit 350); partition 169 (1.02%), 194.5 um (225) | 253.3, 194.5 um | passed | `make check-spares` |
+| rate, lookup, scan, reset, full width, framing | 20,531 cycles; all banks; chains; no X; no stall; every taken window | 20,481 cycles; lookup 6 cycles on all eight banks; 4 + 21 chains; reset-x; reset synchronizer; no stalls, bank balance 1.069; word-cut 24,956 requests | same, no reset synchronizer bench | same | project checks |
+| coverage, mutants, top | no lower | 99.86% lines, 99.76% branches; mutants 90.0% / 90.0% (release 1.6's draw and survivors) | same | 99.86, 99.75; 93.3 / 90 | whole sign-off |
+
+Misses and weaknesses of release 1.7, as they stand:
+
+- The top's port skew in sign-off, 0.214 ns, is within the
+  specification's 500 ps window and below release 1.6's 0.306 ns, but
+  above release 1.4's 0.122 ns. `u_pixel_in.head[16]` and the two other
+  registers on its own branch stay at +0.16 ns at slow: the next move up
+  the tree would take them to about -0.2 ns.
+- The top's setup at 7.5 ns fell from +0.229 to +0.152 ns: its worst path
+  is now the read of `g_sram[6]`, whose lead the trim brought from 0.460
+  to 0.284 ns. At 8.333 ns the worst is still the reset pin's 2.0 ns bound
+  to `u_reset_core.stage[0]`, now +0.596 ns through a buffer that the
+  fast-corner hold floor put at its D pin.
+- The trim's steps at an SRAM pin are coarse on the routed wires (a move
+  0.17 to 0.19 ns, a buffer 0.16 to 0.18 ns, against a window of 0.2 ns),
+  so an SRAM can stay up to half a step from the aim: `g_sram[4]` stands
+  at 0.416 ns, 0.034 ns inside the 0.45 ns limit. No finer step was tried.
+  The trim works at the slow corner; the fast corner is only read by the
+  clock tree report, and for `clk_ctl` by the hold floor.
+- The top's hold buffers on SRAM pins rose from 153 to 180. The top's
+  placement runs the setup repair's finishing hold pass at ideal clocks on
+  its SRAM and partition pins, and these buffers were not looked at.
+- The mutation check catches 27 of 30 at the top (93.3% before release
+  1.6): survivors 11, 18 and 20 are caught only by project checks (`make
+  check-idle-gates`, `make check-reset-sync`), which sign-off does not
+  count, and the locked top-level bench catches none of them.
+- The top-level bench reaches the line buffer's partial-word path only
+  through the long line (lane 3); the held full word after a lane-1 cut is
+  reached by the word-cut bench alone (coverage misses line 112 of
+  `mwd_line_buffer.v`).
+- The partition's hold buffers rose from 107 to 140 with release 1.6's
+  placement (limit 300), and its worst hold moved to the `out_data` ports.
+- Carried from release 1.5: `make check-hold-buffers` counts a delay cell
+  as one buffer; the ECO's repair still reads the fast corner in a
+  two-corner session (only the top's hold floor and `clk_ctl`'s fine step
+  are read again alone); nothing checks that `u_part2` stays the busiest
+  partition for sign-off power; the strict antenna deck was not run;
+  clusters formed per gate, a designed free tree and the clock wire's
+  layer and width were not tried; the fast-corner floor step repeats the
+  ECO's floor loop rather than sharing it (`flow/ketch_mwd/hold_floor.tcl`,
+  `flow/common/eco.tcl`).
+
+## Release 1.6 (no hand-off; carried into 1.7)
 
 Release 1.6 is commit 7622269. It is release 1.5's clock-power work, which
 was never signed off, with one function mended, and it keeps release 1.5's
@@ -103,14 +234,12 @@ corner meets them all:
 | line-buffer SRAMs ahead of the mean | 0.25 to 0.45 ns | 0.375 to **0.464 ns** (`g_sram[5]` to `g_sram[7]` over) |
 
 The tree builder reported 442.9 ps of skew against its bound of 200 ps
-(260.4 ps on a flow build of cee3fc0, release 1.5's design). No fix was
-tried. `make handoff`
-exited 2, because the top's manifest names the clock tree report that
-the failed check did not write. `--record` wrote `runs/signoff.csv`, and
-`doc/cell_counts.rst` and the pictures come from this run's layout (final
-DEFs `8f194259` top, `bda4e691` partition). CI (`.ci/run` in a clean clone
-with an empty HOME) passed on 224ff5e in 583 s; the commits after it
-change the README and the release record only.
+(260.4 ps on a flow build of cee3fc0, release 1.5's design); release
+1.7 mends the misses (above). `make handoff` exited 2, because the top's
+manifest names the clock tree report that the failed check did not write.
+The run's final DEFs were `8f194259` top and `bda4e691` partition; its
+`runs/signoff.csv`, cell counts and pictures have since been replaced by
+release 1.7's. CI passed on 224ff5e in 583 s.
 
 Targets of each grade, against release 1.5's run (713fba7) and release
 1.4, each from its own release run:
@@ -138,48 +267,9 @@ Targets of each grade, against release 1.5's run (713fba7) and release
 | rate, lookup, scan, reset, full width, framing | 20,531 cycles; all banks; chains; no X; no stall; every taken window | 20,481 cycles; lookup 6 cycles on all eight banks; 4 + 21 chains; reset-x; no stalls, bank balance 1.069; word-cut 24,956 requests | same, no word-cut bench | same | project checks |
 | coverage, mutants, top | no lower | 99.86% lines, 99.76% branches; mutants 90.0% / 90.0% | 99.86, 99.76; 93.3 / 90 | 99.86, 99.75; 93.3 / 90 | whole sign-off |
 
-Misses and weaknesses of release 1.6, as they stand:
-
-- Three clock targets at the top's slow corner and the port skew of
-  0.306 ns (above). The same RTL change moved the tree builder's result,
-  and the balancing step's move of the crossbar's gate overshot once
-  routed. The free `clk` leaves of lone port registers far from the trunk
-  come late at the slow corner only. The ECO balances the root gates in a
-  session that loads both corners, whose mixed clock latencies read the
-  lane registers 0.09 ns late, so it moved their gate up two levels; the
-  slow corner alone reads them 0.08 to 0.26 ns early. Balancing in a
-  session of the slow corner alone was not tried.
-  Not mended, so `make signoff` fails and no hand-off exists.
-- Flat hold is +0.090 ns (functional and capture, at `mem_arready`),
-  3 ps under release 1.4's +0.093 ns, though above release 1.5's run
-  (+0.072 ns); the top alone reads +0.117 ns.
-- The top's setup at 8.333 ns fell from +0.948 to +0.711 ns. Its worst
-  path is now the reset pin's 2.0 ns bound to the synchronizer's first
-  stage (`rst_n` to `u_reset_core.stage[0]`), which does not scale with the
-  period; at 7.5 ns the worst is an SRAM read (+0.229 ns).
-- The mutation check catches 27 of 30 at the top (93.3% before): survivors
-  11, 18 and 20 are caught only by project checks (`make
-  check-idle-gates`, `make check-reset-sync`), which sign-off does not
-  count, and the locked top-level bench catches none of them.
-- The top-level bench reaches the line buffer's partial-word path only
-  through the long line (lane 3); the held full word after a lane-1 cut is
-  reached by the word-cut bench alone (coverage misses line 112 of
-  `mwd_line_buffer.v`).
-- The top's placement also runs the setup repair's finishing hold pass at
-  ideal clocks on its SRAM and partition pins; its 153 hold buffers on
-  SRAM pins were not looked at.
-- The partition's hold buffers rose from 107 to 140 with the new
-  placement (limit 300), and its worst hold moved to the `out_data` ports.
-- Carried from release 1.5: `make check-hold-buffers` counts a delay cell
-  as one buffer; the ECO's repair still reads the fast corner in a
-  two-corner session (only the top's floor is read again alone); nothing
-  checks that `u_part2` stays the busiest partition for sign-off power;
-  the line-buffer SRAM lead counts from the earliest capture register,
-  which `make measure-clock-tree` does not name; the strict antenna deck
-  was not run; clusters formed per gate, a designed free tree and the
-  clock wire's layer and width were not tried; the fast-corner floor step
-  repeats the ECO's floor loop rather than sharing it
-  (`flow/ketch_mwd/hold_floor.tcl`, `flow/common/eco.tcl`).
+Release 1.7 mends the three clock targets with release 1.6's RTL; the
+other misses and weaknesses of release 1.6 that still stand are listed
+with release 1.7's.
 
 ## Release 1.5 (not signed off)
 
@@ -319,8 +409,8 @@ Everything else, release 1.4's figure beside:
 | rate, lookup, scan, reset, full width | 20,531 cycles; all banks; chains; no X | 20,481 cycles; lookup 6 cycles on all eight banks; 4 + 21 chains; reset-x; no stalls, bank balance 1.069 | same | project checks |
 | coverage, mutants | no lower | top 99.86% lines, 99.76% branches, mutants 93.3% / 90%; partition 100%, 99.36%, 93.3% / 95% | 99.86, 99.75, 93.3 / 90; 100, 99.33, 93.3 / 95 | whole sign-off |
 
-Release 1.5's misses that release 1.6 does not mend are listed with
-release 1.6's.
+Release 1.5's misses that releases 1.6 and 1.7 do not mend are listed
+with release 1.7's.
 
 ## Release 1.4
 
@@ -768,8 +858,8 @@ check were run again on it.
 
 ## Known weaknesses
 
-- Size: the design holds 98,767 placed cells in release 1.6 (the top
-  32,743 and each partition 16,506), 1,105 of them spare cells, against
+- Size: the design holds 98,615 placed cells in release 1.7 (the top
+  32,591 and each partition 16,506), 1,105 of them spare cells, against
   the plan's 78,000, the top's own logic being about twice
   its estimate. The specification gives the size as built, unit by unit,
   and why. Sign-off's size check passes, because it counts the synthesized
@@ -782,9 +872,10 @@ check were run again on it.
   and power are those of the faster grade's layout, and its setup slack is
   the 7.5 ns slack with up to 0.833 ns added, so its worst path can be one
   that does not scale with the period (the reset inputs' 2.0 ns bound).
-- The top's 133.33 MHz setup slack rests on a path from `mem_arready`, an
-  input that is not registered beside its pin, and on the SRAM reads, which
-  the lead alone keeps above +0.1 ns. The capture registers of the SRAM
+- The top's 133.33 MHz setup slack rests on the SRAM reads (+0.152 ns at
+  `g_sram[6]` in release 1.7's run), which the lead alone keeps above
+  +0.1 ns, and on paths from `mem_arready`, an input that is not
+  registered beside its pin. The capture registers of the SRAM
   reads stand up to 340 um from their SRAM's pins, which costs the read
   about 0.1 ns of output load; they were not moved.
 - The partition keeps some scan shift hold buffers on links with a few
@@ -820,7 +911,9 @@ check were run again on it.
   left no room for a whole chain buffer, and the first build missed the
   fast corner by 3 ps; a chain buffer upsized to `buf_4` now gives the
   finer step, on an estimate of 0.025 ns at slow and 0.010 ns at fast.
-- The top's spare distance is 343.0 um against its limit of 350 um.
+  The hold floor's session, which loads the fast corner alone, takes that
+  step where `clk_ctl`'s earliest register is still ahead of `clk`'s
+  (release 1.7's run: 1.226 against 1.211 ns at fast after it).
 - Capture has no timing view and no test patterns were made; the
   partition's shift view cannot be told from its functional one by the
   view check.
@@ -901,6 +994,7 @@ ends in SIGNOFF PASS at every level signs the design off.
     make measure-clock-power     # clock network by part, clock gates, ungated registers and SRAMs, per level
     make eco-source eco-top eco-config eco-checks   # a metal-only change from eco/ (see eco/README.rst)
     make partition-abstract  # the partition routed, its GDS, netlists, SPEF and timing views
+    make top-trim            # the top routed and its clock trimmed to the specification's targets
     make top-final           # the top routed, with its GDS, netlists and SPEF
     make check               # floorplan and scan targets on the placed levels
     make flat-timing         # timing across the hierarchy on the final netlists
